@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan against the requirements added the cases S1 to S4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - SCALE_ADD A writes row 7 and issues at t. XOR B reads row 7 and enters the window at t+1, after A issued, so no countdown was loaded for it. B would issue at t+1 and read row 7 at t+2, before A writes it at t+5.
+     - An entering operation is compared with the in-flight table, and its countdown starts at the largest match. Countdowns only ever take the larger value.
+     - issue model (formal/issue.m); bench run test=hazards, with the reader entering the window in each of the six cycles after its producer issues
+   * - R2
+     - high
+     - EMIT r12 waits on a countdown while the younger EMIT r13 has no hazard and issues first, so C_8 leaves before C_7.
+     - Each EMIT depends on every older EMIT.
+     - issue model; bench checks the order of every result packet; test=hazards emits a late-written row before an early one
+   * - R3
+     - high
+     - Egress stalls for hundreds of cycles while an engine reaches its EMITs. Without a drain term in the ready rule, 16 EMITs issue and up to 64 words arrive at a drain with no room.
+     - An EMIT is ready only with room for its two words in a drain buffer sized for the read latency.
+     - issue model (drain credit with a stalling port); bench run test=stalls
+   * - R4
+     - high
+     - Engine status takes 6 to 16 cycles to reach the dispatcher. A block sent right after a load is dropped as unmatched, a short block is dealt to a busy engine, power-down clamps an engine whose block was just dealt, and a load overwrites a busy engine's schedule.
+     - The dispatcher keeps its own scoreboard, set when it sends and cleared only by the engine's done event, and an outstanding count. Loads wait for idle engines, and power-down waits for zero outstanding and one round trip.
+     - message model (formal/messages.m); bench runs test=dispatch and test=power
+   * - R5
+     - medium
+     - With egress in dispatch order and mixed K', small blocks wait behind a large one and the ingress head waits with them, so three engines sit idle.
+     - Packets leave in completion order, tagged, with an east-end arbiter granting one station a whole packet at a time.
+     - bench run test=mixed and its throughput figure
+   * - R6
+     - high
+     - A clock trunk from the west edge along 1.4 mm puts the ingress and egress port registers 400 to 555 ps apart, against sign-off's 30 ps window, and egress misses its output window.
+     - The clock runs unloaded to the spine's middle, then a balanced tree feeds stations, both ends' port registers and the engine clock pins with their insertion delay counted in.
+     - clock tree at the top (not built yet); sign-off clocks and slack at the top
+   * - R7
+     - high
+     - During scan shift the clamp flops and the supply request flop shift pattern data, so engine scan outputs are forced to 0 in half the cycles and the supply request can drop.
+     - The clamp opens while test_mode is 1, and pmu_vdds_req is the request flop ORed with test_mode. The off mode holds test_mode at 0.
+     - scan shift simulation through every chain (not built yet); clamp netlist check (not built yet)
+   * - R8
+     - medium
+     - After power-up with random flop states the reset clears the busy flags, the idle clock gates close, and the flops behind them never see the synchronous reset.
+     - Every clock gate's enable is ORed with its domain's reset.
+     - gate-level simulation from random starts (sign-off gatesim); four-state run from all X through the minimum reset (not built yet)
+   * - R9
+     - medium
+     - MBIST rewrites bank words 80 to 255, which hold the schedule, yet the schedule stays valid. MBIST during a replay corrupts the block.
+     - MBIST starts only through the sequencer's stop-and-idle path, and its end marks every schedule invalid in the engines and the dispatcher.
+     - bench run test=mbist: load, MBIST, block (status 1), reload, block (right result)
+   * - R10
+     - high
+     - At about 40 mW an engine, each VDDS bump serves about 7 mW. With one source point at each bump centre the drop reads about 4.7%, over the whole 2.4% at the workload's power.
+     - Sources are points on the M9 straps under each pad footprint, the M8 and M9 meshes are dense by pitch, and the limit is split 0.3% in the engine and 2.1% at the top.
+     - IR trial on the floorplan grid (runs/ir_trial.rst); sign-off ir at both levels
+   * - S1
+     - high
+     - The sequencer has clamped the engines and dropped pmu_vdds_req, but pmu_vdds_ack is still 1 when rst_n pulses. A sequencer that resets into the running state raises the request again, reads the old acknowledge as a good supply and opens the clamps, and VDDS then collapses with the clamps open.
+     - The sequencer resets into DOWN_WAIT with the clamps on, the engine reset asserted and the request low, waits for the acknowledge to be low, and then runs the normal power-up.
+     - message model; bench run test=power, with rst_n in every sequencer state
+   * - S2
+     - high
+     - A load produces no output, so if loads don't set busy, a power-down or MBIST start during a load's last beats sees idle engines and zero outstanding. Beats backed up in the stations then stay in the spine when the clamps close, and enter the engine after power-up ahead of the next packet.
+     - Loads set busy too. Each engine sends a done event after writing the load's last schedule word, and power-down and MBIST wait for it.
+     - message model; bench runs test=power and test=mbist with a load just before the command
+   * - S3
+     - medium
+     - With a balanced clock tree the egress registers are clocked 400 to 550 ps after the clk pin. Budgets measured from the pin leave no room, and a neighbour clocked in phase with the pin can change s_axis data about 400 ps before our capture edge.
+     - Port budgets are defined at the port registers' clock arrival (signoff's mean arrival in the constraints). The integration notes give that latency per corner as the one that neighbours must match.
+     - constraints (at_mean_arrival); sign-off sdc and clocks checks; integration notes
+   * - S4
+     - medium
+     - If a compiler spreads EMITs over the second half of a long replay, the first engine to emit holds egress for about 5,600 cycles, the others' drain buffers and windows fill behind blocked EMITs, and six blocks take about 33,000 cycles instead of about 11,000.
+     - Every EMIT follows the schedule's last row operation, and the model checks this rule on every schedule. A granted packet then streams at two cycles a stripe.
+     - model check (model/compile.py --check); bench run test=workload with all six engines loaded
