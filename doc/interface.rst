@@ -269,7 +269,7 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x014
      - ERROR_COUNT
      - RO
-     - 15:0 dropped source blocks, saturating at 0xFFFF
+     - 15:0 dropped source blocks, saturating at 0xFFFF, cleared only by rst_n
    * - 0x018
      - ERROR_TAG
      - RO
@@ -293,7 +293,7 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x070
      - ENGINE_ERROR
      - RO
-     - 5:0 set when engine e returned status 2, cleared by CLEAR_ERRORS
+     - 5:0 set when engine e returned status 2, cleared by CLEAR_ERRORS (an error in the cycle of the clear stays set)
 
 An engine replays from the cycle in which it issues the first row operation of a block to the cycle in which it writes back the last one. REPLAY_OPS divided by REPLAY_CYCLES is the engine's sustained rate on that block. Both counters wrap at 2^32 and are cleared by rst_n and in the cycle that a block is dealt to the engine.
 
@@ -432,7 +432,7 @@ Both resets are synchronous inside the block and enter through two-stage synchro
      - 4 pclk cycles
      - the pclk side of the APB bridge
 
-**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. m_axis_tvalid is 0 from two cycles after rst_n falls, so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls waits with apb_pready at 0, and is carried out once the clk domain has left reset.
+**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. m_axis_tvalid is 0 from two cycles after rst_n falls, so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls ends in one of two ways. If the clk side had already carried it out, it completes with that result, possibly while the clk domain is still in reset. Otherwise it waits with apb_pready at 0 and is carried out once the clk domain has left reset.
 
 **presetn alone.** While presetn is seen low, apb_pready, apb_pslverr and apb_prdata are 0 and no access is taken. An access in progress when presetn falls is abandoned. If it was a write that had already reached the clk domain, it is carried out once, whole, and otherwise not at all. The first access after presetn completes normally. presetn does not change the clk domain, so traffic on the streams goes on.
 

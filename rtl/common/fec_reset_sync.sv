@@ -1,0 +1,15 @@
+// Two-stage synchroniser for an active-low reset
+module fec_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= rst_n_in;
+    rst_n_out <= meta;
+  end
+
+endmodule
