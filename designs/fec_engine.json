@@ -1,0 +1,58 @@
+{
+  "top": "fec_engine",
+  "files": [
+    "rtl/fec_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/engine/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fec_top_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/fec_tb_pkg.sv",
+      "tb/fec_tb_apb_master.sv",
+      "tb/fec_tb_power_model.sv",
+      "tb/fec_tb_stream_source.sv",
+      "tb/fec_tb_stream_sink.sv",
+      "tb/fec_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/fec_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sustained_ops_per_unit_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,121 @@
+# fec_engine stages, included by the top Makefile after tools/tools.mk
+
+ENGINE_BUILD := build/fec_engine
+ENGINE_SDC := constraints/fec_engine.sdc
+ENGINE_RTL ?= rtl/fec_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# libraries
+ENGINE_VTS := RVT LVT
+ENGINE_SLOW_LIBS := $(foreach vt,$(ENGINE_VTS), \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+ENGINE_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+ENGINE_CELL_LEFS := $(foreach vt,R L,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+# Cells barred everywhere: the platform's weak and tiny cells, and every flop that has no scan
+# twin (DFFHQx4 has Q where the scan flops have QN, DFFL* and DFFASR* clock or reset otherwise).
+# Scan flops and clock gates are barred in synthesis only, since the RTL places its own gates
+# and the floorplan swaps flops for scan flops.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*
+ENGINE_SYNTH_DONT_USE := $(ENGINE_DONT_USE) SDF* ICG*
+
+# synthesis
+ENGINE_SYNTH := $(ENGINE_BUILD)/synth
+ENGINE_NETLIST := $(ENGINE_SYNTH)/fec_engine.v
+ENGINE_SYNTH_SETTINGS := $(ENGINE_SLOW_LIBS) $(ENGINE_SYNTH_DONT_USE) $(SYNTH_THREADS)
+ENGINE_SYNTH_HASH := $(call stage_hash,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(ENGINE_SYNTH_SETTINGS))
+
+.PHONY: engine-synth
+engine-synth: $(ENGINE_BUILD)/synth.stamp
+
+$(ENGINE_BUILD)/synth.stamp: $(call stage_stale,$(ENGINE_SYNTH_HASH),$(ENGINE_BUILD)/synth.stamp,$(ENGINE_NETLIST))
+	rm -rf $(ENGINE_SYNTH) $@
+	mkdir -p $(ENGINE_SYNTH)
+	SYNTH_TOP=fec_engine \
+	SYNTH_FILES="$(ENGINE_RTL)" \
+	SYNTH_SDC=$(ENGINE_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_RESETS=rst_n \
+	SYNTH_LIBS="$(ENGINE_SLOW_LIBS)" \
+	SYNTH_TECH_LEF=$(ENGINE_TECH_LEF) \
+	SYNTH_CELL_LEFS="$(ENGINE_CELL_LEFS)" \
+	SYNTH_DONT_USE="$(ENGINE_SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_OUT=$(ENGINE_SYNTH) \
+	$(call SYNTH_RUN,$(ENGINE_SYNTH)) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
+	awk '$$3 == "cells" && !total { total = $$1 } $$3 ~ /^(BUF|HB)/ { buffers += $$1 } \
+	  $$3 ~ /^(DFF|SDF)/ { flops += $$1 } $$3 ~ /^ICG/ { gates += $$1 } $$3 ~ /^fakeram/ { macros += $$1 } \
+	  END { printf "cells %d\nwithout buffers %d\nbuffers %d\nflops %d\nclock gates %d\nmacros %d\n", \
+	  total, total - buffers, buffers, flops, gates, macros }' $(ENGINE_SYNTH)/cells.txt > $(ENGINE_SYNTH)/counts.txt
+	cat $(ENGINE_SYNTH)/counts.txt
+	echo $(ENGINE_SYNTH_HASH) > $@
+
+# layout flow
+ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan
+ENGINE_WORK := $(ENGINE_BUILD)/flow
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/fec_engine/base
+ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/fec_engine/base
+ENGINE_LOGS := $(ENGINE_WORK)/logs/asap7/fec_engine/base
+ENGINE_LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+  WORK_HOME=$(CURDIR)/$(ENGINE_WORK) ENGINE_ROOT=$(CURDIR) \
+  ENGINE_NETLIST=$(CURDIR)/$(ENGINE_NETLIST) ENGINE_FLOORPLAN=$(CURDIR)/$(ENGINE_FLOORPLAN) \
+  DONT_USE_CELLS="$(ENGINE_DONT_USE)"
+ENGINE_DEF = ENGINE_DB=$(CURDIR)/$(ENGINE_RESULTS)/$(1).odb ENGINE_DEF_OUT=$(CURDIR)/$(ENGINE_BUILD)/$(2) \
+  $(LAYOUT_RUN) flow/engine/write_def.tcl
+
+# pictures
+# The router draws none, so OpenROAD's viewer draws each saved DEF.
+ENGINE_PICTURE = ENGINE_LEFS="$(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS)" ENGINE_DEF_IN=$(ENGINE_BUILD)/$(1) \
+  ENGINE_IMAGE=$(ENGINE_BUILD)/$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/engine/picture.tcl \
+  > $(ENGINE_BUILD)/$(2).log 2>&1
+
+# floorplan
+ENGINE_FLOORPLAN_INPUTS := $(wildcard flow/engine/config.mk flow/engine/floorplan.py \
+  flow/engine/pins.tcl flow/engine/macros.tcl flow/engine/scan_swap.tcl flow/engine/pdn.tcl \
+  flow/engine/write_def.tcl flow/engine/picture.tcl)
+ENGINE_FLOORPLAN_HASH := $(call stage_hash,$(ENGINE_FLOORPLAN_INPUTS),$(ENGINE_SYNTH_HASH) $(ENGINE_DONT_USE))
+
+.PHONY: engine-floorplan
+engine-floorplan: $(ENGINE_BUILD)/floorplan.stamp
+
+$(ENGINE_BUILD)/floorplan.stamp: $(ENGINE_BUILD)/synth.stamp \
+    $(call stage_stale,$(ENGINE_FLOORPLAN_HASH),$(ENGINE_BUILD)/floorplan.stamp,$(ENGINE_BUILD)/fec_engine_floorplan.def)
+	rm -rf $(ENGINE_FLOORPLAN) $(ENGINE_WORK) $@
+	python3 flow/engine/floorplan.py --netlist $(ENGINE_NETLIST) --cells $(ENGINE_SYNTH)/cells.txt \
+	  --macro-lef $(ASAP7_DIR)/lef/fakeram_256x128.lef --out $(ENGINE_FLOORPLAN)
+	mkdir -p $(ENGINE_RESULTS)
+	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(ENGINE_LAYOUT) do-1_synth do-floorplan > $(ENGINE_BUILD)/floorplan.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/floorplan.log; exit 1; }
+	grep -h "scan_swap.tcl:" $(ENGINE_LOGS)/2_1_floorplan.log
+	$(call ENGINE_DEF,2_floorplan,fec_engine_floorplan.def)
+	$(call ENGINE_PICTURE,fec_engine_floorplan.def,fec_engine_floorplan.png)
+	echo $(ENGINE_FLOORPLAN_HASH) > $@
+
+# placement
+ENGINE_PLACE_INPUTS := $(wildcard flow/engine/place.mk flow/engine/scan_stitch.tcl \
+  flow/engine/place_timing.tcl scripts/check_floorplan.py tools/hooks/triage.tcl)
+ENGINE_PLACE_HASH := $(call stage_hash,$(ENGINE_PLACE_INPUTS),$(ENGINE_FLOORPLAN_HASH))
+
+.PHONY: engine-place
+engine-place: $(ENGINE_BUILD)/place.stamp
+
+$(ENGINE_BUILD)/place.stamp: $(ENGINE_BUILD)/floorplan.stamp \
+    $(call stage_stale,$(ENGINE_PLACE_HASH),$(ENGINE_BUILD)/place.stamp,$(ENGINE_BUILD)/fec_engine_placed.def)
+	rm -f $@ $(ENGINE_RESULTS)/3_* $(ENGINE_BUILD)/fec_engine_placed.def
+	$(ENGINE_LAYOUT) do-place > $(ENGINE_BUILD)/place.log 2>&1 || { tail -20 $(ENGINE_BUILD)/place.log; exit 1; }
+	grep -h "scan_stitch.tcl:" $(ENGINE_LOGS)/3_3_place_gp.log
+	head -3 $(ENGINE_REPORTS)/3_engine_timing.rpt
+	$(call ENGINE_DEF,3_place,fec_engine_placed.def)
+	$(call ENGINE_PICTURE,fec_engine_placed.def,fec_engine_placed.png)
+	python3 scripts/check_floorplan.py --level engine --def $(ENGINE_BUILD)/fec_engine_placed.def \
+	  --settings $(ENGINE_FLOORPLAN)/floorplan.json --config flow/engine/config.mk \
+	  --lef $(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS)
+	echo $(ENGINE_PLACE_HASH) > $@

@@ -1,0 +1,3 @@
+# A stage's database as DEF, which OpenROAD reads
+read_db $::env(ENGINE_DB)
+write_def $::env(ENGINE_DEF_OUT)

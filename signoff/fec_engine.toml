@@ -1,0 +1,43 @@
+include = "signoff/fec_engine.limits.toml"
+design = "designs/fec_engine.json"
+
+[files]
+synth = "build/fec_engine/synth/fec_engine.v"
+def = "build/fec_engine/fec_engine_final.def"
+gds = "build/fec_engine/fec_engine_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_engine.sdc"]
+
+# Every engine port is registered inside the engine and in the top's spine station, so each
+# side of the boundary has half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3545]
+output_ns = [0.0, 0.3545]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
