@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan against the requirements added the cases S1 to S4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan against the requirements added the cases S1 to S4, and the protocol models found P1 and P2. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - If a compiler spreads EMITs over the second half of a long replay, the first engine to emit holds egress for about 5,600 cycles, the others' drain buffers and windows fill behind blocked EMITs, and six blocks take about 33,000 cycles instead of about 11,000.
      - Every EMIT follows the schedule's last row operation, and the model checks this rule on every schedule. A granted packet then streams at two cycles a stripe.
      - model check (model/compile.py --check); bench run test=workload with all six engines loaded
+   * - P1
+     - high
+     - XOR r0 ^= r1 issues in cycle 1, and XOR r2 ^= r0 enters the window in the same cycle. The in-flight table holds only operations of earlier cycles, and countdowns are loaded only into entries already in the window, so the consumer issues in cycle 2 and reads row 0 three cycles before it is written.
+     - An entering entry is also compared with the operation issued in the same cycle, and takes the full countdown.
+     - issue model (formal/issue.m, broken rule no_same_cycle_compare); bench run test=hazards with the reader entering 0 to 6 cycles after its producer
+   * - P2
+     - high
+     - The sequencer turns the clamps on, asserts the engine reset and drops pmu_vdds_req in one step. The clamp flops sit in the stations, so VDDS can start to switch off while the far stations are still open.
+     - The request drops only after DOWN_CLAMP has waited one round trip (32 cycles), so the clamp command has passed the last station.
+     - message model (formal/messages.m); bench run test=power with a controller that answers one cycle after the request falls

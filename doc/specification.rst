@@ -91,7 +91,7 @@ Engine
 
 The last half is written six cycles after issue, one inside the bound of seven. That spare cycle is kept for one extra register where placed timing needs it, most likely at the SRAM output. An operation reserves bank(src low) at cycle 1, bank(src high) at 2, bank(dst low) at 3 and 5 and bank(dst high) at 4 and 6. SCALE uses the dst slots, XOR all of them, and an EMIT reads dst low at 3 and dst high at 4.
 
-**Issue loop.** Hazards among window entries (read-after-write, write-after-read and write-after-write on rows) are computed when an entry enters the window and kept as a 16 by 16 dependency matrix. An EMIT also depends on every older EMIT, so that results leave in schedule order. When an entry issues, each dependent entry gets a countdown to the issuing operation's last write. An entry that enters the window after its producer has issued is compared with the in-flight table, which holds the destination row and remaining write time of every operation issued in the last seven cycles, and its countdown starts at the largest match. A countdown is only ever loaded with the larger of its current and new value. The bank state is an 8 by 7 reservation table that shifts every cycle.
+**Issue loop.** Hazards among window entries (read-after-write, write-after-read and write-after-write on rows) are computed when an entry enters the window and kept as a 16 by 16 dependency matrix. An EMIT also depends on every older EMIT, so that results leave in schedule order. When an entry issues, each dependent entry gets a countdown to the issuing operation's last write. An entry that enters the window after its producer has issued is compared with the in-flight table, which holds the destination row and remaining write time of every operation issued in the last seven cycles, and its countdown starts at the largest match. An entry that enters in the same cycle as its producer issues is compared with that operation too, and takes the full countdown. A countdown is only ever loaded with the larger of its current and new value. The bank state is an 8 by 7 reservation table that shifts every cycle.
 
 In one cycle the issue unit finds the ready entries, picks the oldest, merges its slots into the table and starts its dependants' countdowns. An entry is ready when it has no older unissued dependency, its countdown is zero, a unit is free (for an EMIT, the drain buffer has room for its two words), and its bank slots don't overlap the table. Because table and countdowns change in the same cycle, the operation issued in the previous cycle is always seen. Fetch takes a bank only in a cycle that no issued operation has reserved.
 
@@ -126,7 +126,7 @@ The spine is a pipeline along the south edge from west to east. Both 256-bit str
 
 **APB.** The register file lives in the clk domain. The APB bridge carries each access across with a four-phase request and acknowledge, with the address and data held in registers that change only while the handshake is idle. Every value that crosses is therefore held data qualified by a synchronized control bit. An access takes about eight pclk cycles, which is ample for configuration and status.
 
-**Power sequencing.** Power-down is requested over APB. The sequencer stops dealing, waits until the scoreboard shows every engine idle, the outstanding count is zero and one spine round trip (32 cycles) has passed, turns the clamps on, asserts the engine reset, then drops pmu_vdds_req and waits for pmu_vdds_ack to fall. Power-up raises the request, waits for the acknowledge, holds the engine reset for 16 cycles, releases it, waits one round trip, turns the clamps off and marks every schedule invalid. Blocks are then answered with status 1 until a schedule is loaded.
+**Power sequencing.** Power-down is requested over APB. The sequencer stops dealing, waits until the scoreboard shows every engine idle, the outstanding count is zero and one spine round trip (32 cycles) has passed, turns the clamps on and asserts the engine reset, waits one more round trip so that the clamp command has passed the last station, then drops pmu_vdds_req and waits for pmu_vdds_ack to fall. Power-up raises the request, waits for the acknowledge, holds the engine reset for 16 cycles, releases it, waits one round trip, turns the clamps off and marks every schedule invalid. Blocks are then answered with status 1 until a schedule is loaded.
 
 The sequencer resets into the waiting state of power-down, with the clamps on, the engine reset asserted and the request low, and powers up by itself once the acknowledge is low. A reset in the middle of a power-down therefore never opens the clamps while the controller is still switching VDDS off. A reset that found the sequencer in the running state would otherwise raise the request again, take the old acknowledge for a good supply and open the clamps on a collapsing rail.
 
