@@ -1,0 +1,109 @@
+include = ["signoff/fec_top.limits.toml", "signoff/fec_top.sources.toml"]
+design = "designs/fec_top.json"
+# Flat timing and the power grid of a top this size take longer than the defaults allow.
+patience = 3
+
+# The engine's views come from its own flow; -D engine_views=build/fec_top/provisional points
+# at the provisional ones while the engine is not routed.
+[vars]
+engine_views = "build/fec_engine/views"
+
+[files]
+synth = "build/fec_top/synth/fec_top.v"
+def = "build/fec_top/fec_top_final.def"
+gds = "build/fec_top/fec_top_final.gds"
+
+# ports
+# The tester shifts the chains at 10 ns and drives them a quarter period from the edge.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# In shift the stream and APB ports keep their functional budgets.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[macro]]
+name = "fec_engine"
+lef = "$engine_views/fec_engine.lef"
+gds = "build/fec_engine/fec_engine_final.gds"
+lib = { SS = "$engine_views/fec_engine_SS.lib", TT = "$engine_views/fec_engine_TT.lib", FF = "$engine_views/fec_engine_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_top.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["constraints/fec_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_top.sdc"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "off"]
+reason = "asynchronous core reset, taken by the two-flop synchronizers at the west end, at the east end and in each station"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func", "off"]
+reason = "asynchronous APB reset, taken by the two-flop synchronizer of the APB bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pmu_vdds_ack"]
+modes = ["func", "off"]
+reason = "the power controller's acknowledge has no clock and enters a two-flop synchronizer in the power sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
+modes = ["func", "off"]
+reason = "the four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_addr*", "u_apb_bridge.hold_write*", "u_apb_bridge.hold_wdata*", "u_apb_bridge.hold_rdata*", "u_apb_bridge.hold_error*"]
+modes = ["func", "off"]
+reason = "held address, data and response, which change only while the handshake is idle and are taken when the synchronized request or acknowledge arrives"
+
+# In shift the tester holds the resets and the acknowledge still and drives both clock ports
+# with one waveform, so nothing crosses between clocks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "pmu_vdds_ack"]
+modes = ["shift"]
+reason = "held static by the tester while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the top's four chains; the RTL ties those scan outputs low"
+
+[power]
+mode = "func"
