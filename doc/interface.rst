@@ -432,7 +432,7 @@ Both resets are synchronous inside the block and enter through two-stage synchro
      - 4 pclk cycles
      - the pclk side of the APB bridge
 
-**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. m_axis_tvalid is 0 from two cycles after rst_n falls, so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls ends in one of two ways. If the clk side had already carried it out, it completes with that result, possibly while the clk domain is still in reset. Otherwise it waits with apb_pready at 0 and is carried out once the clk domain has left reset.
+**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. m_axis_tvalid is 0 from ten cycles after rst_n falls (the synchronized reset travels east along the spine one station a cycle), so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls ends in one of two ways. If the clk side had already carried it out, it completes with that result, possibly while the clk domain is still in reset. Otherwise it waits with apb_pready at 0 and is carried out once the clk domain has left reset.
 
 **presetn alone.** While presetn is seen low, apb_pready, apb_pslverr and apb_prdata are 0 and no access is taken. An access in progress when presetn falls is abandoned. If it was a write that had already reached the clk domain, it is carried out once, whole, and otherwise not at all. The first access after presetn completes normally. presetn does not change the clk domain, so traffic on the streams goes on.
 
