@@ -24,19 +24,30 @@
       "rtl/top/*.sv",
       "tb/fec_tb_pkg.sv",
       "tb/fec_tb_apb_master.sv",
-      "tb/fec_tb_power_model.sv",
       "tb/fec_tb_stream_source.sv",
       "tb/fec_tb_stream_sink.sv",
+      "tb/fec_tb_power_model.sv",
       "tb/fec_top_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=stalls",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=power +seed=6",
+      "+test=mbist",
+      "+test=dispatch",
+      "+test=hazards",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/compile.py",
   "macros": [
     "fakeram_256x128"
   ],

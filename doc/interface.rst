@@ -261,7 +261,7 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x00C
      - STATUS
      - RO
-     - 3:0 sequencer state, 4 dealing stopped, 5 clamps on, 6 pmu_vdds_req, 7 synchronized pmu_vdds_ack, 13:8 engine busy, 21:16 schedule valid
+     - 3:0 sequencer state, 4 dealing stopped (the dispatcher's own state, which changes only between packets), 5 clamps on, 6 pmu_vdds_req, 7 synchronized pmu_vdds_ack, 13:8 engine busy, 21:16 schedule valid
    * - 0x010
      - OUTSTANDING
      - RO
@@ -356,7 +356,7 @@ Sequencer states, as read in STATUS bits 3:0:
 Dealing
 -------
 
-The dispatcher takes one ingress packet at a time and decides on it from its own scoreboard, which holds for each engine the K' of its schedule, whether that schedule is valid, and whether the engine is busy. s_axis_tready is 1 only while a packet's beats can move on.
+The dispatcher takes one ingress packet at a time and decides on it from its own scoreboard, which holds for each engine the K' of its schedule, whether that schedule is valid, and whether the engine is busy. s_axis_tready is 1 only while a packet's beats can move on, except that the two-entry ingress buffer can take up to two beats of the next packet while its header waits for a decision (for example while the engines are powered down).
 
 * A schedule load waits until every engine in its mask is idle, and then goes to all of them at once. Each of them becomes busy, holds the load's K' and is valid. Each clears busy when it has written the load's last schedule word.
 * A source block goes to the lowest-numbered idle engine whose valid schedule has the block's K'. That engine is busy until it has sent the block's last result word.
