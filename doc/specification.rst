@@ -100,7 +100,7 @@ In one cycle the issue unit finds the ready entries, picks the oldest, merges it
 Top
 ---
 
-The spine is a pipeline along the south edge from west to east. Both 256-bit streams flow east in it: ingress enters on the west edge and passes one station for each engine, and egress collects engine output at each station and leaves on the east edge. Each station has a register stage for both streams, the 256-to-128 and 128-to-256 converters of its engine, the clamps and clamp flop of that engine, and the register stage of the engine's status. Stations are about 240 um apart, so no stream wire crosses more than one engine pitch in a cycle. Status and control travel the spine in both directions through the same stations.
+The spine is a pipeline along the south edge from west to east. Both 256-bit streams flow east in it: ingress enters on the west edge and passes one station for each engine, and egress collects engine output at each station and leaves on the east edge. Each station has a register stage for both streams, the 256-to-128 and 128-to-256 converters of its engine, the clamps and clamp flop of that engine, and the register stage of the engine's status. Stations are about 240 um apart, so no stream wire crosses more than one engine pitch in a cycle. Status and control travel the spine in both directions through the same stations. The synchronized core reset travels east too, one station a cycle, and each station resets on its own copy. Words to an engine leave from a one-word buffer in the station whose output register is the only load of the engine's in_ready, so that in_ready reaches its registers in the first half of the cycle.
 
 .. list-table::
    :header-rows: 1

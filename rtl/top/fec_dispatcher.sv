@@ -226,13 +226,32 @@ module fec_dispatcher
   end
 
   // power sequencer handshake
+  logic scoreboard_idle;
+  logic status_idle;
+  logic count_zero;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dispatcher_stopped <= 1'b0;
-      engines_idle <= 1'b0;
     end else begin
       dispatcher_stopped <= stop_dealing && (state == WAIT_HEADER || state == DECIDE);
-      engines_idle <= sb_busy == '0 && engine_busy == '0 && outstanding == '0;
+    end
+  end
+
+  // engines_idle is built in two register stages to keep the wide AND off the heavily loaded
+  // count. The extra cycle of lag is harmless, because the sequencer needs engines_idle held for a
+  // whole round trip before it leaves STOP.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scoreboard_idle <= 1'b0;
+      status_idle <= 1'b0;
+      count_zero <= 1'b0;
+      engines_idle <= 1'b0;
+    end else begin
+      scoreboard_idle <= sb_busy == '0;
+      status_idle <= engine_busy == '0;
+      count_zero <= outstanding == '0;
+      engines_idle <= scoreboard_idle && status_idle && count_zero;
     end
   end
 

@@ -12,15 +12,26 @@ module fec_pipe_register #(
   output logic [WIDTH-1:0] out_data
 );
 
-  assign in_ready = !out_valid;
+  logic out_valid_next;
 
+  always_comb begin
+    out_valid_next = out_valid;
+    if (in_valid && in_ready) begin
+      out_valid_next = 1'b1;
+    end else if (out_ready) begin
+      out_valid_next = 1'b0;
+    end
+  end
+
+  // in_ready is a flop of its own that stays 0 in reset, because the stage to the west can leave
+  // reset a cycle earlier and must not hand a beat to a stage that is still cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      in_ready <= !out_valid_next;
     end
   end
 

@@ -2,7 +2,8 @@
 // Both streams pass through a register stage here on their way east. Ingress beats that carry
 // this engine in their mask are split into 128-bit words for the engine, result words from the
 // engine are joined into beats and sent east once the arbiter grants this station. The engine's
-// outputs pass the clamps and are registered, and status moves one station west per cycle.
+// outputs pass the clamps and are registered, status moves one station west per cycle, and the
+// core reset moves one station east per cycle.
 module fec_station
   import fec_pkg::*;
 #(
@@ -10,6 +11,7 @@ module fec_station
 ) (
   input  logic                     clk,
   input  logic                     rst_n_in,
+  output logic                     rst_n_out,
   input  logic                     test_mode,
 
   // ingress spine
@@ -97,13 +99,15 @@ module fec_station
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
   localparam logic [2:0] ENGINE_NUMBER = 3'(INDEX);
 
+  // The synchronized reset from the west end is registered once here and passed east, so no
+  // reset wire spans more than one station. Every flop of the station resets on this copy.
   logic rst_n;
 
-  fec_reset_sync u_reset_sync (
-    .clk(clk),
-    .rst_n_in(rst_n_in),
-    .rst_n_out(rst_n)
-  );
+  always_ff @(posedge clk) begin
+    rst_n <= rst_n_in;
+  end
+
+  assign rst_n_out = rst_n;
 
   // clamp flop and clamps
   logic                     clamp_q;
@@ -253,40 +257,43 @@ module fec_station
   assign east_first = head_first;
   assign east_mask = head_mask;
 
-  // 256 to 128 bits: a header beat gives its low half, a payload beat both halves.
-  // in_ready is the one engine output used before a register, because the word register
-  // must know in the cycle of a transfer whether its word was taken.
-  logic upper_half;
-  logic send_slot;
-  logic word_send;
-  logic word_final;
+  // 256 to 128 bits: a header beat gives its low half, a payload beat both halves
+  logic                 upper_half;
+  logic                 word_ready;
+  logic                 word_send;
+  logic                 word_final;
+  logic                 word_last;
+  logic [PORT_BITS-1:0] word_data;
 
-  assign send_slot = !engine_in_valid || in_ready_clamped;
-  assign word_send = local_need && send_slot;
+  assign word_send = local_need && word_ready;
   assign word_final = head_first || upper_half;
+  assign word_last = word_final && head_last;
+  assign word_data = upper_half ? head_data[STREAM_BITS-1:PORT_BITS] : head_data[PORT_BITS-1:0];
   assign local_fire = word_send && word_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper_half <= 1'b0;
-      engine_in_valid <= 1'b0;
-      engine_in_last <= 1'b0;
-    end else begin
-      if (send_slot) begin
-        engine_in_valid <= word_send;
-        engine_in_last <= word_send && word_final && head_last;
-      end
-      if (word_send) begin
-        upper_half <= !word_final;
-      end
+    end else if (word_send) begin
+      upper_half <= !word_final;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_slot || !rst_n) begin
-      engine_in_data <= upper_half ? head_data[STREAM_BITS-1:PORT_BITS] : head_data[PORT_BITS-1:0];
-    end
-  end
+  // The engine's in_ready arrives late in the cycle. It enables only the output register of this
+  // buffer and its full flag, and the converter waits on the registered ready instead.
+  fec_skid_buffer #(
+    .WIDTH(PORT_BITS + 1)
+  ) u_engine_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(local_need),
+    .in_ready(word_ready),
+    .in_data({word_last, word_data}),
+    .out_valid(engine_in_valid),
+    .out_ready(in_ready_clamped),
+    .out_data({engine_in_last, engine_in_data})
+  );
 
   // result words from the engine
   logic [PORT_BITS-1:0]    word_q;

@@ -38,7 +38,6 @@ module fec_top
   // resets
   logic core_rst_n;
   logic apb_rst_n;
-  logic east_rst_n;
 
   fec_reset_sync u_reset_sync (
     .clk(clk),
@@ -50,14 +49,6 @@ module fec_top
     .clk(pclk),
     .rst_n_in(presetn),
     .rst_n_out(apb_rst_n)
-  );
-
-  // The east end has its own synchronizer because a synchronized reset cannot cross the spine
-  // in one cycle, and m_axis_tvalid must fall two cycles after rst_n.
-  fec_reset_sync u_reset_sync_east (
-    .clk(clk),
-    .rst_n_in(rst_n),
-    .rst_n_out(east_rst_n)
   );
 
   // register bus
@@ -296,6 +287,7 @@ module fec_top
   assign announce_chain[0] = {error_announce, {ENGINES{1'b0}}};
 
   // spine stations
+  logic [ENGINES:0] reset_chain;
   logic [ENGINES:0] clamp_pass_chain;
   logic [ENGINES:0] engine_rst_n_chain;
   logic [ENGINES:0] mbist_start_chain;
@@ -324,6 +316,7 @@ module fec_top
   // the east end of the ingress spine takes nothing
   assign ingress_ready[ENGINES] = 1'b0;
 
+  assign reset_chain[0] = core_rst_n;
   assign clamp_pass_chain[0] = clamp_pass;
   assign engine_rst_n_chain[0] = sequencer_engine_rst_n;
   assign mbist_start_chain[0] = mbist_start;
@@ -342,7 +335,8 @@ module fec_top
       .INDEX(e)
     ) u_station (
       .clk(clk),
-      .rst_n_in(rst_n),
+      .rst_n_in(reset_chain[e]),
+      .rst_n_out(reset_chain[e+1]),
       .test_mode(test_mode),
       .west_valid(ingress_valid[e]),
       .west_ready(ingress_ready[e]),
@@ -571,6 +565,15 @@ module fec_top
     .scan_in(scan_in[23:20]),
     .scan_out(engine_scan_out[5])
   );
+
+  // east end reset
+  // This register takes the core reset nine cycles after rst_n falls, so m_axis_tvalid is 0 from
+  // the tenth cycle on.
+  logic east_rst_n;
+
+  always_ff @(posedge clk) begin
+    east_rst_n <= reset_chain[ENGINES];
+  end
 
   // egress arbiter and port
   logic packet_end;
