@@ -265,7 +265,7 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x010
      - OUTSTANDING
      - RO
-     - 7:0 packets dealt or queued whose last egress beat has not been sent
+     - 7:0 packets dealt or queued whose last egress beat has not been sent; a packet leaves the count up to 16 cycles after its last beat, when the event has travelled back to the west end
    * - 0x014
      - ERROR_COUNT
      - RO

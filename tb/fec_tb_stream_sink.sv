@@ -159,6 +159,18 @@ module fec_tb_stream_sink (
     else in_packet = 1;
   endtask
 
+  // packets whose last beat arrived within the last window cycles
+  longint end_cycles[$];
+
+  function automatic int recent_ends(longint window);
+    int count;
+    count = 0;
+    foreach (end_cycles[index]) begin
+      if (end_cycles[index] > cycle - window) count++;
+    end
+    return count;
+  endfunction
+
   task automatic finish_packet();
     int slot;
     slot = current_slot;
@@ -170,6 +182,8 @@ module fec_tb_stream_sink (
     status_count[slot_status[slot] & 3]++;
     packets_done++;
     last_packet_cycle = cycle;
+    end_cycles.push_back(cycle);
+    if (end_cycles.size() > 64) void'(end_cycles.pop_front());
     done_tags.push_back(slot_tag[slot]);
     close_slot(slot);
     current_slot = -1;

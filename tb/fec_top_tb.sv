@@ -9,6 +9,7 @@ module fec_top_tb;
   localparam int MAX_ERRORS = 10;
   localparam int BLOCK_ROWS = MAX_ROWS + 8;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam longint OUTSTANDING_LAG = 16;
 
   // clocks and resets
   real clk_period_ns = 0.709;
@@ -1401,23 +1402,25 @@ module fec_top_tb;
   // run: random traffic
   task automatic random_register_check();
     logic [31:0] value;
-    longint pending_before;
-    longint unmatched_before;
     longint done_before;
-    pending_before = egress.pending;
-    unmatched_before = unmatched_sent;
+    longint start_cycle;
+    start_cycle = egress.cycle;
     done_before = egress.status_count[1];
     case ($urandom_range(5))
       0: check_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "random read");
       1: check_reg(REG_CONFIG, 32'hFFFF_FFFF, config_value(), "random read");
       2: begin
+        longint bound;
         read_reg(REG_OUTSTANDING, value);
-        if (value > 32'(pending_before)) fail($sformatf("OUTSTANDING %0d with %0d packets in flight", value, pending_before));
+        // Traffic goes on during the read, and a packet leaves the count only when the end of it has
+        // travelled back to the west end, so the bound is what is in flight now plus what ended lately.
+        bound = egress.pending + egress.recent_ends(egress.cycle - start_cycle + OUTSTANDING_LAG);
+        if (value > 32'(bound)) fail($sformatf("OUTSTANDING %0d with at most %0d packets in flight", value, bound));
       end
       3: begin
         read_reg(REG_ERROR_COUNT, value);
-        if (value > 32'(unmatched_before) || value < 32'(done_before)) begin
-          fail($sformatf("ERROR_COUNT %0d outside %0d to %0d", value, done_before, unmatched_before));
+        if (value > 32'(unmatched_sent) || value < 32'(done_before)) begin
+          fail($sformatf("ERROR_COUNT %0d outside %0d to %0d", value, done_before, unmatched_sent));
         end
       end
       4: begin
