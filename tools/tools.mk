@@ -32,3 +32,8 @@ LAYOUT_EXE := $(shell command -v $(LAYPNR))
 LAYOUT_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -exit -no_init
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
   LAYOUT_TRIAGE_TCL=$(CURDIR)/tools/hooks/triage.tcl
+
+# fec_engine clock tree
+# The tree builder spends skew on timing unless it is bounded. The engine's port registers must
+# stay within 30 ps of the mean arrival at every corner, which leaves 5 ps for routing.
+ENGINE_CTS_ARGS := -max_skew 25
