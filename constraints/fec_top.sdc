@@ -155,11 +155,16 @@ set_false_path -hold -from [get_ports pmu_vdds_ack]
 # from the request flop, so that the pin follows the sequencer's state in the next cycle.
 set_output_delay -clock clk 0 [get_ports pmu_vdds_req]
 set_max_delay 709 -ignore_clock_latency -to [get_ports pmu_vdds_req]
+if {$mode eq "flow"} {
+  # test_mode reaches pmu_vdds_req through one OR cell and is held still in every mode (0 in
+  # func and off, 1 in shift), so that path never switches. In the flow it would count from the
+  # registers' mean arrival, which the bound above cannot leave out.
+  set_false_path -from [get_ports test_mode] -to [get_ports pmu_vdds_req]
+}
 
 # resets
-# rst_n is asynchronous to clk and enters the two-flop synchronizers at the west end, at the
-# east end and in every station. One core period bounds it, so that every synchronizer sees a
-# release in the same or the next cycle.
+# rst_n is asynchronous to clk and enters one two-flop synchronizer at the west end, which
+# passes the reset on to the stations one cycle each. One core period bounds the wire from the pin.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous input, no hold relation to clk.

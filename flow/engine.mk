@@ -119,3 +119,94 @@ $(ENGINE_BUILD)/place.stamp: $(ENGINE_BUILD)/floorplan.stamp \
 	  --settings $(ENGINE_FLOORPLAN)/floorplan.json --config flow/engine/config.mk \
 	  --lef $(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS)
 	echo $(ENGINE_PLACE_HASH) > $@
+
+# clock tree
+ENGINE_CTS_INPUTS := $(wildcard flow/engine/cts.mk flow/engine/cts_prepare.tcl \
+  flow/engine/cts_repair.tcl flow/engine/report_timing.tcl constraints/fec_engine.sdc)
+ENGINE_CTS_HASH := $(call stage_hash,$(ENGINE_CTS_INPUTS),$(ENGINE_PLACE_HASH) $(ENGINE_CTS_ARGS))
+
+.PHONY: engine-cts
+engine-cts: $(ENGINE_BUILD)/cts.stamp
+
+$(ENGINE_BUILD)/cts.stamp: $(ENGINE_BUILD)/place.stamp \
+    $(call stage_stale,$(ENGINE_CTS_HASH),$(ENGINE_BUILD)/cts.stamp,$(ENGINE_BUILD)/fec_engine_cts.def)
+	rm -f $@ $(ENGINE_RESULTS)/4_* $(ENGINE_BUILD)/fec_engine_cts.def
+	$(ENGINE_LAYOUT) CTS_ARGS="$(ENGINE_CTS_ARGS)" do-cts > $(ENGINE_BUILD)/cts.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/cts.log; exit 1; }
+	head -4 $(ENGINE_REPORTS)/4_engine_timing.rpt
+	$(call ENGINE_DEF,4_cts,fec_engine_cts.def)
+	echo $(ENGINE_CTS_HASH) > $@
+
+# routing
+# Global route stops the flow on any overflow. Its database is saved as DEF before the
+# detailed route, which starts again from it.
+ENGINE_ROUTE_INPUTS := $(wildcard flow/engine/route.mk flow/engine/global_route_layers.tcl \
+  flow/engine/global_route_report.tcl)
+ENGINE_ROUTE_HASH := $(call stage_hash,$(ENGINE_ROUTE_INPUTS),$(ENGINE_CTS_HASH))
+
+.PHONY: engine-route
+engine-route: $(ENGINE_BUILD)/route.stamp
+
+$(ENGINE_BUILD)/route.stamp: $(ENGINE_BUILD)/cts.stamp \
+    $(call stage_stale,$(ENGINE_ROUTE_HASH),$(ENGINE_BUILD)/route.stamp,$(ENGINE_BUILD)/fec_engine_routed.def)
+	rm -f $@ $(ENGINE_RESULTS)/5_* $(ENGINE_BUILD)/fec_engine_grt.def $(ENGINE_BUILD)/fec_engine_routed.def
+	$(ENGINE_LAYOUT) do-grt > $(ENGINE_BUILD)/grt.log 2>&1 || { tail -20 $(ENGINE_BUILD)/grt.log; exit 1; }
+	grep -A9 "^Layer  *Resource  *Demand" $(ENGINE_LOGS)/5_1_grt.log | tail -8
+	head -4 $(ENGINE_REPORTS)/5_engine_grt_timing.rpt
+	$(call ENGINE_DEF,5_1_grt,fec_engine_grt.def)
+	$(ENGINE_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ENGINE_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/route.log; exit 1; }
+	grep -h "DRC violations\|antenna violations\|Net violations" $(ENGINE_LOGS)/5_2_route.log | tail -4
+	$(call ENGINE_DEF,5_route,fec_engine_routed.def)
+	echo $(ENGINE_ROUTE_HASH) > $@
+
+# final report, DEF and GDS
+# The merge draws every pin as metal and adds it on the pin datatype (251) with its label, so
+# the GDS goes on as streamed.
+ENGINE_FINAL_INPUTS := $(wildcard flow/engine/final.mk flow/engine/final_timing.tcl)
+ENGINE_FINAL_HASH := $(call stage_hash,$(ENGINE_FINAL_INPUTS),$(ENGINE_ROUTE_HASH))
+
+.PHONY: engine-final
+engine-final: $(ENGINE_BUILD)/final.stamp
+
+$(ENGINE_BUILD)/final.stamp: $(ENGINE_BUILD)/route.stamp \
+    $(call stage_stale,$(ENGINE_FINAL_HASH),$(ENGINE_BUILD)/final.stamp,$(ENGINE_BUILD)/fec_engine_final.gds)
+	rm -f $@ $(ENGINE_RESULTS)/6_* $(ENGINE_BUILD)/fec_engine_final.*
+	$(ENGINE_LAYOUT) do-finish do-gds > $(ENGINE_BUILD)/final.log 2>&1 || { tail -20 $(ENGINE_BUILD)/final.log; exit 1; }
+	head -4 $(ENGINE_REPORTS)/6_engine_final_timing.rpt
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_BUILD)/fec_engine_final.def
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/fec_engine_final.gds
+	$(call ENGINE_PICTURE,fec_engine_final.def,fec_engine_final.png)
+	echo $(ENGINE_FINAL_HASH) > $@
+
+# views for the top
+# Each corner's Liberty view is written in a session of its own. The SDC loses its
+# set_driving_cell lines, because the model would otherwise count the clock port's driver into
+# every arc.
+ENGINE_VIEWS := $(ENGINE_BUILD)/views
+engine_corner_libs = $(foreach vt,$(ENGINE_VTS), \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+ENGINE_VIEW = ENGINE_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ENGINE_SPEF=$(CURDIR)/$(ENGINE_RESULTS)/6_final.spef \
+  ENGINE_VIEW_SDC=$(ENGINE_VIEWS)/fec_engine_views.sdc ENGINE_VIEWS=$(ENGINE_VIEWS) \
+  ENGINE_VIEW_CORNER=$(1) ENGINE_VIEW_LIBS="$(call engine_corner_libs,$(1))" $(2) \
+  $(LAYOUT_RUN) flow/engine/views.tcl > $(ENGINE_VIEWS)/$(1).log 2>&1 || { tail -20 $(ENGINE_VIEWS)/$(1).log; exit 1; }
+ENGINE_VIEWS_HASH := $(call stage_hash,flow/engine/views.tcl,$(ENGINE_FINAL_HASH))
+
+.PHONY: engine-views
+engine-views: $(ENGINE_BUILD)/views.stamp
+
+$(ENGINE_BUILD)/views.stamp: $(ENGINE_BUILD)/final.stamp \
+    $(call stage_stale,$(ENGINE_VIEWS_HASH),$(ENGINE_BUILD)/views.stamp,$(ENGINE_VIEWS)/fec_engine.lef)
+	rm -rf $@ $(ENGINE_VIEWS)
+	mkdir -p $(ENGINE_VIEWS)
+	grep -v '^set_driving_cell' $(ENGINE_SDC) > $(ENGINE_VIEWS)/fec_engine_views.sdc
+	$(call ENGINE_VIEW,SS,ENGINE_VIEW_LEF=$(ENGINE_VIEWS)/fec_engine.lef)
+	$(call ENGINE_VIEW,TT)
+	$(call ENGINE_VIEW,FF)
+	ls $(ENGINE_VIEWS)
+	echo $(ENGINE_VIEWS_HASH) > $@

@@ -1,6 +1,8 @@
-# fec_top stages: top-synth, top-floorplan, top-place
+# fec_top stages: top-synth, top-floorplan, top-place, top-cts, top-grt, top-route, top-final
 # Include after tools/tools.mk. Each stage saves its result under build/fec_top and reruns only
 # when the hash of its inputs changes.
+
+include tools/top.mk
 
 TOP_BUILD := build/fec_top
 TOP_SDC := constraints/fec_top.sdc
@@ -20,6 +22,8 @@ TOP_ENGINE_VIEWS ?= $(if $(wildcard build/fec_engine/views/fec_engine.lef),build
 TOP_ENGINE_LEF := $(TOP_ENGINE_VIEWS)/fec_engine.lef
 TOP_ENGINE_SLOW_LIB := $(TOP_ENGINE_VIEWS)/fec_engine_SS.lib
 TOP_ENGINE_TYPICAL_LIB := $(TOP_ENGINE_VIEWS)/fec_engine_TT.lib
+TOP_ENGINE_FAST_LIB := $(TOP_ENGINE_VIEWS)/fec_engine_FF.lib
+TOP_ENGINE_GDS := build/fec_engine/fec_engine_final.gds
 
 $(addprefix $(TOP_PROVISIONAL)/,fec_engine.lef fec_engine_SS.lib fec_engine_TT.lib fec_engine_FF.lib) &: flow/top/provisional_engine.py \
     $(wildcard $(TOP_ENGINE_FLOORPLAN))
@@ -84,9 +88,10 @@ TOP_LAYOUT = $(LAYOUT_FLOW) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(CURDIR)/$(TOP_WORK) TOP_ROOT=$(CURDIR) \
   TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_FLOORPLAN=$(CURDIR)/$(TOP_FLOORPLAN) \
   TOP_ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) TOP_ENGINE_LIB=$(abspath $(TOP_ENGINE_SLOW_LIB)) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
-TOP_DEF = TOP_DB=$(CURDIR)/$(TOP_RESULTS)/$(1).odb TOP_DEF_OUT=$(CURDIR)/$(TOP_BUILD)/$(2) \
-  $(TOP_LAYOUT_RUN) flow/top/write_def.tcl
+  TOP_ENGINE_FAST_LIB=$(abspath $(TOP_ENGINE_FAST_LIB)) TOP_ENGINE_GDS=$(CURDIR)/$(TOP_ENGINE_GDS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_CTS_ARGS="$(TOP_CTS_ARGS)" TOP_TOOL_DIR=$(CURDIR)/$(TOP_TOOL_DIR)
+TOP_DEF = TOP_DB=$(CURDIR)/$(TOP_RESULTS)/$(1).odb TOP_DEF_OUT=$(CURDIR)/$(TOP_BUILD)/$(2) $(3) \
+  $(TOP_LAYOUT_RUN) flow/top/write_def.tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -5 $(TOP_BUILD)/$(2).log; exit 1; }
 
 # pictures
 # The router draws none, so OpenROAD's viewer draws each saved DEF.
@@ -94,10 +99,15 @@ TOP_PICTURE = TOP_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" TOP_DEF_IN=$(TOP_BUILD
   TOP_IMAGE=$(TOP_BUILD)/$(2) TOP_IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
   flow/top/picture.tcl > $(TOP_BUILD)/$(2).log 2>&1
 
+# clamp netlist check on a stage's netlist, which fails the stage
+TOP_CLAMP_CHECK = python3 scripts/check_clamps.py $(TOP_BUILD)/$(1).v $(addprefix --liberty ,$(TOP_SLOW_LIBS)) \
+  --engine-ports $(TOP_ENGINE_LEF) --package rtl/fec_pkg.sv --engines 6 > $(TOP_BUILD)/$(1).clamps.txt \
+  || { tail -5 $(TOP_BUILD)/$(1).clamps.txt; exit 1; }; tail -1 $(TOP_BUILD)/$(1).clamps.txt
+
 # floorplan
 TOP_FLOORPLAN_INPUTS := $(wildcard flow/top/config.mk flow/top/floorplan.py flow/top/pins.tcl \
-  flow/top/macros.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/write_def.tcl flow/top/picture.tcl)
-TOP_FLOORPLAN_HASH := $(call stage_hash,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH) $(TOP_DONT_USE))
+  flow/top/pre_floorplan.tcl flow/top/clamps.tcl flow/top/macros.tcl tools/top.mk tools/top_floorplan.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/write_def.tcl flow/top/picture.tcl)
+TOP_FLOORPLAN_HASH := $(call stage_hash,$(TOP_FLOORPLAN_INPUTS) $(TOP_ENGINE_FAST_LIB),$(TOP_SYNTH_HASH) $(TOP_DONT_USE))
 
 .PHONY: top-floorplan
 top-floorplan: $(TOP_BUILD)/floorplan.stamp
@@ -110,13 +120,15 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp \
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_LAYOUT) do-1_synth do-floorplan
+	grep -h "clamps.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/2_1_floorplan.log
 	$(call TOP_DEF,2_floorplan,fec_top_floorplan.def)
 	$(call TOP_PICTURE,fec_top_floorplan.def,fec_top_floorplan.png,0)
 	$(call TOP_PICTURE,fec_top_floorplan.def,fec_top_grid.png,1)
 	echo $(TOP_FLOORPLAN_HASH) > $@
 
 # placement
-TOP_PLACE_INPUTS := $(wildcard flow/top/place.mk flow/top/place_timing.tcl tools/hooks/triage.tcl)
+TOP_PLACE_INPUTS := $(wildcard flow/top/place.mk flow/top/place_timing.tcl tools/hooks/triage.tcl \
+  scripts/check_clamps.py)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 
 .PHONY: top-place
@@ -124,11 +136,80 @@ top-place: $(TOP_BUILD)/place.stamp
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
     $(call stage_stale,$(TOP_PLACE_HASH),$(TOP_BUILD)/place.stamp,$(TOP_BUILD)/fec_top_placed.def)
-	rm -f $@ $(TOP_RESULTS)/3_* $(TOP_BUILD)/fec_top_placed.def
+	rm -f $@ $(TOP_RESULTS)/3_* $(TOP_BUILD)/fec_top_placed.*
 	$(TOP_LAYOUT) do-place
-	$(call TOP_DEF,3_place,fec_top_placed.def)
+	head -6 $(TOP_REPORTS)/3_top_timing.rpt
+	$(call TOP_DEF,3_place,fec_top_placed.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_placed.v)
 	$(call TOP_PICTURE,fec_top_placed.def,fec_top_placed.png,0)
+	$(call TOP_CLAMP_CHECK,fec_top_placed)
 	echo $(TOP_PLACE_HASH) > $@
+
+# clock tree
+TOP_CTS_INPUTS := $(wildcard flow/top/cts.mk flow/top/clock_trunk.tcl flow/top/cts_repair.tcl \
+  flow/top/report_timing.tcl flow/top/clock_balance.tcl tools/top.mk)
+TOP_CTS_HASH := $(call stage_hash,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH) $(TOP_CTS_ARGS))
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/cts.stamp
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp \
+    $(call stage_stale,$(TOP_CTS_HASH),$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/fec_top_cts.def)
+	rm -f $@ $(TOP_RESULTS)/4_* $(TOP_BUILD)/fec_top_cts.*
+	$(TOP_LAYOUT) do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; exit 1; }
+	grep -h "clock_trunk.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/4_1_cts.log
+	head -6 $(TOP_REPORTS)/4_top_timing.rpt
+	$(call TOP_DEF,4_cts,fec_top_cts.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_cts.v)
+	$(call TOP_CLAMP_CHECK,fec_top_cts)
+	echo $(TOP_CTS_HASH) > $@
+
+# routing
+# Global route stops the flow on any overflow. Its database is saved as DEF before the
+# detailed route, which starts again from it.
+TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl \
+  flow/top/global_route_report.tcl)
+TOP_ROUTE_HASH := $(call stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH))
+TOP_LOGS := $(TOP_WORK)/logs/asap7/fec_top/base
+
+.PHONY: top-grt top-route
+top-grt: $(TOP_BUILD)/grt.stamp
+top-route: $(TOP_BUILD)/route.stamp
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp \
+    $(call stage_stale,$(TOP_ROUTE_HASH),$(TOP_BUILD)/grt.stamp,$(TOP_BUILD)/fec_top_grt.def)
+	rm -f $@ $(TOP_BUILD)/route.stamp $(TOP_RESULTS)/5_* $(TOP_BUILD)/fec_top_grt.* $(TOP_BUILD)/fec_top_routed.*
+	$(TOP_LAYOUT) do-grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -20 $(TOP_BUILD)/grt.log; exit 1; }
+	grep -A10 "^Layer  *Resource  *Demand" $(TOP_LOGS)/5_1_grt.log | tail -9
+	head -6 $(TOP_REPORTS)/5_top_grt_timing.rpt
+	$(call TOP_DEF,5_1_grt,fec_top_grt.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_grt.v)
+	$(call TOP_CLAMP_CHECK,fec_top_grt)
+	echo $(TOP_ROUTE_HASH) > $@
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp \
+    $(call stage_stale,$(TOP_ROUTE_HASH),$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/fec_top_routed.def)
+	rm -f $@ $(TOP_RESULTS)/5_2* $(TOP_RESULTS)/5_3* $(TOP_RESULTS)/5_route* $(TOP_BUILD)/fec_top_routed.*
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
+	grep -h "DRC violations\|antenna violations\|Net violations" $(TOP_LOGS)/5_2_route.log | tail -4
+	$(call TOP_DEF,5_route,fec_top_routed.def)
+	$(call TOP_PICTURE,fec_top_routed.def,fec_top_routed.png,0)
+	echo $(TOP_ROUTE_HASH) > $@
+
+# final report, DEF and GDS
+TOP_FINAL_INPUTS := $(wildcard flow/top/final.mk flow/top/final_layers.tcl flow/top/final_timing.tcl)
+TOP_FINAL_HASH := $(call stage_hash,$(TOP_FINAL_INPUTS) $(TOP_ENGINE_GDS),$(TOP_ROUTE_HASH))
+
+.PHONY: top-final
+top-final: $(TOP_BUILD)/final.stamp
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp \
+    $(call stage_stale,$(TOP_FINAL_HASH),$(TOP_BUILD)/final.stamp,$(TOP_BUILD)/fec_top_final.gds)
+	rm -f $@ $(TOP_RESULTS)/6_* $(TOP_BUILD)/fec_top_final.*
+	$(TOP_LAYOUT) do-finish do-gds > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
+	head -6 $(TOP_REPORTS)/6_top_final_timing.rpt
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/fec_top_final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/fec_top_final.gds
+	$(call TOP_PICTURE,fec_top_final.def,fec_top_final.png,0)
+	echo $(TOP_FINAL_HASH) > $@
 
 # IR trial on the floorplan's grid
 TOP_IR := $(TOP_BUILD)/ir

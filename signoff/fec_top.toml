@@ -65,7 +65,7 @@ sdc = ["constraints/fec_top.sdc"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "off"]
-reason = "asynchronous core reset, taken by the two-flop synchronizers at the west end, at the east end and in each station"
+reason = "asynchronous core reset, taken by one two-flop synchronizer at the west end"
 
 [[crossing]]
 scheme = "reset"

@@ -20,6 +20,11 @@ export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
+# Repair sees the slow corner for setup and both corners for hold.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 include $(ENGINE_FLOORPLAN)/outline.mk
 export ENGINE_FLOORPLAN_DATA = $(ENGINE_FLOORPLAN)/floorplan.tcl
@@ -39,3 +44,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 include $(ENGINE_SETTINGS)/place.mk
+include $(ENGINE_SETTINGS)/cts.mk
+include $(ENGINE_SETTINGS)/route.mk
+include $(ENGINE_SETTINGS)/final.mk

@@ -1,5 +1,7 @@
 # Scan chains stitched by location after global placement
+set db [ord::get_db]
 set block [ord::get_db_block]
+set port_buffer_master BUFx2_ASAP7_75t_R
 
 proc signal_pins {net inputs} {
   set pins {}
@@ -93,6 +95,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   odb::dbInst_destroy $tie
   if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
     odb::dbNet_destroy $tied
+  }
+
+  # Port buffers skip the tied scan outputs, so a chain could end on a flop that drives the
+  # port and its own logic at once. Each scan_out gets a buffer of its own next to the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set port_drivers [signal_pins $port_net 0]
+  if {[llength [$port_net getITerms]] > 1 || ![string match BUF* [[[lindex $port_drivers 0] getInst] getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+    $port disconnect
+    $port connect $output
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $output
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [lindex [[$block getCoreArea] ll] 1]
+    $buffer setPlacementStatus PLACED
   }
   puts "scan_stitch.tcl: chain $chain has [llength $ordered] flops"
 }

@@ -31,7 +31,7 @@ WEST_SHARE = 2.0 / 3.0
 
 # units of the two ends, by instance name
 WEST_UNITS = ["u_ingress.*", "u_dispatcher.*", "u_regs.*", "u_apb_bridge.*", "u_power_seq.*", "u_error_source.*", "u_reset_sync.*", "u_reset_sync_apb.*"]
-EAST_UNITS = ["u_egress_arbiter.*", "u_egress_port.*", "u_reset_sync_east.*"]
+EAST_UNITS = ["u_egress_arbiter.*", "u_egress_port.*", "east_rst_n*"]
 
 # pins
 PIN_LAYER = "M4"

@@ -1,0 +1,90 @@
+# Balance of the trees below the clock taps
+# The flow builds each tap's tree alone, so their latencies differ with their loads. A tap whose
+# tree comes early gets delay buffers ahead of it, until every tree's mean arrival at the slow
+# corner lies within a few picoseconds of the latest. An engine counts with its own insertion
+# delay, taken midway between the min and max clock tree paths of its view.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set view [open $::env(TOP_ENGINE_LIB)]
+set text [read $view]
+close $view
+foreach kind {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $kind]
+  if {![regexp $pattern $text -> tree($kind)]} {
+    error "clock_balance.tcl: no ${kind}_clock_tree_path in $::env(TOP_ENGINE_LIB)"
+  }
+}
+set insertion [expr {($tree(min) + $tree(max)) / 2}]
+
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_balance.tcl: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Each tap's sinks, every eighth register of a quarter and every engine pin
+set taps {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3}
+set samples {}
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[incr count] % 8} continue
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getName]
+  foreach tap $taps {
+    if {[string match *$tap $net]} {
+      dict lappend samples $tap $pin
+    }
+  }
+}
+dict set samples clk_engines [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *] -filter "name == clk"]
+
+# The chain stands beside the tap buffer and is legalized with the rest.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set step 20.0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {tap pins} $samples {
+    set times [lmap pin $pins { clock_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$tap eq "clk_engines"} {
+      set mean [expr {$mean + $insertion}]
+    }
+    dict set means $tap $mean
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "clock_balance.tcl: round $round, mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps"
+  set changed 0
+  dict for {tap mean} $means {
+    set buffers [expr {int(($latest - $mean) / $step + 0.5)}]
+    if {$buffers < 1} continue
+    set driver [[[$block findNet $tap] getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    $driver setDoNotTouch 0
+    $input disconnect
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $buffers} {incr index} {
+      set name ${tap}_delay_${round}_$index
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation [expr {$x - ($index + 1) * round(0.54 * $dbu)}] $y
+      $buffer setOrient [$driver getOrient]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set feed [odb::dbNet_create $block $name]
+      $feed setSigType CLOCK
+      [$buffer findITerm Y] connect $feed
+      $buffer setDoNotTouch 1
+    }
+    $input connect $feed
+    $driver setDoNotTouch 1
+    incr changed
+  }
+  if {!$changed} break
+}
+global_connect
+detailed_placement

@@ -1,0 +1,18 @@
+# fec_top clock tree settings
+
+# The trunk and the top levels of the tree are built first, and the flow's tree grows from the
+# four quarter taps, the engines' tap and the APB clock's port.
+export PRE_CTS_TCL = $(TOP_SETTINGS)/clock_trunk.tcl
+export CTS_ARGS = -clk_nets {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3 clk_engines pclk} $(TOP_CTS_ARGS)
+
+# The flow's repair after the tree would keep the port delays of the ideal clock, so the hook
+# reads the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SETTINGS)/cts_repair.tcl
+export TOP_SDC = $(TOP_ROOT)/constraints/fec_top.sdc
+export TOP_REPORT_TCL = $(TOP_SETTINGS)/report_timing.tcl
+export TOP_SETTINGS_DIR = $(TOP_SETTINGS)
+
+# repair margins, in ps
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

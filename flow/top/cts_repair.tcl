@@ -1,0 +1,22 @@
+# Repair after the clock tree
+
+# clamp flops kept again
+foreach name $::top_released {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
+
+# Constraints again, with port delays taken from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(TOP_SETTINGS_DIR)/clock_balance.tcl
+
+# setup and hold at both corners
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+set top_stage 4_top
+source $::env(TOP_REPORT_TCL)
