@@ -1,0 +1,40 @@
+# Starnberg-FEC build: reference model, testbench, flow of both levels and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/engine.mk
+include flow/top.mk
+
+.PHONY: all model cases check-model function early floorplan-check ci signoff
+
+all: engine-place top-place
+
+# reference model and protocol models
+model:
+	bash formal/run.sh
+
+cases:
+	python3 model/compile.py --cases tests/cases
+
+check-model:
+	python3 model/compile.py --check
+
+# testbench, coverage and mutants through sign-off
+function:
+	signoff lock
+	signoff run signoff/fec_top.toml --only lock,design,bench,mutants --out build/signoff/fec_top.function
+	signoff run signoff/fec_engine.toml --only lock,design,bench --out build/signoff/fec_engine.function
+
+# constraints and taps on the placed databases
+early: engine-place top-place
+	signoff run signoff/fec_engine.toml --early $(ENGINE_BUILD)/fec_engine_placed.def --out build/signoff/fec_engine.early
+	signoff run signoff/fec_top.toml --early $(TOP_BUILD)/fec_top_placed.def --out build/signoff/fec_top.early
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	signoff run signoff/fec_engine.toml
+	signoff run signoff/fec_top.toml
