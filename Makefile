@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
+include tools/xprop.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
@@ -24,7 +25,7 @@ check-model:
 # testbench, coverage and mutants through sign-off
 function:
 	signoff lock
-	signoff run signoff/fec_top.toml --only lock,design,bench,mutants --out build/signoff/fec_top.function
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
 	signoff run signoff/fec_engine.toml --only lock,design,bench --out build/signoff/fec_engine.function
 
 # constraints and taps on the placed databases

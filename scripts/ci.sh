@@ -40,13 +40,14 @@ step model python3 model/compile.py --check
 
 # testbench and mutants
 step top-function signoff_partial build/ci/top-function.log signoff/fec_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/fec_top.function
+  --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
 step engine-function signoff_partial build/ci/engine-function.log signoff/fec_engine.toml \
   --only lock,design,bench --out build/signoff/fec_engine.function
 
-# flow at full size, as far as it goes
-step engine-flow make engine-place
-step top-flow make top-place
+# flow at full size, as far as it goes: the engine through its views, which the top reads
+step engine-place make engine-place
+step engine-views make engine-views
+step top-place make top-place
 
 # constraints and taps on the placed layouts
 step engine-early signoff_partial build/ci/engine-early.log signoff/fec_engine.toml \

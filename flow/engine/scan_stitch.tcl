@@ -101,8 +101,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # port and its own logic at once. Each scan_out gets a buffer of its own next to the port.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
-  set port_drivers [signal_pins $port_net 0]
-  if {[llength [$port_net getITerms]] > 1 || ![string match BUF* [[[lindex $port_drivers 0] getInst] getMaster] getName]]} {
+  set driver [[lindex [signal_pins $port_net 0] 0] getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[llength [$port_net getITerms]] > 1 || ![string match BUF* $driver_master]} {
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$chain"]
     set output [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
     $port disconnect
