@@ -41,17 +41,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A clock trunk from the west edge along 1.4 mm puts the ingress and egress port registers 400 to 555 ps apart, against sign-off's 30 ps window, and egress misses its output window.
      - The clock runs unloaded to the spine's middle, then a balanced tree feeds stations, both ends' port registers and the engine clock pins with their insertion delay counted in.
-     - clock tree at the top (not built yet); sign-off clocks and slack at the top
+     - balanced tree at the top: port registers 23 ps from the mean at SS after routing (runs/top_route.rst); sign-off clocks at the top not run yet
    * - R7
      - high
      - During scan shift the clamp flops and the supply request flop shift pattern data, so engine scan outputs are forced to 0 in half the cycles and the supply request can drop.
      - The clamp opens while test_mode is 1, and pmu_vdds_req is the request flop ORed with test_mode. The off mode holds test_mode at 0.
-     - scan shift simulation through every chain (not built yet); clamp netlist check (not built yet)
+     - clamp netlist check (scripts/check_clamps.py, test_mode in every clamp gate); four-state clamp run; scan shift simulation through every chain not written yet
    * - R8
      - medium
      - After power-up with random flop states the reset clears the busy flags, the idle clock gates close, and the flops behind them never see the synchronous reset.
      - Every clock gate's enable is ORed with its domain's reset.
-     - gate-level simulation from random starts (sign-off gatesim); four-state run from all X through the minimum reset (not built yet)
+     - four-state run from all X through the minimum reset (tb/xprop, make xprop-reset); sign-off gatesim from random starts (engine run engine-s1 failed on a testbench reading since changed)
    * - R9
      - medium
      - MBIST rewrites bank words 80 to 255, which hold the schedule, yet the schedule stays valid. MBIST during a replay corrupts the block.
