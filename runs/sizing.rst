@@ -29,10 +29,15 @@ full-size synthesis of each level and chose the value that comes nearest those f
      -
      - synthesis trial of the same RTL at two units
    * - fec_top, own cells
-     - 
+     -
      - 39,707
      - 12,538
      - top_place5 (runs/top_place.rst)
+   * - fec_top, own cells
+     -
+     - 43,696
+     - 13,326
+     - top-route1, after the spine's reset pipeline and the engine input buffers
 
 At four units the engine synthesizes to about 36,000 cells, below the plan's 46,000, and two
 units give about 25,000. Four is the top of the accepted range and the nearest to the plan, so
