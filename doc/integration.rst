@@ -85,16 +85,18 @@ early, which eats into hold, while egress data would reach the neighbour that mu
      - Typical (TT)
      - Fast (FF)
    * - clk
+     - 1,232 ps
      - not yet measured
-     - not yet measured
-     - not yet measured
+     - 707 ps
    * - pclk
      - not yet measured
      - not yet measured
      - not yet measured
 
-The latencies are measured on the routed block with extracted parasitics, once the clock tree is
-built. Until then no figure is given, and a neighbour must not assume one.
+The clk figures come from the first routed top (run top-route1, runs/top_route.rst), timed with
+the extracted parasitics of each corner, where the port registers of both ends lay within 23 ps
+of that mean at the slow corner and 16 ps at the fast one. The block does not meet timing yet, so
+these figures will move, and the typical corner and pclk are still to be measured.
 
 Asynchronous ports
 ~~~~~~~~~~~~~~~~~~
