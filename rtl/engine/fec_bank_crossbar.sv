@@ -75,9 +75,18 @@ module fec_bank_crossbar
     end
   end
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // one requester per bank and cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         int users;
         users = 32'(test_bank[bank]) + 32'(drain_read_bank[bank]) + 32'(fetch_read_bank[bank]) + 32'(load_bank[bank]);

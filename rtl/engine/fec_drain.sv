@@ -210,8 +210,17 @@ module fec_drain
              && (read_bank_q == '0) && (data_bank_q == '0)
              && (stage_valid_q == '0);
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (!(push && count_q == (INDEX_BITS+1)'(DRAIN_WORDS) && !pop));
     end
   end

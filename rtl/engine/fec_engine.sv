@@ -368,8 +368,17 @@ module fec_engine
     end
   end
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && packet_done) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && packet_done) begin
       assert (issued_q == written_q);
     end
   end

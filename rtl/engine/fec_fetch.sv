@@ -188,8 +188,17 @@ module fec_fetch
   assign op_word = op_q;
   assign emit_seen = emit_seen_q;
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (!(op_taken && !op_valid));
       assert (!(arriving && !pop && count_q == 3'(DEPTH)));
     end

@@ -467,8 +467,17 @@ module fec_issue
     end
   end
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (grant == check_grant);
       assert (grant_count <= 5'd1);
       assert (32'(row_issue) + 32'(issue_history_q[0]) + 32'(issue_history_q[1]) + 32'(issue_history_q[2]) <= UNITS);

@@ -274,8 +274,17 @@ module fec_row_unit
     end
   end
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (!(start && read_valid_q && !read_done));
       for (int slot = 0; slot < 2; slot++) begin
         assert (!pending_q[slot] || since_issue_q[slot] < 4'(WRITEBACK_BOUND));

@@ -371,9 +371,18 @@ module fec_station
     end
   end
 
+  // Checks start after the first reset, because a random power-up state can break them before it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A word that finds the buffer full would be lost.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(word_valid_q && count == COUNT_BITS'(FIFO_DEPTH) && !pop));
     end
   end
