@@ -103,9 +103,8 @@ Asynchronous ports
 
 rst_n, presetn and pmu_vdds_ack have no timing relation to any clock. Each enters two-flop
 synchronizers, and the block bounds its inner wire to them by one period of the clock that takes
-it (709 ps for rst_n and pmu_vdds_ack, 5 ns for presetn). rst_n is taken at the west end, in each
-station and at the east end, and the bound keeps every one of those synchronizers within a cycle
-of the others. The minimum length of each reset is given in the interface specification.
+it (709 ps for rst_n and pmu_vdds_ack, 5 ns for presetn). rst_n is taken by one synchronizer at the west
+end, which passes the reset along the spine one station a cycle. The minimum length of each reset is given in the interface specification.
 
 pmu_vdds_req leaves the block within 709 ps of the edge that sets the request flop, and the power
 controller samples it without a clock. During test it is held at 1 by test_mode.

@@ -58,6 +58,16 @@ on its typical-only view and are estimates.
      - 0
      - 26,851 core
      - engine_signoff.rst
+   * - engine-s2
+     - engine
+     - routed, GDS, whole sign-off
+     - -32.7
+     - -223
+     - met
+     - not recorded
+     - 0
+     - 26,851 core
+     - engine_signoff.rst
    * - top_place1 to top_place5
      - top
      - placement
@@ -68,6 +78,16 @@ on its typical-only view and are estimates.
      -
      - 259,200 die
      - top_place.rst
+   * - top-route1, placement
+     - top
+     - placement, after the RTL timing fixes
+     - -30.8
+     - -56
+     - +13.3
+     -
+     -
+     - 259,200 die
+     - top_route.rst
    * - top-cts7
      - top
      - clock tree
@@ -84,7 +104,7 @@ on its typical-only view and are estimates.
      - -56.6
      -
      - -123.1
-     - 2 tracks
+     - 0
      - 0
      - 259,200 die
      - top_route.rst

@@ -49,3 +49,25 @@ own state, which trails the sequencer, and the testbench reads it so. Gate-level
 coverage and mutants failed only because every run must pass first. The scan output without a
 buffer was a chain that ended on a flop driving its own logic and the port; the stitching script
 now puts a buffer beside every scan_out port. Neither fix has been through a whole run yet.
+
+Run engine-s2
+-------------
+
+The second whole run read the engine as rebuilt with the scan_out buffers and with the
+testbench of the top as it stands. The testbench, coverage (97.3% of lines), the scan_out port
+buffer, drc, lvs, routing, ir (0.281%) and power (49.0 mW, an estimate) pass, and the goal of
+125 row operations per 1,000 cycles per unit is met (190). Three checks fail:
+
+.. code-block:: text
+
+   FAIL  slack     setup/func/SS: -0.032706 ns, g_bank[1].u_bank.u_macro/rd_out[64] to
+                   g_unit[0].u_unit.write_q[64]$_DFF_P_/D; 39 of 14468 endpoints miss, by 0.2232 ns in all
+   FAIL  gatesim   fails from seed2: fec_station.sv:377: Assertion failed (before the first reset)
+   FAIL  mutants   all: 25 of 30 caught (at least 85%); control: 13 of 20 caught (at least 70%)
+
+The rebuilt layout lost 33 ps on the read path from the banks into the units, which had passed
+by 0.2 ps in engine-s1. That path is the plan's SRAM read stage, and the spare seventh cycle of
+the write-back bound is kept for one register there; it is not added yet. The assertions now
+arm on the first reset, and the workload run from seed 2 passes on the synthesized netlist, but
+the whole gatesim check has not been rerun. The engine-level mutants, drawn from the engine's
+modules alone, leave more survivors than the top's draw, and have not been answered with tests.
