@@ -18,13 +18,13 @@ answered with better tests:
    survivor 23 (all): rtl/common/fec_or_cell.sv:8: test_mode stuck at 1 at a clock gate's OR input
    survivor 101 (control): rtl/engine/fec_bank_crossbar.sv:59: a bank's read select stuck at 1 in its clock-gate enable
 
-What each shows. Bit 11 of the operation count only matters for schedules over 2,048 operations
+Our reading of each, from the RTL and not yet confirmed by a test: bit 11 of the operation count only matters for schedules over 2,048 operations
 whose count the replay reaches before END, and the workload's schedule ends on its count.
 The MBIST write stuck at 1 turns every read of the March test into a write of the same word,
 which the test then never compares, so MBIST does not catch a stuck write enable. Bit 3 of the
 header type is only 1 in packets of an unknown type above 7, which the dispatch run sends only
 with type 0 and 4 to 15 drawn at random. A clock gate whose test input is stuck open, and a bank
-clock that runs when idle, change power and not function, which no functional test can see.
+clock that runs when idle, change power and not function, which a functional test cannot see.
 
 At the engine level (run engine-s2) the draw from the engine's modules alone caught 25 of 30
 and 13 of 20 in control logic, one short of each bar; this is listed in signoff/pending.
