@@ -48,6 +48,26 @@ on its typical-only view and are estimates.
      -
      - 26,851 core
      - engine_congestion.rst
+   * - engine-r2
+     - engine
+     - routed, final report
+     - -3.1
+     -
+     - +8.2
+     - 39 tracks before detailed routing
+     - 0
+     - 26,851 core
+     - engine_route.rst
+   * - engine-r3
+     - engine
+     - routed, newer RTL with scan_out buffers
+     - -47.0
+     -
+     -
+     - 223 tracks
+     -
+     - 26,851 core
+     - engine_route.rst
    * - engine-s1
      - engine
      - routed, GDS, whole sign-off
