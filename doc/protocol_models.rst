@@ -11,9 +11,9 @@ Two Murphi models check the ordering rules of the encoder before the RTL of the 
      - Rules fired
      - Time (2 threads)
    * - issue.m
-     - 1,473,910
-     - 5,733,105
-     - 48 s
+     - 2,578,289
+     - 9,535,063
+     - 85 s
    * - messages.m
      - 903,067
      - 3,287,907
@@ -24,7 +24,7 @@ Faults found
 
 Both models found a fault in the ordering rules as the plan first stated them. Both fixes are now in the models and both models pass.
 
-**Producer issued in the entry cycle.** The plan compares an entering operation with the in-flight table, which holds the operations issued in earlier cycles, and loads countdowns only into entries already in the window. An operation that enters in the same cycle as its producer issues is covered by neither. In the shortest trace, ``XOR r0 ^= r1`` enters in cycle 0 and issues in cycle 1. ``XOR r2 ^= r0`` enters in cycle 1, issues in cycle 2 with a zero countdown and reads row 0 low in cycle 3, three cycles before the producer writes it in cycle 6. We fixed it by comparing the entering operation with the operation issued in the same cycle as well, which then counts as a full countdown of 5. An alternative with the same effect would make an entry eligible one cycle after it is written and let it compare with the in-flight table in that cycle.
+**Producer issued in the entry cycle.** The plan compares an entering operation with the in-flight table, which holds the operations issued in earlier cycles, and loads countdowns only into entries already in the window. An operation that enters in the same cycle as its producer issues is covered by neither. In the shortest trace, ``XOR r0 ^= r1`` enters in cycle 0 and issues in cycle 1. ``XOR r2 ^= r0`` enters in cycle 1, issues in cycle 2 with a zero countdown and reads row 0 low in cycle 3, before the producer writes it in cycle 7. We fixed it by comparing the entering operation with the operation issued in the same cycle as well, which then counts as a full countdown of 6. An alternative with the same effect would make an entry eligible one cycle after it is written and let it compare with the in-flight table in that cycle.
 
 **Request dropped before the clamps close.** The clamp flops sit in the spine stations, so a clamp command from the west end reaches station e after e+1 cycles. If the sequencer drops ``pmu_vdds_req`` in the same step in which it commands the clamps on, the power controller can start switching VDDS while the far stations are still open. We fixed it by holding the request until the clamp command has passed the last station. The DOWN_CLAMP state of ``doc/interface.rst`` waits 32 cycles, which covers the six stations. A wait that is one step short still fails.
 
@@ -33,8 +33,8 @@ What the writer had to decide
 
 The issue model needed these decisions, which the RTL must follow:
 
-* A dependant's countdown is 5 when its producer issues, so it reaches zero in the cycle of the producer's last write and the dependant's first read comes a cycle later. A countdown is loaded only for a read after a write. Because every writing operation also reads its destination, this includes a write after a write.
-* A write after a read and the order between EMITs only keep the younger entry from issuing first, and they load no countdown. The older reader's last read (cycle 4) always comes before the younger writer's first write (cycle 5 after a later issue).
+* A dependant's countdown is 6 when its producer issues, so it reaches zero in the cycle of the producer's last write and the dependant's first read comes a cycle later. A countdown is loaded only for a read after a write. Because every writing operation also reads its destination, this includes a write after a write.
+* A write after a read and the order between EMITs only keep the younger entry from issuing first, and they load no countdown. The older reader's last read (cycle 4) always comes before the younger writer's first write (cycle 6 after a later issue).
 * An EMIT is in the dependency matrix but not in the in-flight compare, because it writes nothing. It takes no row-operation unit.
 * The dependency row of an entering operation is computed against the entries that stay in the window after this cycle's issue. Fetch writes an entry only if the window had a free place at the start of the cycle.
 * The drain credit counts two words from an EMIT's issue and gives one back as each word leaves the output port. The model's drain buffer holds four words.

@@ -11,7 +11,7 @@ const
   BANKS: 4;
   OPS: 4;
   DRAIN_WORDS: 4;
-  LAST_SLOT: 6;
+  LAST_SLOT: 7;
   WRITEBACK_BOUND: 7;
   UNIT_INTERVAL: 4;
 
@@ -92,7 +92,7 @@ begin
     return op.kind = XOR;
   case 3, 4:
     return true;
-  case 5, 6:
+  case 6, 7:
     return op.kind != EMIT;
   else
     return false;
@@ -106,7 +106,7 @@ begin
     return low_bank(op.src);
   case 2:
     return high_bank(op.src);
-  case 3, 5:
+  case 3, 6:
     return low_bank(op.dst);
   else
     return high_bank(op.dst);
@@ -232,10 +232,10 @@ begin
             assert row_low[op.dst] = op.dst_version "dst low read sees the wrong version";
           case 4:
             assert row_high[op.dst] = op.dst_version "dst high read sees the wrong version";
-          case 5:
+          case 6:
             assert age <= WRITEBACK_BOUND "write-back later than the bound";
             row_low[op.dst] := op.seq;
-          case 6:
+          case 7:
             assert age <= WRITEBACK_BOUND "write-back later than the bound";
             row_high[op.dst] := op.seq;
           end;

@@ -17,7 +17,8 @@ EMIT_INTERVAL = 2
 
 # bank slots of one operation, as (cycle after issue, half, which row)
 READ_SLOTS = ((1, 0, "src"), (2, 1, "src"))
-WRITE_SLOTS = ((3, 0, "dst"), (4, 1, "dst"), (5, 0, "dst"), (6, 1, "dst"))
+LAST_WRITE = package.get("LAST_WRITE")
+WRITE_SLOTS = ((3, 0, "dst"), (4, 1, "dst"), (LAST_WRITE - 1, 0, "dst"), (LAST_WRITE, 1, "dst"))
 EMIT_SLOTS = ((3, 0, "dst"), (4, 1, "dst"))
 
 

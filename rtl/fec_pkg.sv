@@ -30,7 +30,7 @@ package fec_pkg;
 
   // row-operation timing
   localparam int WRITEBACK_BOUND = 7;
-  localparam int LAST_WRITE = 6;
+  localparam int LAST_WRITE = 7;
   localparam int ISSUE_INTERVAL = 4;
 
   // GF(256) field polynomial x^8+x^4+x^3+x^2+1

@@ -3,10 +3,11 @@
 // An operation spends four cycles in the read context, which addresses the A
 // half-rows (src, or dst for SCALE) and then the dst half-rows, and two cycles
 // in the write context, which writes dst low and high. Each A half is scaled
-// in the GF lanes while the next word is read, and the matching dst half is
-// added to the product as it arrives, so the write crossbar starts at a
-// register. At issue we get only the A row's bank pair and word, and the rest
-// of the operation a cycle later.
+// in the GF lanes while the next word is read. Every word read from the banks
+// is registered before it is used, so the dst half is added to its product a
+// cycle after it arrives and the write crossbar starts at a register. At issue
+// we get only the A row's bank pair and word, and the rest of the operation a
+// cycle later.
 module fec_row_unit
   import fec_pkg::*;
 (
@@ -71,9 +72,11 @@ module fec_row_unit
   logic                      read_done;
 
   // write context, phase 0 writes dst low and phase 1 dst high
+  logic                      write_start_q;
   logic                      write_valid_q;
   logic                      write_phase_q;
   logic [ROW_BITS-1:0]       w_row_q;
+  logic                      w_keep_dst_q;
 
   assign read_done = read_valid_q && (read_phase_q == 2'd3);
 
@@ -113,11 +116,21 @@ module fec_row_unit
     end
   end
 
+  // The dst words wait a cycle in the read register, so the write context
+  // starts a cycle after the last read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_start_q <= 1'b0;
+    end else begin
+      write_start_q <= read_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid_q <= 1'b0;
       write_phase_q <= 1'b0;
-    end else if (read_done) begin
+    end else if (write_start_q) begin
       write_valid_q <= 1'b1;
       write_phase_q <= 1'b0;
     end else if (write_valid_q) begin
@@ -129,6 +142,7 @@ module fec_row_unit
   always_ff @(posedge clk) begin
     if (read_done) begin
       w_row_q <= d_row_q;
+      w_keep_dst_q <= keep_dst_q;
     end
   end
 
@@ -169,8 +183,8 @@ module fec_row_unit
     if (rst) begin
       write_bank_q <= '0;
       last_write_q <= 1'b0;
-    end else if (read_done) begin
-      write_bank_q <= bank_of(d_row_q[1:0], 1'b0);
+    end else if (write_start_q) begin
+      write_bank_q <= bank_of(w_row_q[1:0], 1'b0);
       last_write_q <= 1'b0;
     end else if (write_valid_q && !write_phase_q) begin
       write_bank_q <= bank_of(w_row_q[1:0], 1'b1);
@@ -182,11 +196,7 @@ module fec_row_unit
   end
 
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      write_addr_q <= word_of(d_row_q);
-    end else begin
-      write_addr_q <= word_of(w_row_q);
-    end
+    write_addr_q <= word_of(w_row_q);
   end
 
   assign read_bank = read_bank_q;
@@ -194,7 +204,7 @@ module fec_row_unit
   assign write_bank = write_bank_q;
   assign write_addr = write_addr_q;
   assign last_write = last_write_q;
-  assign busy = read_valid_q || write_valid_q;
+  assign busy = read_valid_q || write_start_q || write_valid_q;
 
   // datapath, clocked only while an operation is in the unit
   logic data_clk;
@@ -211,6 +221,7 @@ module fec_row_unit
   logic [WORD_BITS-1:0] read_q;
   logic [WORD_BITS-1:0] product;
   logic [WORD_BITS-1:0] product_q;
+  logic [WORD_BITS-1:0] product_delay_q;
   logic [WORD_BITS-1:0] write_q;
 
   always_comb begin
@@ -234,12 +245,13 @@ module fec_row_unit
     end
   end
 
-  // The dst words arrive while the products of their A words are in
-  // product_q, and the read context still holds the operation's SCALE flag.
+  // A dst word stands in read_q while the product of its A word stands in
+  // product_delay_q.
   always_ff @(posedge data_clk) begin
     read_q <= read_word;
     product_q <= product;
-    write_q <= (read_word & {WORD_BITS{keep_dst_q}}) ^ product_q;
+    product_delay_q <= product_q;
+    write_q <= (read_q & {WORD_BITS{w_keep_dst_q}}) ^ product_delay_q;
   end
 
   assign write_data = write_q;
