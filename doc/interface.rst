@@ -446,7 +446,7 @@ Every flip-flop is on one of 28 scan chains, shifted at 100 MHz on clk with scan
 Engine partition
 ----------------
 
-Each engine (fec_engine) is a hardened block on the switched supply VDDS. All of its ports lie on its south edge, and every one of them is registered just inside it, so that half the period is left on each side. The one exception is out_ready, which enables the engine's output register in the same cycle, as valid/ready requires of a sender. It must still arrive within the first half of the period.
+Each engine (fec_engine) is a hardened block on the switched supply VDDS. All of its ports lie on its south edge, and every one of them is registered just inside it, so that half the period is left on each side. The one exception is out_ready, which enables the engine's output register in the same cycle, as valid/ready requires of a sender. The station drives it straight from its ready register below the engine, so it must arrive within 250 ps of the mean clock arrival, and the engine takes the rest of the period.
 
 .. list-table::
    :header-rows: 1
