@@ -11,8 +11,9 @@ import sys
 TARGETS = {
     "engine": {
         "utilization": 0.63,
-        # Placement adds port, repair and tie buffers to the outline's cells.
-        "placed_utilization_margin": 0.05,
+        # The outline allows for the buffers that placement adds, so the placed engine must
+        # round to the target.
+        "placed_utilization_margin": 0.005,
         "keepout_um": 1.0,
         "macro": "fakeram_256x128",
         "macro_count": 8,
@@ -133,10 +134,11 @@ def check_utilization(check, target, settings, design, sizes):
     check.expect(abs(settings["utilization"] - target["utilization"]) <= 0.005,
                  f"outline sized at {100 * settings['utilization']:.1f}% utilization "
                  f"(target {100 * target['utilization']:.0f}%)")
+    floor = target["utilization"] - target["placed_utilization_margin"]
     ceiling = target["utilization"] + target["placed_utilization_margin"]
-    check.expect(target["utilization"] - 0.01 <= placed <= ceiling,
-                 f"placed utilization {100 * placed:.1f}% within "
-                 f"{100 * target['utilization'] - 1:.0f}% to {100 * ceiling:.0f}%")
+    check.expect(floor <= placed < ceiling,
+                 f"placed utilization {100 * placed:.2f}% within "
+                 f"{100 * floor:.1f}% to {100 * ceiling:.1f}%")
     check.expect(all(component["placed"] for component in design["components"].values()),
                  "every instance is placed")
 

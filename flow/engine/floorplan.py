@@ -32,6 +32,11 @@ SCAN_SWAP_GROWTH = {
     "DFFHQNx3_ASAP7_75t": 0.3937 - 0.3208,
 }
 
+# Placement adds port, repair and tie buffers to the synthesized cells. On the placed engine of
+# run engine-s2 they came to 5.8% of the synthesized cell area (64.1% placed against 63.0%
+# sized), so the outline makes room for them and the placed engine stands at 63%.
+PLACEMENT_GROWTH = 0.058
+
 # The core keeps four rows clear at each edge, so that port wires and buffers stay off the
 # die's boundary.
 CORE_MARGIN_X = 20 * SITE_WIDTH
@@ -184,16 +189,17 @@ def main():
     # 25 um in each row, counted from a first guess of the width.
     macro_area = BANKS * macro_width * macro_height
     scan_growth = sum(SCAN_SWAP_GROWTH[stem] * count for stem, count in flops.items())
+    placement_growth = PLACEMENT_GROWTH * cell_area
     die_height = DIE_HEIGHT
     core_y0 = CORE_MARGIN_Y
     rows = int(snap_down(die_height - 2 * CORE_MARGIN_Y, ROW_HEIGHT) / ROW_HEIGHT + 0.5)
     core_height = rows * ROW_HEIGHT
     core_y1 = core_y0 + core_height
-    core_width = (cell_area + scan_growth + macro_area) / TARGET_UTILIZATION / core_height
+    core_width = (cell_area + scan_growth + placement_growth + macro_area) / TARGET_UTILIZATION / core_height
     taps = 0
     for _ in range(3):
         taps = rows * (2 + math.floor(core_width / TAP_DISTANCE))
-        needed = cell_area + scan_growth + taps * TAP_AREA + macro_area
+        needed = cell_area + scan_growth + placement_growth + taps * TAP_AREA + macro_area
         core_width = snap_up(needed / TARGET_UTILIZATION / core_height, 8 * SITE_WIDTH)
     core_x0 = CORE_MARGIN_X
     core_x1 = core_x0 + core_width
@@ -269,6 +275,7 @@ def main():
         "target_utilization": TARGET_UTILIZATION,
         "cell_area_um2": round(cell_area, 3),
         "scan_growth_um2": round(scan_growth, 3),
+        "placement_growth_um2": round(placement_growth, 3),
         "taps": taps,
         "macro_area_um2": round(macro_area, 3),
         "die": [0, 0, round(die_width, 3), die_height],
@@ -283,7 +290,8 @@ def main():
         "pin_layer": PIN_LAYER,
     }
     (out / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
-    print(f"floorplan: cells {cell_area:.1f} um2 + scan {scan_growth:.1f} + taps {taps} + "
+    print(f"floorplan: cells {cell_area:.1f} um2 + scan {scan_growth:.1f} + "
+          f"placement {placement_growth:.1f} + taps {taps} + "
           f"banks {macro_area:.1f} over core {core_width:.3f} x {core_height:.3f} um "
           f"= {100 * utilization:.1f}%, channels {channel:.2f} um")
 
