@@ -46,9 +46,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.85 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# port environment, as for the ports of fec_top
+# port environment
+# Each output drives the top's wire to its clamp in the station below the engine, up to about
+# 100 um (20 fF) in the top's layout.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 20 [all_outputs]
 
 # port budgets
 # Every port is registered just inside the engine and just outside it in the top's spine
