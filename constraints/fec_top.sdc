@@ -103,11 +103,26 @@ set_output_delay {*}$apb_outside -max 2500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # scan ports
-# The tester drives the chains on the core clock's port, a quarter of the shift period from the edge.
-set_input_delay {*}$core_outside -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# The tester drives the chains a quarter of the shift period from the edge. The layout stitches
+# the APB flops into the last chain, on pclk alone, so its two ports count from pclk and the
+# others from the core clock.
+set apb_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set apb_scan_in [get_ports [format {scan_in[%d]} $apb_chain]]
+set apb_scan_out [get_ports [format {scan_out[%d]} $apb_chain]]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_in [get_ports [format {scan_in[%d]} $chain]]
+  lappend core_scan_out [get_ports [format {scan_out[%d]} $chain]]
+}
+set_input_delay {*}$core_outside -max 2500 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 2500 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 2500 $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max 2500 $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 if {$mode ne "shift"} {
   # The chains move only at the 10 ns shift clock and stand still otherwise, so scan_in gets
   # 14 cycles of 709 ps for setup along the spine, and keeps its hold check.
@@ -126,23 +141,28 @@ if {$mode eq "flow"} {
   # mode, so the flow gives them 14 cycles of 709 ps for setup and keeps their hold check.
   set_multicycle_path -setup 14 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 13 -from [get_ports {scan_en test_mode}]
+  # The APB flops see the same two ports, which are timed against clk. They change only while
+  # the tester holds both clocks at the shift waveform, so they have no path to pclk here.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
 
 # pclk and clk
-# Shift drives both clock ports with one tester waveform, so the two are timed together there.
-if {$mode ne "shift"} {
-  # The APB bridge hands an access over by a four-phase request and acknowledge with held data.
-  # The request, the held address, write flag and data cross to clk, and the acknowledge, held
-  # read data and error cross back. Each path is bounded by one core period, well inside the two
-  # destination cycles of the synchronizer that releases the held data.
-  set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-  # Synchronizer and held-data paths have no hold relation between the two clocks.
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-  # Acknowledge, read data and error back to pclk, bounded as above.
-  set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-  # No hold relation between the two clocks, as above.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-}
+# Shift drives both clock ports with one tester waveform, but no chain crosses between the two
+# trees, because the APB flops have a chain of their own. Every path between the clocks is then
+# a functional one, which the scan flops ignore while scan_en is high, so the bounds below hold
+# in every mode.
+
+# The APB bridge hands an access over by a four-phase request and acknowledge with held data.
+# The request, the held address, write flag and data cross to clk, and the acknowledge, held
+# read data and error cross back. Each path is bounded by one core period, well inside the two
+# destination cycles of the synchronizer that releases the held data.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Synchronizer and held-data paths have no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Acknowledge, read data and error back to pclk, bounded as above.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold relation between the two clocks, as above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # power handshake
 # pmu_vdds_ack comes from the power controller without a clock and enters a two-flop

@@ -106,7 +106,8 @@ TOP_CLAMP_CHECK = python3 scripts/check_clamps.py $(TOP_BUILD)/$(1).v $(addprefi
 
 # floorplan
 TOP_FLOORPLAN_INPUTS := $(wildcard flow/top/config.mk flow/top/floorplan.py flow/top/pins.tcl \
-  flow/top/pre_floorplan.tcl flow/top/clamps.tcl flow/top/macros.tcl tools/top.mk tools/top_floorplan.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/write_def.tcl flow/top/picture.tcl)
+  flow/top/pre_floorplan.tcl flow/top/clamps.tcl flow/top/macros.tcl tools/top.mk tools/top_floorplan.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/write_def.tcl flow/top/picture.tcl \
+  flow/top/scan_swap.tcl)
 TOP_FLOORPLAN_HASH := $(call stage_hash,$(TOP_FLOORPLAN_INPUTS) $(TOP_ENGINE_FAST_LIB),$(TOP_SYNTH_HASH) $(TOP_DONT_USE))
 
 .PHONY: top-floorplan
@@ -120,7 +121,7 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp \
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_LAYOUT) do-1_synth do-floorplan
-	grep -h "clamps.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/2_1_floorplan.log
+	grep -h "clamps.tcl:\|scan_swap.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/2_1_floorplan.log
 	$(call TOP_DEF,2_floorplan,fec_top_floorplan.def)
 	$(call TOP_PICTURE,fec_top_floorplan.def,fec_top_floorplan.png,0)
 	$(call TOP_PICTURE,fec_top_floorplan.def,fec_top_grid.png,1)
@@ -128,7 +129,7 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp \
 
 # placement
 TOP_PLACE_INPUTS := $(wildcard flow/top/place.mk flow/top/place_timing.tcl tools/hooks/triage.tcl \
-  scripts/check_clamps.py)
+  scripts/check_clamps.py flow/top/scan_stitch.tcl)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 
 .PHONY: top-place
@@ -138,6 +139,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
     $(call stage_stale,$(TOP_PLACE_HASH),$(TOP_BUILD)/place.stamp,$(TOP_BUILD)/fec_top_placed.def)
 	rm -f $@ $(TOP_RESULTS)/3_* $(TOP_BUILD)/fec_top_placed.*
 	$(TOP_LAYOUT) do-place
+	grep -h "scan_stitch.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/3_3_place_gp.log
 	head -6 $(TOP_REPORTS)/3_top_timing.rpt
 	$(call TOP_DEF,3_place,fec_top_placed.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_placed.v)
 	$(call TOP_PICTURE,fec_top_placed.def,fec_top_placed.png,0)

@@ -36,6 +36,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_SETTINGS)/regions.tcl
 export PDN_TCL = $(TOP_SETTINGS)/pdn.tcl
 
+# scan
+# Flops become scan flops after the floorplan, and the top's own chains are stitched by location
+# after global placement.
+export POST_FLOORPLAN_TCL = $(TOP_SETTINGS)/scan_swap.tcl
+
 # routing layers
 # The top routes signals up to M7. M8 and M9 carry the three supply grids only.
 export MIN_ROUTING_LAYER = M2

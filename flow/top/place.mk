@@ -6,6 +6,7 @@
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_SETTINGS)/scan_stitch.tcl
 
 # timing at placement
 export POST_DETAIL_PLACE_TCL = $(TOP_SETTINGS)/place_timing.tcl
