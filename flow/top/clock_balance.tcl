@@ -40,18 +40,27 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
-dict set samples clk_engines [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *] -filter "name == clk"]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *] -filter "name == clk"] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set net [[[$inst findITerm clk] getNet] getName]
+  foreach tap {clk_engines_west clk_engines_east} {
+    if {[string match *$tap $net]} {
+      dict lappend samples $tap $pin
+    }
+  }
+}
 
 # The chain stands beside the tap buffer and is legalized with the rest.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set step 20.0
+# One buffer adds about 30 ps at the slow corner (29 to 33 ps in run top-s1).
+set step 30.0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set means {}
   dict for {tap pins} $samples {
     set times [lmap pin $pins { clock_arrival $pin }]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$tap eq "clk_engines"} {
+    if {[string match clk_engines* $tap]} {
       set mean [expr {$mean + $insertion}]
     }
     dict set means $tap $mean
@@ -75,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
       $buffer setOrient [$driver getOrient]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $feed
-      set feed [odb::dbNet_create $block $name]
+      set feed [odb::dbNet_create $block ${name}_net]
       $feed setSigType CLOCK
       [$buffer findITerm Y] connect $feed
       $buffer setDoNotTouch 1
