@@ -67,7 +67,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # out_ready enables the output register in its own cycle, as valid/ready asks of a sender, so it
 # is the one input that meets logic before a register. The station drives it straight from its
 # ready register below the engine, so the top's side takes 250 ps and the engine the rest.
-set_input_delay {*}$outside -max 250 [get_ports out_ready]
+if {$mode ne "shift"} {
+  set_input_delay {*}$outside -max 250 [get_ports out_ready]
+}
 
 # test controls in the flow
 if {$mode eq "flow"} {

@@ -17,8 +17,16 @@ sdc = ["constraints/fec_engine.sdc"]
 name = "shift"
 sdc = ["constraints/fec_engine.sdc"]
 
-# Every engine port is registered inside the engine and in the top's spine station, so each
-# side of the boundary has half the period.
+# out_ready enables the drain's output register in its own cycle, so it alone meets logic before
+# a register. The station drives it from its ready register below the engine, which leaves the
+# engine all but 250 ps.
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+# Every other engine port is registered inside the engine and in the top's spine station, so
+# each side of the boundary has half the period.
 [[timing.port]]
 name = "*"
 modes = ["func"]
