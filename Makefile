@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
 include tools/xprop.mk
+include tools/checks.mk
+include tools/eqcheck.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
@@ -32,6 +34,12 @@ function:
 early: engine-place top-place
 	signoff run signoff/fec_engine.toml --early $(ENGINE_BUILD)/fec_engine_placed.def --out build/signoff/fec_engine.early
 	signoff run signoff/fec_top.toml --early $(TOP_BUILD)/fec_top_placed.def --out build/signoff/fec_top.early
+
+# checks of the final layouts, and their equivalence with the RTL
+.PHONY: flow-check eqcheck
+flow-check: engine-flow-check top-flow-check
+
+eqcheck: engine-eqcheck top-eqcheck
 
 ci:
 	bash scripts/ci.sh

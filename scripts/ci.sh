@@ -6,20 +6,40 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+summary=()
 
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
+  local result
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
+    result=passed
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
+    result=FAILED
   fi
+  echo "=== $name: $result in $((SECONDS - start)) s"
+  summary+=("$(printf '%-18s %6d s  %s' "$name" $((SECONDS - start)) "$result")")
+}
+
+# A step whose input comes from a failed step is not run, and fails too.
+ready() {
+  local name=$1
+  local needed
+  shift
+  for needed in "$@"; do
+    if [[ " ${failures[*]-} " == *" $needed "* ]]; then
+      echo "=== $name: FAILED, not run because $needed failed"
+      failed=$((failed + 1))
+      failures+=("$name")
+      summary+=("$(printf '%-18s %6s    not run, %s failed' "$name" - "$needed")")
+      return 1
+    fi
+  done
 }
 
 # The verdict must be one that signoff gives for a partial run with nothing failing.
@@ -33,28 +53,44 @@ signoff_partial() {
 }
 
 mkdir -p build/ci
+start=$SECONDS
 
 # specification and model
 step lock signoff lock
 step model python3 model/compile.py --check
 
-# testbench and mutants
+# testbench, coverage and mutants
 step top-function signoff_partial build/ci/top-function.log signoff/fec_top.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
 step engine-function signoff_partial build/ci/engine-function.log signoff/fec_engine.toml \
-  --only lock,design,bench --out build/signoff/fec_engine.function
+  --only lock,design,bench,coverage --out build/signoff/fec_engine.function
 
-# flow at full size, as far as it goes: the engine through its views, which the top reads
-step engine-place make engine-place
-step engine-views make engine-views
-step top-place make top-place
+# engine at full size through routing, its checks and the views that the top reads
+step engine-floorplan make engine-floorplan
+ready engine-place engine-floorplan && step engine-place make engine-place
+ready engine-early engine-place && step engine-early signoff_partial build/ci/engine-early.log \
+  signoff/fec_engine.toml --early build/fec_engine/fec_engine_placed.def --out build/signoff/fec_engine.early
+ready engine-cts engine-place && step engine-cts make engine-cts
+ready engine-route engine-cts && step engine-route make engine-route
+ready engine-final engine-route && step engine-final make engine-final
+ready engine-views engine-final && step engine-views make engine-views
+ready engine-flow-check engine-final && step engine-flow-check make engine-flow-check
+ready engine-eqcheck engine-final && step engine-eqcheck make engine-eqcheck
 
-# constraints and taps on the placed layouts
-step engine-early signoff_partial build/ci/engine-early.log signoff/fec_engine.toml \
-  --early build/fec_engine/fec_engine_placed.def --out build/signoff/fec_engine.early
-step top-early signoff_partial build/ci/top-early.log signoff/fec_top.toml \
-  --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
+# top at full size on the engine's views, through routing, and its checks
+ready top-floorplan engine-views && step top-floorplan make top-floorplan
+ready top-place top-floorplan && step top-place make top-place
+ready top-early top-place && step top-early signoff_partial build/ci/top-early.log \
+  signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
+ready top-cts top-place && step top-cts make top-cts
+ready top-route top-cts && step top-route make top-route
+ready top-final top-route && step top-final make top-final
+ready top-flow-check top-final && step top-flow-check make top-flow-check
+ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
 
+echo "=== steps"
+printf '%s\n' "${summary[@]}"
+echo "total: $((SECONDS - start)) s"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
