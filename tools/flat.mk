@@ -1,0 +1,62 @@
+# Flat timing of fec_top with its engines, and the SLVT share of both levels
+# Include after tools/tools.mk.
+
+LAYPNR ?= laypnr
+FLAT_BUILD := build/flat_timing
+FLAT_TIMEOUT := 1800
+
+# Flat timing shares the machine with the sign-off runs, so it takes two threads and one corner
+# at a time.
+FLAT_THREADS := 2
+
+# sign-off outputs of each level
+FLAT_TOP ?= build/signoff/fec_top
+FLAT_ENGINE ?= build/signoff/fec_engine
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE)/layout/final.v
+FLAT_TOP_DEF ?= $(FLAT_TOP)/layout/final.def
+FLAT_ENGINE_DEF ?= $(FLAT_ENGINE)/layout/final.def
+
+# The flow's own results hold one SPEF for every corner. FLAT_TOP_SPEF and FLAT_ENGINE_SPEF name
+# such a file in place of OUT/parasitics/CORNER.spef.
+flat_spef = $(or $(2),$(1)/parasitics/$(3).spef)
+
+# Every threshold flavour is read, so that a netlist with SLVT cells still links.
+FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(foreach vt,RVT LVT SLVT, \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(FLAT_LIB_DIR)/fakeram_256x128.lib
+
+# One session for each corner. It passes only with exit 0 and its PASS line, so that a crash or a
+# time-out fails too.
+flat_log = $(FLAT_BUILD)/$(1)/flat_timing.log
+flat_run = { mkdir -p $(FLAT_BUILD)/$(1); \
+  FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" FLAT_MODES="func off shift" FLAT_OUT=$(FLAT_BUILD)/$(1) \
+  FLAT_LIBS="$(strip $(call flat_libs,$(1)))" FLAT_SDC=constraints/fec_top.sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(FLAT_TOP_SPEF),$(1)) \
+  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(call flat_spef,$(FLAT_ENGINE),$(FLAT_ENGINE_SPEF),$(1)) \
+  timeout $(FLAT_TIMEOUT) $(LAYPNR) -threads $(FLAT_THREADS) -exit -no_init scripts/flat_timing.tcl \
+    > $(call flat_log,$(1)) 2>&1; \
+  code=$$?; \
+  grep -E '^(flat timing|  )' $(call flat_log,$(1)); \
+  grep -q '^flat timing $(1): ' $(call flat_log,$(1)) || { echo "flat timing $(1): no verdict, exit $$code"; tail -5 $(call flat_log,$(1)); }; \
+  [ $$code -eq 0 ] && grep -qx 'flat timing $(1): PASS' $(call flat_log,$(1)); }
+
+.PHONY: flat-timing vt-share
+
+# Setup at the slow corner, hold at both.
+flat-timing:
+	@status=0; \
+	$(call flat_run,SS,setup hold) || status=1; \
+	$(call flat_run,FF,hold) || status=1; \
+	exit $$status
+
+vt-share:
+	@mkdir -p $(FLAT_BUILD)
+	@python3 scripts/check_vt_share.py --engine-netlist $(FLAT_ENGINE_NETLIST) --engine-def $(FLAT_ENGINE_DEF) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --top-def $(FLAT_TOP_DEF) > $(FLAT_BUILD)/vt_share.txt; \
+	code=$$?; cat $(FLAT_BUILD)/vt_share.txt; exit $$code

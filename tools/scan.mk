@@ -1,0 +1,68 @@
+# Scan shift simulation of the final netlists of both levels in the simulator
+# Include after tools/tools.mk, or run alone with make -f tools/scan.mk.
+
+POPPY ?= poppy
+SCAN_BUILD := build/scan_shift
+SCAN_TIMEOUT := 900
+SCAN_THREADS := 2
+
+SCAN_ENGINE_NETLIST ?= build/fec_engine/flow/results/asap7/fec_engine/base/6_final.v
+SCAN_TOP_NETLIST ?= build/fec_top/fec_top_final.v
+
+# library cells
+# The Liberty gives the trace its pin directions and functions. The corner does not matter.
+SCAN_ASAP7 := $(FLOW_HOME)/platforms/asap7
+SCAN_LIBS := $(foreach vt,RVT LVT, \
+  $(SCAN_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SCAN_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(SCAN_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SCAN_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SCAN_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(SCAN_ASAP7)/lib/NLDM/fakeram_256x128.lib
+
+SCAN_PREPARE = python3 scripts/scan_shift.py prepare $(addprefix --liberty ,$(SCAN_LIBS)) \
+  --cell-models $(SCAN_ASAP7)/verilog/stdcell --model tb/models/fakeram_256x128.sv --package rtl/fec_pkg.sv \
+  --synchronizer rtl/common/fec_sync.sv --synchronizer rtl/common/fec_reset_sync.sv --seed 1
+
+SCAN_ENGINE_ARGS = --top fec_engine --bench scripts/scan/engine_tb.sv \
+  $(addprefix --rtl ,$(wildcard rtl/engine/*.sv))
+SCAN_TOP_ARGS = --top fec_top --block $(SCAN_ENGINE_NETLIST) --bench scripts/scan/top_tb.sv \
+  $(addprefix --rtl ,$(wildcard rtl/top/*.sv))
+
+# One level: trace and stimulus, the simulator's run, then the check, which sets the result.
+# The arguments are the folder, the netlist, the bench module and the level's arguments.
+scan_level = rm -rf $(SCAN_BUILD)/$(1) && mkdir -p $(SCAN_BUILD)/$(1) && \
+  $(SCAN_PREPARE) --netlist $(2) $(4) --out $(SCAN_BUILD)/$(1) > $(SCAN_BUILD)/$(1)/prepare.log 2>&1 \
+    || { cat $(SCAN_BUILD)/$(1)/prepare.log; exit 2; }; \
+  timeout $(SCAN_TIMEOUT) $(POPPY) sim -f $(SCAN_BUILD)/$(1)/bench.f --top $(3) -nospecify --threads $(SCAN_THREADS) \
+    --seed 1 > $(SCAN_BUILD)/$(1)/sim.log 2>&1 || { grep -v warning $(SCAN_BUILD)/$(1)/sim.log | tail -20; \
+    echo "scan shift $(1): the simulator failed or timed out"; exit 2; }; \
+  python3 scripts/scan_shift.py check --out $(SCAN_BUILD)/$(1) > $(SCAN_BUILD)/$(1)/report.txt; status=$$?; \
+  cat $(SCAN_BUILD)/$(1)/report.txt; exit $$status
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-break
+
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine:
+	@$(call scan_level,engine,$(SCAN_ENGINE_NETLIST),scan_shift_engine_tb,$(SCAN_ENGINE_ARGS))
+
+scan-shift-top:
+	@$(call scan_level,top,$(SCAN_TOP_NETLIST),scan_shift_top_tb,$(SCAN_TOP_ARGS))
+
+# bad inputs
+# Copies of the engine netlist with the SI pins of two flops on chains 0 and 1 swapped, with one
+# SI pin cut, and with one flop's clock tied low. The trace cannot see the last fault, so only the
+# simulation finds it. The target passes only when the check finds a fault in each (exit 1).
+SCAN_BREAKS := swap cut clock
+
+scan-shift-break: scan-shift-engine
+	@mkdir -p $(SCAN_BUILD)/broken
+	@for mode in $(SCAN_BREAKS); do \
+	  python3 scripts/scan_shift.py break --netlist $(SCAN_ENGINE_NETLIST) --chains $(SCAN_BUILD)/engine/chains.txt \
+	    --mode $$mode --out $(SCAN_BUILD)/broken/fec_engine_$$mode.v || exit 2; \
+	  ( $(call scan_level,engine_$$mode,$(SCAN_BUILD)/broken/fec_engine_$$mode.v,scan_shift_engine_tb,$(SCAN_ENGINE_ARGS)) ); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "scan shift: the $$mode copy gave exit $$status, not a fault"; exit 1; fi; \
+	  echo "scan shift: the $$mode copy failed, as it must"; \
+	done
