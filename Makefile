@@ -9,6 +9,8 @@ include flow/top.mk
 include tools/xprop.mk
 include tools/checks.mk
 include tools/eqcheck.mk
+include tools/scan.mk
+include tools/flat.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
