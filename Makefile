@@ -11,6 +11,7 @@ include tools/checks.mk
 include tools/eqcheck.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/ir.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
@@ -46,6 +47,14 @@ eqcheck: engine-eqcheck top-eqcheck
 ci:
 	bash scripts/ci.sh
 
-signoff:
-	signoff run signoff/fec_engine.toml
-	signoff run signoff/fec_top.toml
+# Both levels are built to GDS from the committed files, then the command signs off the engine
+# and the top, and the project's own checks follow. Every step runs, and any failure fails the
+# target.
+OWN_CHECKS := scan-shift flat-timing vt-share ir-check xprop flow-check eqcheck
+
+signoff: engine-views top-final
+	@status=0; \
+	signoff run signoff/fec_engine.toml || status=1; \
+	signoff run signoff/fec_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -1,7 +1,8 @@
-Power-domain boundary: clamp netlist check, four-state runs and UPF read
-========================================================================
+Own checks
+==========
 
-These are the project's own checks of the boundary between PD_TOP and PD_ENGINE, as run on
+The project's own checks cover what sign-off does not measure. The first three below are the
+checks of the boundary between PD_TOP and PD_ENGINE, as run on
 the RTL and netlists of the top level. Each one was also run on a broken input and seen to
 fail. The broken inputs were scratch copies under ``build/checks``, and nothing in the tree was
 changed for them.
@@ -183,3 +184,698 @@ changed to u_engine9 was read the same way. We therefore checked by hand that th
 instances and the six signals ``g_station[e].u_station.clamp_open`` exist in the RTL, in the
 VCD of the clamp run. No tool here reads the file whole, so the supply and power-state parts
 are unchecked.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` traces every chain of a final netlist and writes a shift stimulus,
+the simulator shifts it through the netlist, and the script then compares each scan_out with
+what the trace says must come out. ``tools/scan.mk`` holds the runs:
+
+.. code-block:: make
+
+   make -f tools/scan.mk scan-shift          # engine, then top
+   make -f tools/scan.mk scan-shift-break    # the bad engine copies below
+
+Each level's report, trace and stimulus are left in ``build/scan_shift/engine`` and
+``build/scan_shift/top``. Both flows were rerun while we worked, so the runs below read copies
+of the two final netlists taken at one moment (``SCAN_ENGINE_NETLIST`` and ``SCAN_TOP_NETLIST``
+on the make line).
+
+How the check works
+~~~~~~~~~~~~~~~~~~~
+
+The trace starts at each scan_out bit and walks back to a scan_in port. Through a scan flop it
+follows SI, and the kit's Liberty says whether the output inverts the stored bit. Every SDFH
+has only QN, so each flop counts one inversion. Through any other cell it follows the one input
+that is not constant in shift mode (test_mode, scan_en, rst_n and presetn at 1, tie cells at
+their value)
+and counts an inversion where the cell inverts it, so hold buffers, inverters and the clamps
+all pass. An engine instance in the top is passed through that engine's own traced chain. A
+trace that ends anywhere else, or a cell whose other inputs are unknown in shift mode, is a
+fault.
+
+The trace then checks that every scan flop lies on exactly one chain, that no flop is left
+without scan, that the SE pin of every scan flop and the test_mode and scan_en pins of every
+engine instance are 1 in shift mode, and that chain k starts at scan_in[k]. A chain must not
+end on a synchronizer's first stage. The script takes the first stage from the RTL of fec_sync
+and fec_reset_sync (the register that samples the module input, ``meta`` in both) and finds
+each instance of them in the level's RTL. Each of these registers must be found in the netlist,
+so a renamed register fails the check instead of slipping past it.
+
+Each scan_in gets a random half (seed 1) followed by its complement, so every flop sees both
+values and both transitions. The pattern is 64 bits longer than the longest chain, rounded to
+an even length, and the run lasts the longest chain plus the pattern. The bench holds test_mode
+and scan_en at 1 and every reset inactive, runs the shift clock at 10 ns on clk (on clk and
+pclk at the top), and records scan_out a quarter period before each rising edge. The flops
+start unknown, so the first L cycles of a chain of L flops carry the start state and are not
+compared. From cycle L on, scan_out must equal the scan_in pattern L cycles earlier, inverted
+where the chain has an odd number of inversions. An unknown value there is wrong too. The run
+fails on any trace fault or wrong bit (exit 1), and on a netlist, Liberty or result that it
+cannot read, a simulator error, a time-out or a short result file (exit 2).
+
+The simulator runs in four states with the kit's cell models and no specify blocks, and with
+the memory model of ``tb/models``. The kit ships Verilog models for its RVT cells only, so the
+script writes LVT copies under the names the netlist uses into the run's folder.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains (flops)
+     - Compared
+     - Result
+   * - fec_engine
+     - ``6_final.v`` of the engine flow, 43,781 cells and 8 SRAMs, 7,218 scan flops
+     - scan_out[0] 1,804, [1] 1,805, [2] 1,804, [3] 1,805
+     - 1,870 bits a chain in 3,675 cycles, none wrong
+     - PASS, exit 0
+   * - fec_top
+     - ``fec_top_final.v``, 69,672 cells of its own besides taps, fillers and decaps, each engine
+       simulated by the engine netlist above
+     - scan_out[0] to [23] as the engine's chains, scan_out[24] to [27] none
+     - 1,870 bits on each engine chain, none wrong
+     - FAIL, exit 1
+
+In the engine, the chains pass 430, 546, 319 and 207 cells besides their flops (hold buffers,
+port buffers and inverters). Chains 1 and 3 have an odd number of inversions (1,831 and 1,867),
+so they shift inverted, and the run confirmed both polarities. Every one of the 7,218 scan flops
+lies on exactly one chain, and the engine has no synchronizer. The run took 7 seconds, of
+which the simulation was under one.
+
+At the top, all 43,308 engine flops lie on exactly one chain, and the 24 engine chains shift
+through their clamps to scan_out[0] to scan_out[23] with the same lengths and polarities as in
+the engine. The top fails, as it must until its own chains are stitched:
+
+.. code-block:: text
+
+   fec_top: 43308 scan flops, 28 chains, 5 synchronizer first stages
+     43308 scan flops, 43308 on exactly one chain, 0 on no chain, 0 on several chains, 13326 flops without scan
+     first stages: u_apb_bridge.u_acknowledge_sync.meta$_DFF_P_, u_apb_bridge.u_request_sync.meta$_DFF_P_, u_power_seq.u_ack_sync.meta$_DFF_P_, u_reset_sync.meta$_DFF_P_, u_reset_sync_apb.meta$_DFF_P_
+     scan_out[24]: FAULT, is held at 0 by fec_top_1 (TIELOx1_ASAP7_75t_R)
+     FAULT 13326 flops without scan, for example east_rst_n$_DFF_P_, g_station[0].u_station.announce_out[0]$_SDFF_PP0_, ...
+   scan_out[23]     1805      1870      0  pass
+   scan_out[24]        0         -      -  FAIL, trace fault, the output took only 0
+   SCAN SHIFT FAIL: fec_top, 28 chains (12 of 1805 flops, 12 of 1804 flops, 4 of 0 flops), 3675 cycles
+
+The top flow has not yet swapped the top's own 13,326 flops for scan flops, and its four scan
+outputs are still the tie cells that the RTL's constant left. Once the flow swaps and stitches
+them, the same run traces the four chains through the top's flops and must pass. The top's
+final netlist was built against an earlier engine view than the engine netlist simulated in it.
+The engine's ports are unchanged, so the engine chains at the top are those of the current
+engine. The simulator warns 61 times that a clock buffer in the top netlist has the name of its
+net (``clk_east_0 names an instance and a net``), which does not change the run. The top took
+16 seconds, 4 of them in the simulator.
+
+Bad inputs
+~~~~~~~~~~
+
+``make -f tools/scan.mk scan-shift-break`` writes three copies of the engine netlist and passes
+only if the check fails on each with exit 1. The two flops are the middle one of chain 0 and the
+one a third along chain 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Printed
+     - Exit
+   * - SI of ``g_unit[2].u_unit.read_q[100]`` (chain 0) and of ``g_unit[3].u_unit.write_q[113]``
+       (chain 1) swapped
+     - ``scan_out[0]: FAULT, starts at scan_in[1], not at scan_in[0]``, and the reverse for
+       scan_out[1]. The crossed chains hold 1,503 and 2,106 flops and shift as traced.
+     - 1
+   * - SI of ``g_unit[2].u_unit.read_q[100]`` left open
+     - ``reaches g_unit[2].u_unit.read_q[100]$_DFF_P_, whose SI is unconnected`` and
+       ``902 scan flops on no chain``, with scan_out[0] unknown throughout
+     - 1
+   * - CLK of ``g_unit[2].u_unit.read_q[100]`` tied to 0
+     - a clean trace, then ``scan_out[0] 1804 1870 1870 FAIL, first wrong at cycle 1804,
+       expected 1, got x``
+     - 1
+
+The last copy shows what only the simulation finds. Three small netlists written by hand under
+``build/scan_shift/scratch`` covered the rest: a chain whose last flop is named
+``u_reset_sync.meta$_DFF_P_`` (``ends on u_reset_sync.meta$_DFF_P_, the first stage of
+synchronizer u_reset_sync (fec_reset_sync)``, exit 1), a scan_out tied by an assign and one left
+undriven (``is tied to 0``, ``is unconnected``, exit 1), and a line of behavioural Verilog
+(``cannot read "@(posedge clk) stray <= 1'b0;"``, exit 2).
+
+Not covered
+~~~~~~~~~~~
+
+The run checks shift only. Capture, the shift-to-capture switch and timing are outside it, and
+it runs without delays. The top's own chains are untested until the top flow stitches them. The
+check is not yet part of CI or of ``make signoff``.
+
+Flat timing across the hierarchy
+--------------------------------
+
+The top is signed off with each engine as its Liberty view, so the paths between an engine and
+its station, and the clock arrivals inside the engines against the top's registers, are only
+seen flat. ``scripts/flat_timing.tcl`` links fec_top with its six engines from the engine's own
+final netlist, reads the top's SPEF and the engine's SPEF once for each copy
+(``read_spef -path u_engineN``), and reads ``constraints/fec_top.sdc`` in the modes func, off and
+shift with the clocks propagated. One session loads one corner: the slow one checks setup and
+hold, the fast one hold. ``tools/flat.mk`` holds the run:
+
+.. code-block:: make
+
+   make -f tools/flat.mk flat-timing FLAT_TOP=build/signoff/fec_top.s1 FLAT_ENGINE=build/signoff/fec_engine.s2
+
+The folders default to ``build/signoff/fec_top`` and ``build/signoff/fec_engine``, and each
+gives ``layout/final.v`` and ``parasitics/CORNER.spef``. ``FLAT_TOP_SPEF`` and
+``FLAT_ENGINE_SPEF`` name one file in place of the latter, such as the flow's ``6_final.spef``.
+The reports are left in ``build/flat_timing/SS`` and ``build/flat_timing/FF``: for each mode and
+check the five worst paths of each path group, first over all paths, then through an engine
+input, then through an engine output, and ``summary.tsv`` with the figures below. A corner
+takes about 35 s on two threads and 1.6 GB.
+
+Before it times anything the script checks its inputs, and it stops with exit 2 when one of
+them fails:
+
+* every file can be read, and each SPEF is of its own design;
+* every cell links to a Liberty cell or to the engine netlist (fill, tap and decap cells have no
+  Liberty and are counted apart);
+* fec_top holds six instances of fec_engine;
+* every net that joins two pins or ports, or that reaches an engine port, is in its level's
+  SPEF, and the timer finds no loaded driver without parasitics;
+* the SDC ran in the mode asked for, clk reaches the clk pin of every engine, and some timed
+  path enters an engine.
+
+It then fails with exit 1 on any negative slack. Make passes a corner only on exit 0 with the
+PASS line, so a crash or a time-out fails too.
+
+The net lookup is there because the router reads a SPEF that leaves out a net without a
+message, and a net that crosses into an engine then times as a lumped load. With the engine's
+half of out_data[122] taken out of its SPEF, the annotation report still found nothing, and the
+worst path out of the engines read -58.5 ps instead of -76.2 ps.
+
+Reading the SDC flat
+~~~~~~~~~~~~~~~~~~~~
+
+The SDC reads flat as it is, with two things to know. fec_top.sdc takes its mode from the
+environment variable SIGNOFF_MODE only, where fec_engine.sdc also takes a Tcl variable of that
+name, and it runs in the flow's mode, without a message, when the variable is unset. Neither SDC reads SIGNOFF_CORNER. The script sets both and checks the mode that
+the SDC ran in.
+
+``at_mean_arrival`` counts every register that is not a macro, so flat it counts the engines'
+40,128 registers beside the top's 13,272. At SS their mean is 1,228.3 ps against 1,249.6 ps for
+the top's own registers, so the flat port budgets count from a register about 21 ps earlier
+than the top's own mean. Port paths are judged by the top's sign-off, and their flat figures
+are for reference.
+
+The off mode finds its six clamp flops flat too, and the 10% derate of the typical-only SRAM
+applies to the engines' SRAMs as it does at the engine level.
+
+Results
+~~~~~~~
+
+The inputs were the top's sign-off run then in progress (``build/signoff/fec_top.s1``, whose
+layout and parasitics were complete) and run engine-s2, from which that top's engine views were
+made. The flat design has 328,926 cells. Each entry gives the worst slack in ps and the number
+of failing endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Check
+     - All paths
+     - Into the engines
+     - Out of the engines
+   * - SS
+     - func
+     - setup
+     - -76.2, 324
+     - 3.9, 0
+     - -76.2, 34
+   * - SS
+     - func
+     - hold
+     - -190.9, 778
+     - 95.3, 0
+     - 31.3, 0
+   * - SS
+     - off
+     - setup
+     - -63.7, 290
+     - 3.9, 0
+     - no path
+   * - SS
+     - off
+     - hold
+     - -190.9, 778
+     - 95.3, 0
+     - no path
+   * - SS
+     - shift
+     - setup
+     - 478.3, 0
+     - 5,321.3, 0
+     - 4,552.8, 0
+   * - SS
+     - shift
+     - hold
+     - -190.9, 778
+     - 95.3, 0
+     - 32.7, 0
+   * - FF
+     - func
+     - hold
+     - -122.6, 782
+     - 15.0, 0
+     - -7.5, 4
+   * - FF
+     - off
+     - hold
+     - -122.6, 778
+     - 15.0, 0
+     - no path
+   * - FF
+     - shift
+     - hold
+     - -122.6, 782
+     - 15.0, 0
+     - -7.5, 4
+
+Mean clk arrival at the rising-edge registers, midway between early and late, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - SS
+     - FF
+   * - top's own
+     - 13,272
+     - 1,249.6
+     - 738.7
+   * - u_engine0
+     - 6,688
+     - 1,212.1
+     - 718.6
+   * - u_engine1
+     - 6,688
+     - 1,213.3
+     - 719.8
+   * - u_engine2
+     - 6,688
+     - 1,231.8
+     - 709.8
+   * - u_engine3
+     - 6,688
+     - 1,224.7
+     - 711.5
+   * - u_engine4
+     - 6,688
+     - 1,225.3
+     - 712.0
+   * - u_engine5
+     - 6,688
+     - 1,220.3
+     - 708.6
+
+Two misses are seen only flat. At SS, 34 registers of stations 3 and 4 miss setup from their
+engines: 30 from the drains' out_data, three from u_engine3's loader (in_ready_q) and one from
+u_engine4's sts_op_issue. The worst path:
+
+.. code-block:: text
+
+      Cap   Slew  Delay   Time   Description
+            34.9    0.6 1300.0 ^ u_engine4/u_drain.out_data[122]$_SDFFE_PP0P_/CLK (SDFHx3_ASAP7_75t_L)
+     21.2  399.5  186.2 1617.1 ^ u_engine4/output222/Y (HB1xp67_ASAP7_75t_L)
+           404.4   26.1 1643.2 ^ g_station[4].u_station.u_clamp_out.g_bit[122].u_and/A (AND2x2_ASAP7_75t_R)
+      0.6   13.5   32.3 1964.7 ^ hold37486/Y (BUFx4_ASAP7_75t_R)
+            13.5    0.1 1964.7 ^ g_station[4].u_station.word_q[122]$_SDFF_PP0_/D (DFFHQNx1_ASAP7_75t_R)
+            28.1    0.7 1879.7 ^ g_station[4].u_station.word_q[122]$_SDFF_PP0_/CLK (DFFHQNx1_ASAP7_75t_R)
+                   47.7 1902.5   clock reconvergence pessimism
+                         -76.2   slack (VIOLATED)
+
+The engine's and the station's clocks part at clk_root_buffer, about 400 ps from the pin, so 800
+to 900 ps of each path is not common. Without the derates both clocks would arrive at about
+1,235 ps. With them the late launch and the early capture lie 129 ps apart, and the pessimism
+removal gives back 47.7 ps for the common part. The data path also carries the engine's weak
+port buffer driving the wire to the clamp (186 ps) and eight hold buffers that the top's repair
+placed ahead of the register against the engine's fast view (about 200 ps). At FF, four station
+registers miss hold by up to 7.5 ps from the drains of engines 3, 4 and 5. On the worst,
+u_engine3's drain register is clocked at 650.2 ps and station 3's word_q[26] at 801.0 ps. Both
+misses come from clocks that part near the root, so the fix belongs in the top's clock tree
+(each engine and its station fed from a common branch near the leaves) and in a hold repair
+that is judged flat. Neither is changed here.
+
+The other failing endpoints are each level's own. In each engine copy 15 endpoints fail setup
+by up to 32.6 ps, as in engine-s2 (-32.7 ps). At the top, the 778 stream port registers fail
+hold and m_axis_tlast fails setup by 63.7 ps, which fec_top:slack covers. They read worse than
+in the top's own sign-off (hold -108.0 ps at SS on m_axis_tready to u_egress_port.packet_sent,
+-190.9 ps here). In that layout the trunk and delay buffers of the clock carry the names of the
+nets they drive (clk_trunk_0 drives the net clk_trunk_0). The top's sign-off log warns
+(STA-1652) that nodes such as clk_trunk_0:22 are not found, and its report gives clk_trunk_0/Y
+a load of 1.60 fF where the SPEF holds 13.5 fF of wire. The router reads those nets whole
+(15.7 fF), so clk reaches the registers about 300 ps later here. The top's clock scripts should
+name the nets apart from their buffers.
+
+An earlier read, with an SDC that timed pclk and clk together in shift, gave shift hold
+-1,179.9 ps at SS on u_apb_bridge.request to u_apb_bridge.u_request_sync.meta. That is a
+functional crossing into a plain flop, which scan_en does not stop. The SDC now bounds the two
+clocks in every mode, and the figures above are with it.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input was a scratch copy under ``build/flat_timing/bad``, or a folder that does not
+exist, run for func setup at SS unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+     - Exit
+   * - engine SPEF without the net out_data[122]
+     - ``cannot run: 6 nets have no parasitics, first u_engine0/out_data[122], ...``
+     - 2
+   * - the top's SPEF given as the engine's
+     - ``cannot run: build/signoff/fec_top.s1/parasitics/SS.spef is a SPEF of 'fec_top', not of fec_engine``
+     - 2
+   * - default folders, before build/signoff/fec_top exists (make, both corners)
+     - ``flat timing SS: cannot run: cannot read build/signoff/fec_top/layout/final.v``
+     - 2, make fails
+
+A session limited to shift setup on the real inputs printed ``flat timing SS: PASS`` with exit 0,
+so the verdict does follow the slack.
+
+Not covered
+~~~~~~~~~~~
+
+The typical corner and setup at FF were not run. Paths through the SRAMs rest on the kit's
+typical-only SRAM model and are estimates. The script ran in the router only, so OpenSTA's sta
+was not needed. It links from Liberty alone, as sta does, while openroad stops without the LEF
+views (ORD-2010). The flow's own 6_final netlists and SPEFs were not needed, because the
+sign-off outputs existed. Neither check is part of ``make signoff`` yet.
+
+SLVT share
+----------
+
+``scripts/check_vt_share.py`` counts the cells of each level by threshold flavour, from the name
+ending (_R, _L, _SL and the kit's _SRAM flavour). It reads each level's final netlist and its
+final DEF, and the chip's count is the top's own cells plus six times the engine's. The share is
+taken over logic cells, as the specification's count of about 303,000 cells is. Fill, tap and
+decap cells are counted apart, and the last column gives the share over every placed cell with
+them. The 48 SRAM macros are counted apart and have no flavour. The check fails (exit 1) when
+either share of any row is above 32%.
+
+.. code-block:: make
+
+   make -f tools/flat.mk vt-share FLAT_TOP=build/signoff/fec_top.s1 FLAT_ENGINE=build/signoff/fec_engine.s2
+
+The sign-off export leaves fill, tap and decap cells out of ``layout/final.v``, so the script
+takes them from ``layout/final.def`` (``FLAT_TOP_DEF``, ``FLAT_ENGINE_DEF``). Every other cell
+must be the same in both files, and every master must be a kit cell, a listed macro or an
+engine. Anything else, or a line of the netlist that it cannot read, stops it with exit 2. It
+reads a netlist with those cells in too (the flow's ``fec_top_final.v``) and then also compares
+them with the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - RVT
+     - LVT
+     - SLVT
+     - Fill, tap and decap
+     - Macros
+     - SLVT share
+   * - fec_engine, one copy (engine-s2)
+     - 43,200
+     - 30,370
+     - 12,830
+     - 0
+     - 65,131
+     - 8
+     - 0%
+   * - fec_top, own cells (top s1)
+     - 69,672
+     - 51,499
+     - 18,173
+     - 0
+     - 271,941
+     - 0
+     - 0%
+   * - chip
+     - 328,872
+     - 233,719
+     - 95,153
+     - 0
+     - 662,727
+     - 48
+     - 0%
+
+The chip holds 328,872 logic cells against the specification's estimate of about 303,000. The
+flow's ``fec_top_final.v`` with ``fec_top_final.def`` gave the same figures.
+
+Bad inputs, each a scratch copy under ``build/flat_timing/bad``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+     - Exit
+   * - engine netlist and DEF with every _L cell and every INV and BUF _R cell made _SL
+     - ``VT SHARE FAIL: SLVT above 32% in fec_engine (one copy), chip (top and 6 engines)``
+       (47.75% and 37.63%)
+     - 1
+   * - engine netlist with the engine's placed DEF
+     - ``... final.v and .../engine_placed.def differ (netlist/DEF): A2O1A1Ixp33_ASAP7_75t_L 2/3, ...``
+     - 2
+   * - engine netlist with a line of behavioural Verilog
+     - ``cannot read the instance of always at '@'``
+     - 2
+   * - engine netlist cut after 3,000 bytes
+     - ``the netlist ends inside a statement``
+     - 2
+
+Static IR drop
+--------------
+
+The specification limits static IR drop to 3% of 0.7 V (21 mV) on VDD and on VDDS at 1.25
+times the power of the sustained full-load workload, with 2.0 mW for each active SRAM. Sign-off
+judges each level at the workload's power against its share (0.3% in the engine, 2.1% at the
+top), so our own check covers the limit as the specification states it. It also holds each level
+to its share scaled by 1.25, which is 0.375% in the engine and 2.625% at the top.
+
+How the check works
+~~~~~~~~~~~~~~~~~~~
+
+``make -f tools/ir.mk ir-check`` runs ``scripts/ir_check.tcl`` in the router's grid analysis,
+first on the routed engine and then on the routed top, and writes ``build/ir_check/``. Both
+runs go ahead even when one of them misses, and the make rule fails if either does.
+
+* In the engine every instance draws 1.25 times its own row of the engine's sign-off power table
+  (``power/instances.tsv`` of the run, test=workload at the typical corner). Each SRAM gets 2.0 mW
+  added before scaling. VDD and VSS are fed over the whole of their pin shapes on M7, as the top
+  feeds them.
+* At the top each engine draws 1.25 times the total of that table with its eight SRAMs at
+  2.0 mW, and the tool spreads the current evenly over the engine's M7 supply pins. The top's own
+  cells draw 1.25 times their own power. Each bump feeds its net at the points of
+  ``signoff/fec_top.sources.toml``, each a square as wide as the M9 strap under it.
+* M1 to M7 take the platform's wire resistances (``setRC.tcl``), and M8 and M9 take 0.01 kohm/um
+  as sign-off does.
+* The drop of a net is the worst voltage at an instance pin, or the tool's worst node where that
+  is larger. VSS counts its rise above 0 V.
+* The drops of the levels add. VDD feeds no engine, so its chain is the top's drop alone. An
+  engine's VDD is VDDS at the top, so the VDDS chain is the top's worst VDDS drop plus the
+  engine's worst VDD drop. The VSS chain adds the engine's worst to the top's worst anywhere on
+  VSS, which is conservative because the top's worst is at a west-end cell.
+
+The run fails on a connectivity fault of the grid, on an error or grid warning from the tool,
+on a line it cannot read, and on a source that is not on a strap of its net. It also fails
+on an instance of the layout without a row in the power table, on a row without an instance,
+and on a net whose total power in the tool's report differs from the total that was set. It
+refuses any master that draws power but has no Liberty view. Without Liberty the tool still
+reports the power that was set, but it draws no current and reads a drop of 0.0000%.
+
+Inputs
+~~~~~~
+
+The check was run with its defaults, which read the routed layouts, the engine's views and
+the power tables that ``make signoff`` leaves in ``build/signoff/fec_engine`` and
+``build/signoff/fec_top``. The layouts were being rebuilt at the time, so the inputs were
+also copied to ``build/ir_check/current`` and the run repeated on the copies with the same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+     - Power at the workload
+   * - engine layout
+     - ``build/fec_engine/fec_engine_final.def`` (SHA-256 c4a217e1, 111,765 instances), the layout
+       of the engine's last sign-off run
+     - 31.15 mW from that run's table (10.39 mW of it the SRAMs' Liberty power) and 16.0 mW for
+       the SRAMs, so 47.15 mW, as the run reports
+   * - engine view at the top
+     - ``build/fec_engine/views`` of the same layout
+     -
+   * - top layout
+     - ``build/fec_top/fec_top_final.def`` (SHA-256 1381b01d, 326,310 instances)
+     - own cells 43.11 mW from the table of the top's sign-off run, which had written its power
+       but was still running
+   * - bumps
+     - ``signoff/fec_top.sources.toml``
+     - 280 VDD, 657 VDDS and 928 VSS points
+
+Every figure rests on the SRAM's typical-only Liberty and is an estimate for that reason.
+
+Results
+~~~~~~~
+
+At 1.25 times the workload's power the block draws 407.5 mW: 58.94 mW for each engine and
+53.88 mW for the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top (limit 2.625%)
+     - Engine (limit 0.375%)
+     - Chain (limit 3%)
+   * - VDD
+     - 8.37 mV, 1.196%, at the clock buffer clkbuf_3_5__f_clk_quarter_3 (1424.5, 22.4)
+     - none
+     - 1.196%
+   * - VDDS
+     - 4.26 mV, 0.609%, at u_engine4
+     - 2.86 mV, 0.409%, **over**
+     - 1.017%
+   * - VSS
+     - 13.43 mV, 1.919%, at the west end (26.6, 19.4)
+     - 2.86 mV, 0.409%, **over**
+     - 2.327%
+
+.. code-block:: text
+
+   top at 1.25 times the workload's power: own cells 53.88 mW, 6 engines at 58.94 mW (2.0 mW added to each of 8 SRAMs before scaling), total 407.53 mW
+   top    VSS     13.431   1.9187  2.6250 326310     928  _062199_ (26.62, 19.44) within
+   engine VDD      2.861   0.4087  0.3750      -       -  OVER
+   engine VSS      2.860   0.4086  0.3750      -       -  OVER
+   chain  VSS     16.291   2.3273  3.0000      -       -  top 1.9187 + engine 0.4086 within
+   Error: ir_check.tcl, 432 ir_check.tcl: 2 drops over their limits
+
+The specification's limit is met on every rail, and the top is within its share. The check fails
+because the engine misses its scaled share by 0.034 points on both rails. The worst point is the
+engine's clock root buffer (clkbuf_0_clk at 120.3, 41.3), where sign-off also finds its worst on
+VSS. Unscaled, our run reads 0.327% where the engine's sign-off run reads 0.237% (VDD) and 0.221%
+(VSS). The difference is the rail resistance. The platform's values for M1 and M2 (70.4 and
+46.2 ohm/um) are 2.25 and 1.56 times those of the kit's extraction rules (31.3 and 29.7 ohm/um),
+and the drop near a cell is mostly in its rails. With the rules' values for M1 to M7 the engine
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire resistance of M1 to M7
+     - Engine VDD
+     - Engine VSS
+     - Top VDD
+     - Top VSS
+     - Chain VSS
+   * - platform (``setRC.tcl``), the check's setting
+     - 0.409%
+     - 0.409%
+     - 1.196%
+     - 1.919%
+     - 2.327%
+   * - extraction rules (``rcx_patterns.rules``)
+     - 0.276%
+     - 0.270%
+     - 0.779%
+     - 1.629%
+     - 1.899%
+
+The miss is not mended here. Either the engine's grid gets more strap and via area around its
+clock root and leaf buffers, or the project settles which rail resistance its check takes. Until
+then it stands as a miss.
+
+VSS is the tightest rail at the top. The spine's bump row alternates VDD and VSS, and the first
+VSS bump stands about 70 um from the west corner, against about 20 um for the first VDD bump, so
+the west end's cells see the most ground rise. The VSS rise at the engines is at most 4.26 mV
+(0.61%). The chain adds the engine's worst to the top's worst at the west end, which no engine
+current passes, so 2.33% is a bound and about 1.0% is what the engines see.
+
+The layouts before this round (engine-s2 and top-route1) gave lower drops. The top's own cells
+were then timed at a fixed toggle rate of 0.15, which on the present top gives 63.06 mW against
+the workload's 43.11 mW, so that run overstated the top's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Top's own power
+     - Engine VDD
+     - Top VDD
+     - Top VSS
+     - Chain VDDS
+     - Chain VSS
+   * - engine-s2 and top-route1
+     - toggle rate 0.15 (estimate)
+     - 0.377%
+     - 0.940%
+     - 1.373%
+     - 1.034%
+     - 1.754%
+   * - present layouts
+     - workload
+     - 0.409%
+     - 1.196%
+     - 1.919%
+     - 1.017%
+     - 2.327%
+
+Bad inputs
+~~~~~~~~~~
+
+Each was run with the same make rule on the engine-s2 and top-route1 layouts, from copies under
+``build/ir_check/bad``, with the top's own cells at a toggle rate of 0.15. The rule's exit status
+is make's (2) whenever a run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+   * - top layout with every M8 strap of VDDS removed
+     - ``[ERROR PSM-0069] Check connectivity failed on VDDS.`` and
+       ``VDDS has 3939 unconnected parts, listed in build/ir_check/bad/strap/top/VDDS.errors``
+   * - first try of that copy, which lost the net's closing semicolon
+     - ``[ERROR ODB-0421] DEF parser returns an error!``
+   * - engine power table with every instance at 8 times its power
+     - ``top VDDS 26.300 3.7571 2.6250 ... OVER`` and ``chain VDDS 47.428 6.7754 3.0000 ... OVER``
+   * - one VDDS source moved 3 um off its strap
+     - ``the source at (31.080, 65.800) on M9 lies on no VDDS strap``
+   * - engine-s2's power table with the engine layout since rebuilt in ``build/fec_engine``
+     - ``FILLER_0_1018 has no row in build/signoff/fec_engine.s2/power/instances.tsv, which may be
+       the power of another layout``
+   * - the top's power table, before the top's sign-off run had written it
+     - ``couldn't open "build/signoff/fec_top/power/instances.tsv": no such file or directory``
+   * - a time limit of 1 s (``IR_TIMEOUT=1``)
+     - ``ir-check engine: stopped after 1 s`` and the same for the top
+   * - no Liberty read (run by hand, exit 1)
+     - ``INVxp67_ASAP7_75t_L draws power but has no Liberty view``. Before that refusal was added,
+       the same run passed with 0.0000% on both nets.
+
+Not covered
+~~~~~~~~~~~
+
+Every figure rests on the SRAM's typical-only Liberty. The top's power table came from a
+sign-off run that had not finished. All six engines are taken at full load at once. Dynamic drop,
+current density and decap are not checked. The check is not yet part of CI or of
+``make signoff``.
