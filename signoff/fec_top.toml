@@ -60,6 +60,12 @@ sdc = ["constraints/fec_top.sdc"]
 name = "shift"
 sdc = ["constraints/fec_top.sdc"]
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word aligned, COMMAND is the only writable register and takes bits 3:0, and the bridge holds the address phase until pready, so it needs no penable"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -90,14 +96,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.hold_addr*", "u_apb_bridge.hold_write*", "u_apb_bridge.hold_wdata*", "u_apb_bridge.hold_rdata*", "u_apb_bridge.hold_error*"]
 modes = ["func", "off"]
 reason = "held address, data and response, which change only while the handshake is idle and are taken when the synchronized request or acknowledge arrives"
-
-# In shift the tester holds the resets and the acknowledge still and drives both clock ports
-# with one waveform, so nothing crosses between clocks.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "pmu_vdds_ack"]
-modes = ["shift"]
-reason = "held static by the tester while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

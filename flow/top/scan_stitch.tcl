@@ -217,17 +217,24 @@ foreach bterm [$block getBTerms] {
   if {![string match *u_clamp_scan* [$clamp getName]]} {
     error "scan_stitch.tcl: scan_out\[$index\] is driven by [$clamp getName], not by a clamp"
   }
+  if {[llength [$net getITerms]] != 1} {
+    error "scan_stitch.tcl: scan_out\[$index\] has loads beside its port"
+  }
+
+  # The port keeps its net, whose name is the port's, and the clamp gets a new one, so that no
+  # inner net takes a port's name.
   set master [$db findMaster $port_buffer_master]
+  set clamp_output [lindex $drivers 0]
+  set clamp_net [odb::dbNet_create $block "scan_clamp_${index}_net"]
   set clamp_buffer [odb::dbInst_create $block $master "scan_clamp_buffer_$index"]
   set wire [odb::dbNet_create $block "scan_clamp_buffer_${index}_net"]
   set port_buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
-  set output [odb::dbNet_create $block "scan_out_buffer_${index}_net"]
-  $bterm disconnect
-  [$clamp_buffer findITerm A] connect $net
+  $clamp_output disconnect
+  $clamp_output connect $clamp_net
+  [$clamp_buffer findITerm A] connect $clamp_net
   [$clamp_buffer findITerm Y] connect $wire
   [$port_buffer findITerm A] connect $wire
-  [$port_buffer findITerm Y] connect $output
-  $bterm connect $output
+  [$port_buffer findITerm Y] connect $net
   lassign [$clamp getLocation] x y
   $clamp_buffer setLocation $x $y
   $clamp_buffer setPlacementStatus PLACED
