@@ -168,7 +168,7 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp \
 # Global route stops the flow on any overflow. Its database is saved as DEF before the
 # detailed route, which starts again from it.
 TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl \
-  flow/top/global_route_report.tcl)
+  flow/top/global_route_report.tcl flow/top/route_hold.tcl flow/top/final_layers.tcl)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fec_top/base
 
@@ -191,7 +191,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp \
 	rm -f $@ $(TOP_RESULTS)/5_2* $(TOP_RESULTS)/5_3* $(TOP_RESULTS)/5_route* $(TOP_BUILD)/fec_top_routed.*
 	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
-	grep -h "DRC violations\|antenna violations\|Net violations" $(TOP_LOGS)/5_2_route.log | tail -4
+	grep -h "DRC violations\|antenna violations\|Net violations\|route_hold.tcl:" $(TOP_LOGS)/5_2_route.log | tail -5
 	$(call TOP_DEF,5_route,fec_top_routed.def)
 	$(call TOP_PICTURE,fec_top_routed.def,fec_top_routed.png,0)
 	echo $(TOP_ROUTE_HASH) > $@

@@ -19,5 +19,6 @@ export TOP_REPORT_TCL = $(TOP_SETTINGS)/report_timing.tcl
 export TOP_SETTINGS_DIR = $(TOP_SETTINGS)
 
 # repair margins, in ps
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold up to 7 ps worse than the flow's final report (run top-s2).
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0

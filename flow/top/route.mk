@@ -8,3 +8,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_SETTINGS)/global_route_report.tcl
 
 # detailed route and fill
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# hold repair on the routed layout
+export POST_DETAIL_ROUTE_TCL = $(TOP_SETTINGS)/route_hold.tcl
+export TOP_ROUTED_HOLD_MARGIN = 15
+export TOP_ROUTED_SETUP_MARGIN = 15

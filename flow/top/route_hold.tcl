@@ -1,0 +1,104 @@
+# Hold repair on the routed layout
+# The repairs after the tree and after global routing leave some port and engine-boundary paths
+# short once the routed wires are extracted (run top-s2: -16.3 ps at FF on 351 endpoints). They
+# get hold cells here, timed on the extracted layout, and only the nets they touch are routed
+# again. Unchanged cells stay where they are.
+source $::env(TOP_SETTINGS_DIR)/final_layers.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_2_route_hold.spef
+}
+set block [ord::get_db_block]
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The paths from m_axis_tready into the egress port's registers leave the repair less room
+# between hold and setup than it needs. Mended here, their hold took 36 ps of setup through a
+# hold cell on the port's own net (trials top-t6 and top-t7), so their nets and gates are kept
+# as they are.
+set kept {}
+set kept_cells {}
+set nets [list [[$block findBTerm m_axis_tready] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if {[$net isDoNotTouch] || [dict exists $kept [$net getName]]} continue
+  dict set kept [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {![$inst isDoNotTouch]} {
+      dict set kept_cells [$inst getName] $inst
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+dict for {name net} $kept {
+  $net setDoNotTouch 1
+}
+dict for {name inst} $kept_cells {
+  $inst setDoNotTouch 1
+}
+puts "route_hold.tcl: [dict size $kept] nets and [dict size $kept_cells] gates from m_axis_tready kept"
+
+global_route -start_incremental
+repair_timing -hold -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+
+dict for {name net} $kept {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $kept_cells {
+  $inst setDoNotTouch 0
+}
+
+# New and resized cells are legalized around the locked rest.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net at a new or resized cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_hold.tcl: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route {*}$::all_args
