@@ -7,7 +7,7 @@ SCAN_TIMEOUT := 900
 SCAN_THREADS := 2
 
 SCAN_ENGINE_NETLIST ?= build/fec_engine/flow/results/asap7/fec_engine/base/6_final.v
-SCAN_TOP_NETLIST ?= build/fec_top/fec_top_final.v
+SCAN_TOP_NETLIST ?= build/fec_top/flow/results/asap7/fec_top/base/6_final.v
 
 # library cells
 # The Liberty gives the trace its pin directions and functions. The corner does not matter.
