@@ -76,6 +76,7 @@ ready engine-final engine-route && step engine-final make engine-final
 ready engine-views engine-final && step engine-views make engine-views
 ready engine-flow-check engine-final && step engine-flow-check make engine-flow-check
 ready engine-eqcheck engine-final && step engine-eqcheck make engine-eqcheck
+ready engine-scan engine-final && step engine-scan make scan-shift-engine
 
 # top at full size on the engine's views, through routing, and its checks
 ready top-floorplan engine-views && step top-floorplan make top-floorplan
@@ -87,6 +88,7 @@ ready top-route top-cts && step top-route make top-route
 ready top-final top-route && step top-final make top-final
 ready top-flow-check top-final && step top-flow-check make top-flow-check
 ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
+ready top-scan top-final && step top-scan make scan-shift-top
 
 echo "=== steps"
 printf '%s\n' "${summary[@]}"
