@@ -51,10 +51,10 @@
       "+test=reset_both +seed=5",
       "+test=power +seed=6",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=4,0,9,40,0",
       "+test=dispatch",
       "+test=hazards",
-      "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=11 +passes=2"
     ]
   },
   "spec": "doc/interface.rst",

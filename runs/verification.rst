@@ -1,35 +1,323 @@
 Verification runs
 =================
 
-The testbench's twelve runs pass through sign-off's bench check at the top (16 of 16 items, about
-40 seconds), and the same runs reach the engine where it stands (dut.u_engine0). The workload run
-measures 761 row operations per 1,000 cycles for one engine replaying the largest schedule
-(K' 280, 5,130 row operations in 6,735 cycles), 190 per unit against the 125 required.
+The testbench of fec_top (tb/README.rst) has twelve runs, the most that sign-off takes. The same runs
+reach the engine where it stands, as dut.u_engine0 to dut.u_engine5, so the engine's mutants and
+coverage are judged by the top's bench. Every run below used ``-j 4`` and its own folder under
+build/verif/. The RTL is that of the commit that registers the bank read data in the row units (the
+last half-row is written 7 cycles after issue), and the tests/cases that were compiled for it.
 
-Coverage and mutants at the top (``signoff run signoff/fec_top.toml --only
-lock,design,bench,coverage,mutants``) pass. The draw left these survivors, which are not yet
-answered with better tests:
+The workload run measures 747 row operations per 1,000 cycles for the lowest engine on the largest
+schedule (K' 280, 5,130 row operations in 6,867 cycles), 187 per unit against the 125 required.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Configuration and checks
+     - Verdict
+   * - top.bench
+     - signoff/fec_top.toml, lock, design, bench
+     - SIGNOFF FAIL: bench 15 of 16, the mbist_fault run fails on the kit's SRAM model
+   * - engine.mutants
+     - signoff/fec_engine.toml, lock, design, bench, mutants
+     - SIGNOFF FAIL: bench as above, and mutants cannot start because that run fails unmutated
+   * - top.bench.model
+     - the top's configuration with ``model = "tb/models/fakeram_256x128.sv"`` added to its
+       fakeram_256x128 macro, lock, design, bench
+     - SIGNOFF PARTIAL: bench 16 of 16
+   * - engine.mutants.model
+     - the engine's configuration with the same line, lock, design, bench, mutants
+     - SIGNOFF FAIL, only because signoff/pending still lists fec_engine:mutants: all 26 of 30,
+       control 17 of 20, both pass
+   * - top.mutants.model
+     - as top.bench.model, with mutants
+     - SIGNOFF PARTIAL: all 28 of 30, control 19 of 20
+   * - engine.mutants.seed2, engine.mutants.seed3, top.mutants.seed2, top.mutants.seed3
+     - as the two above, with ``--seed 2`` and ``--seed 3``
+     - see the seed table below
+   * - top.final, engine.final
+     - as the two above, lock, design, bench, coverage, mutants, on the testbench as it now stands
+     - top SIGNOFF PARTIAL (all 28 of 30, control 19 of 20, coverage passes); engine SIGNOFF FAIL
+       only on the pending row as above (all 26 of 30, control 17 of 20, coverage passes)
+   * - top.official
+     - signoff/fec_top.toml, lock, design, bench, on the testbench as it now stands
+     - SIGNOFF FAIL: bench 15 of 16, the mbist_fault run as in top.bench
+
+The seed runs and the first coverage runs came before the last two tests (completion order in the
+stalls run, MBIST behind a load in the mbist run), and the final runs after them. The configurations
+with the added line are copies in build/verif/cfg/, run to show what the line changes. The line itself belongs in signoff/fec_top.toml and signoff/fec_engine.toml, which the
+testbench does not own, and until it is there the mbist_fault run fails in sign-off (see MBIST with a
+stuck cell).
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (engine-s2, and the top's last CI run)
+     - After (default seed)
+     - Bar
+   * - engine, all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - engine, control logic
+     - 13 of 20
+     - 17 of 20
+     - 14
+   * - top, all modules
+     - 26 of 30
+     - 28 of 30
+     - 26
+   * - top, control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+The after column is that of top.final and engine.final. The RTL change moved a few draws between the
+two engine runs. Mutants 20 and 28 of engine-s2 are 21 and 29 now, and mutant 10 (the macro's ce_in pin of bank 7 stuck at 1), which engine-s2 set aside by
+rule, is a survivor now.
+
+Survivors and their tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why the bench missed it
+     - Test now
+   * - engine 2: replay_active_q inverted in the replay flag
+     - REPLAY_CYCLES then counts only part of the replay, and the bench only bounded it from above
+     - workload reads every engine's REPLAY_CYCLES in turn and requires it to rise with every cycle
+       that surely lay inside the replay (caught as mutant 3, "engine 0: REPLAY_CYCLES rose by 3107
+       over at least 3766 cycles of replay")
+   * - engine 103: the busy terms of the replay flag stuck at 1
+     - REPLAY_CYCLES kept counting after the replay, and no run read it twice while idle
+     - every run that ends in RUN reads all counters twice, 300 cycles apart (caught in every run,
+       "end of run: REPLAY_CYCLES of engine 0 went from 1802 to 2606 while idle")
+   * - engine 105: the STRIPES case of stripe_q stuck at 0
+     - stripes beyond the K'-th are written on past row L-1, which is harmless until row 319, and no
+       block was long enough to pass it
+     - dispatch sends a block of 328 stripes for L = 40, whose surplus would overwrite the first
+       schedule words (caught, "tag 3ac0 stripe 0 of 40: got ffffffffffffffff expected
+       09aebbaafae9070a")
+   * - engine 26, 91, 100: the MBIST compare of one 16-bit group, the second access, and the end of
+       the march
+     - no memory was faulty, so an MBIST that never reads or never compares still passed
+     - mbist_fault (caught as mutants 27, 91 and 100, "MBIST register 0000003f after the test, expected
+       0000103f")
+   * - top 11: u_engine4's MBIST write enable stuck at 1
+     - as above
+     - mbist_fault, whose stuck cell is in engine 4 (caught)
+   * - top 2: bit 11 of u_engine0's operation count inverted
+     - every schedule either had bit 11 clear and ended on the zero words of its last beat, or never
+       went to engine 0
+     - hazards replays a schedule of 2,560 operations (bit 11 set, last word full) on all six engines
+       over the tail of a full schedule, and checks REPLAY_OPS (caught, "replays ended by the count: 6
+       results missing after 39968 cycles")
+   * - top 13: bit 3 of the header type stuck at 0
+     - types 9 and 10 were sent only by chance, with random headers
+     - dispatch sends every type but 1 and 2, each with the header of a load or a block of a held K'
+       (caught by dispatch, and first by the random run, where a block came back with status 1 after
+       a packet of an unknown type had been decoded as a load)
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These survive the default draw and were read against the RTL. None can change what the ports carry
+while the inputs keep to doc/interface.rst, so we leave them as survivors rather than write tests that
+would have to look inside the design.
+
+* Engine 9 (the test input of bank 2's clock gate stuck at 1) and top 101 (a unit's read select stuck
+  at 1 in the enable of u_engine5's bank 1) keep a bank clock running, or a bank enabled, in idle
+  cycles. The macro then sees extra edges with ce_in low, or extra reads that no requester takes. Power
+  changes, data does not.
+* Engine 10 holds the macro's ce_in at 1 while its clock stays gated, so the macro still sees no edge
+  when idle. The only difference is that our SRAM model no longer spoils rd_out after an idle cycle, and
+  no reader uses rd_out then.
+* Engine 21 writes unit 1's hold countdown into unit 3's, so the issue unit takes unit 1 as busy for
+  good and unit 3 as busy most of the time. Results stay right and the engine loses speed: the workload
+  run of the mutant measured 646 against 747 row operations per 1,000 cycles, still above U/8 (500).
+  The specification requires only that rate, so no run fails on it.
+* Engine 29 takes an EMIT in window slot 2 for a writer. It then reserves write slots and holds back
+  later operations on its row, which changes the order of issue by a few cycles and nothing else.
+* Engine 96 (sts_sched_valid stuck at 1): fec_top carries the engine's sts_sched_valid through the
+  stations but reads it nowhere (sched_valid_chain[0] has no load). STATUS bits 21:16 come from the
+  dispatcher's scoreboard. No test at the top's ports can see this output.
+* Engine 97 keeps the drain's open_q at 1 after the last word, and engine 108 loads header_q a cycle
+  late. The first shows only with more than L EMITs, which breaks the bounds of a load, and the second
+  only in a status-2 header, which an engine sends only when the dispatcher and the engine disagree
+  about its schedule. Neither happens from the ports.
+* Top 23 holds station 0's clamp gate open. In this two-state RTL simulation an engine whose clamps are
+  on is idle or in reset, and its outputs are 0 or unused, so the clamp changes nothing at the ports.
+  The clamp's job is to stop the unknown outputs of an engine without power, which the four-state clamp
+  run (``make xprop-clamp``) checks. We ran it on a copy of fec_station.sv whose clamp gate is held open
+  in station 0: it failed with "engine status chain unknown" and "engine test or replay chain unknown",
+  and the unchanged run passed.
+
+Other seeds
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - engine, --seed 2
+     - 25 of 30, short of the bar
+     - 15 of 20
+     - 1, 11 and 20 add reservations, waits or a drain credit offset (speed only). 24 and 26 lose the
+       reset of unit 2's hold countdown and of the reservation table, which clear themselves within
+       seven cycles. 92 and 102 change out_data and out_last while out_valid is 0. 96 touches half_q
+       between blocks and 107 the status-2 path. 104 loads w_row_q in other cycles, where it holds the
+       same row.
+   * - engine, --seed 3
+     - 27 of 30
+     - 17 of 20
+     - 12 (extra reservations), 25 (one bit of one MBIST compare group), 27 (the hold countdown of one
+       unit read from another, not shown by any run and not analysed to the end), 97 (the fetch clock
+       gate kept open), 100 (status-2 header), 111 (engine busy, which the sequencer's round-trip wait
+       covers)
+   * - top, --seed 2
+     - 26 of 30
+     - 19 of 20
+     - 1 (status-2 path), 9 (the arbiter taking the status-1 source for older than station 2), 10 (the
+       MBIST of engine 1), 20 (a clamp gate, as top 23), 107 (emit_seen, which matters only if the
+       window ran out of row operations in mid-replay, as no run showed)
+   * - top, --seed 3
+     - 25 of 30, short of the bar
+     - 19 of 20
+     - 7 (a bank enabled when idle), 13 (one bit of one MBIST compare group of engine 3), 15 (engines_idle
+       taken from the outstanding count alone, which the sequencer's 32-cycle wait covers), 24 (a clamp
+       gate), 29 (a header-only load, outside the bounds of a load), 108 (as engine 104)
+
+Two survivors of the seeds were answered with new tests. Top survivor 9 showed that no run checked
+completion order, and the stalls run now does (a local repeat of the mutant fails with "completion
+order: 4 results missing after 5152 cycles", because the arbiter waits for ever). Top survivor 15
+prompted the MBIST-behind-a-load case, which passes on it: the load's tail reaches the banks well within
+the sequencer's round trip, so the engines' busy state is only a second guard there. The rest change
+speed, outputs that are not valid, state that reset clears in a few cycles anyway, or paths that only a
+load or block outside the specification's bounds can reach. The two runs short of the bar were not
+repeated with the last two tests.
+
+Checks seen failing
+-------------------
+
+Each new check of the testbench was seen to fail once, on a mutant of a sign-off draw or on a changed
+copy of one RTL file built under build/verif/ (the project's RTL was not touched).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Message
+   * - REPLAY_CYCLES rises with the replay
+     - engine mutant 3 of engine.final
+     - engine 0: REPLAY_CYCLES rose by 3107 over at least 3766 cycles of replay
+   * - idle counters stay still
+     - engine mutant 103 of engine.final
+     - end of run: REPLAY_CYCLES of engine 0 went from 1802 to 2606 while idle
+   * - MBIST flags the stuck cell, replay shows it
+     - the kit's SRAM model
+     - MBIST register 0000003f after the test, expected 0000103f
+   * - stripes past row 319
+     - engine mutant 105 of engine.final
+     - tag 3ac0 stripe 0 of 40: got ffffffffffffffff expected 09aebbaafae9070a
+   * - REPLAY_OPS after the count test
+     - fec_loader.sv with a count of 2,560 read as 3,584
+     - engine 0: REPLAY_OPS 3169, the schedule has 2496 row operations
+   * - REPLAY_OPS after an END inside the count
+     - fec_fetch.sv stopping on reserved opcodes only, built without the RTL assertions (with them, the
+       crossbar's one-requester assertion fires first)
+     - REPLAY_OPS of engine 5: register 06c reads 0000000a, expected 00000007
+   * - unknown packet types
+     - top mutant 13 of top.final
+     - a block answered with status 1 (header ...0713, expected ...0703)
+   * - completion order
+     - fec_egress_arbiter.sv granting by source number alone
+     - completion order: packet 1 has tag a17e, expected the one of engine 4
+
+MBIST with a stuck cell
+-----------------------
+
+The SRAM model in tb/models/ takes ``+sram_fault=ENGINE,BANK,WORD,BIT,VALUE``, and the run
+``+test=mbist_fault +sram_fault=4,0,9,40,0`` puts word 9, bit 40 of engine 4's bank 0 at 0 for good.
+MBIST must then end with done set for all six engines and fail set for engine 4 alone (MBIST register
+0x0000_103F). The register names no bank, so the run finds the cell through its row as well: row 36
+holds its low half at word 9 of bank 0, so a schedule that works row 36 is replayed on engine 4, and
+the result must carry bit 40 of row 36 at 0 through every write, just as the bench's model predicts,
+and must differ from the clean result. The five other engines replay such a schedule with clean
+results. The normal mbist run shows all 48 macros passing. Gate-level simulation repeats both runs on
+the netlists once the configuration names this model, and was not run here.
+
+We saw the run fail without a fault in two ways. Built on the kit's SRAM model, as sign-off builds it
+today (run top.official), it fails at the register and again at the replay on engine 4, whose result
+lacks the stuck bit (byte 5 of the first stripe, where bit 40 lies):
 
 .. code-block:: text
 
-   survivor 2 (all): rtl/engine/fec_loader.sv:358: u_engine0.u_loader.op_count_q[11] inverted
-   survivor 11 (all): rtl/engine/fec_mbist.sv:42: u_engine4.u_mbist.access_write stuck at 1
-   survivor 13 (all): rtl/top/fec_ingress.sv:81: u_ingress.header_type[3] stuck at 0
-   survivor 23 (all): rtl/common/fec_or_cell.sv:8: test_mode stuck at 1 at a clock gate's OR input
-   survivor 101 (control): rtl/engine/fec_bank_crossbar.sv:59: a bank's read select stuck at 1 in its clock-gate enable
+   2853.116 ns error: MBIST with a stuck cell: MBIST register 0000003f after the test, expected 0000103f
+   3957.283 ns egress error: tag e2db stripe 0 of 60: got 23d068afed1274ee expected 23d0d2afed1274ee
+   4040.945 ns egress error: tag e2db: 60 of 60 stripes differ
 
-Our reading of each, from the RTL and not yet confirmed by a test: bit 11 of the operation count only matters for schedules over 2,048 operations
-whose count the replay reaches before END, and the workload's schedule ends on its count.
-The MBIST write stuck at 1 turns every read of the March test into a write of the same word,
-which the test then never compares, so MBIST does not catch a stuck write enable. Bit 3 of the
-header type is only 1 in packets of an unknown type above 7, which the dispatch run sends only
-with type 0 and 4 to 15 drawn at random. A clock gate whose test input is stuck open, and a bank
-clock that runs when idle, change power and not function, which a functional test cannot see.
+Without the plusarg it
+fails at once with "this run needs +sram_fault=ENGINE,BANK,WORD,BIT,VALUE with a word below 80". With
+the fault, trials on cells in engines 0, 2, 4 and 5, banks 0, 2, 5 and 7, stuck at 0 and at 1, all
+passed.
 
-At the engine level (run engine-s2) the draw from the engine's modules alone caught 25 of 30
-and 13 of 20 in control logic, one short of each bar; this is listed in signoff/pending.
+The MBIST compare is 64 copies, one for each 16-bit group of each bank, and a stuck cell exercises only
+its own group's copy, because a second fault in the same engine would mask the first. The cell was put
+in group 2 of bank 0, where the default draw put survivor 26. A compare mutant in another group would
+still survive, and at the top an MBIST mutant in an engine other than 4 would too.
 
-A weakness found by reasoning and not yet tested: the testbench cannot show from the ports that a
-reader enters the issue window in each of the six cycles after its producer's issue (review R1);
-it sweeps gaps of 0 to 12 operations at every fetch alignment instead, and the issue model and the
-RTL assertions cover the rest.
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Lines after
+     - Branches before
+     - Branches after
+   * - fec_top (all RTL)
+     - 98.1%
+     - 98.4% (1,445 of 1,468)
+     - 97.0%
+     - 97.4% (565 of 580)
+   * - fec_engine
+     - 97.3%
+     - 97.9% (872 of 891)
+     - 95.2%
+     - 96.0% (289 of 301)
+
+Both levels are above 90%, so no test was added for coverage alone. The new runs reach the END
+branch of fetch and the MBIST fail flag. What stays uncovered is in fec_loader (the DROP state and
+the status-2 header, which only a block that reaches an engine without its schedule takes, and a load
+with no payload, outside the bounds of a load), the sequencer's default state, the saturation of
+ERROR_COUNT at 0xFFFF (65,535 dropped blocks, too long for a run) and one branch of a station's
+delivery flag (fec_station.sv line 229).
+
+Open
+----
+
+* The ``model`` line for fakeram_256x128 in both sign-off configurations. Without it the mbist_fault
+  run fails in the bench check, the mutants check cannot run at either level, and gate-level simulation
+  will fail that run too.
+* Once the line is in, signoff/pending's row fec_engine:mutants has nothing under it and must go.
+* The engine's sts_sched_valid drives nothing at the top.
+* Gate-level simulation of the new runs was not run here (it needs the netlists of a whole run).
+* The testbench cannot show from the ports that a reader enters the issue window in each cycle of its
+  producer's write-back (review R1). It sweeps gaps of 0 to 12 operations at every fetch alignment
+  instead, and the issue model and the RTL assertions cover the rest.

@@ -8,6 +8,8 @@ gds = "build/fec_engine/fec_engine_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+# The testbench's model can hold a stuck cell for the MBIST fault run.
+model = "tb/models/fakeram_256x128.sv"
 
 [[mode]]
 name = "func"

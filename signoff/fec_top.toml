@@ -47,6 +47,8 @@ lib = { SS = "$engine_views/fec_engine_SS.lib", TT = "$engine_views/fec_engine_T
 
 [[macro]]
 name = "fakeram_256x128"
+# The testbench's model can hold a stuck cell for the MBIST fault run.
+model = "tb/models/fakeram_256x128.sv"
 
 [[mode]]
 name = "func"

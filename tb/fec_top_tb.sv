@@ -157,7 +157,14 @@ module fec_top_tb;
   logic [255:0] block_data[BLOCK_ROWS];
   logic [255:0] model_rows[MAX_ROWS];
   logic [255:0] model_out[MAX_ROWS];
+  logic [255:0] stuck_out[MAX_ROWS];
   int model_emitted = 0;
+
+  // a stuck memory cell, as the row that holds it sees it
+  int stuck_row = -1;
+  int stuck_bit = 0;
+  logic stuck_value = 0;
+  logic stuck_shows = 0;
 
   // counts for register checks
   longint unmatched_sent = 0;
@@ -419,7 +426,12 @@ module fec_top_tb;
     longint deadline;
     deadline = cycle + bound;
     while (egress.pending > 0 && cycle < deadline) @(posedge clk);
-    if (egress.pending > 0) fail($sformatf("%s: %0d results missing after %0d cycles", what, egress.pending, bound));
+
+    // A result that never comes leaves nothing later to check, so the run ends here.
+    if (egress.pending > 0) begin
+      fail($sformatf("%s: %0d results missing after %0d cycles", what, egress.pending, bound));
+      verdict();
+    end
   endtask
 
   task automatic wait_ingress_idle(input longint bound);
@@ -639,6 +651,7 @@ module fec_top_tb;
     for (int index = 0; index < stripes && index < sched_kprime[sched]; index++) begin
       model_rows[base + index] = block_data[index];
     end
+    if (stuck_row >= 0) model_rows[stuck_row][stuck_bit] = stuck_value;
     model_emitted = 0;
     for (int index = 0; index < sched_count[sched]; index++) begin
       word = sched_ops[sched][index];
@@ -660,6 +673,7 @@ module fec_top_tb;
           model_emitted++;
         end
       endcase
+      if (dst == stuck_row) model_rows[dst][stuck_bit] = stuck_value;
     end
   endtask
 
@@ -720,11 +734,26 @@ module fec_top_tb;
     if (engines != 0) begin
       status = STATUS_OK;
       count = sched_rows[sched];
-      if (file_data && sched_from_file[sched] && stripes == sched_stripes[sched]) begin
+      if (stuck_row < 0 && file_data && sched_from_file[sched] && stripes == sched_stripes[sched]) begin
         for (int index = 0; index < count; index++) model_out[index] = sched_out[sched][index];
       end else begin
         model_run(sched, stripes);
         if (model_emitted != count) fail($sformatf("bench schedule emits %0d of %0d rows", model_emitted, count));
+      end
+
+      // With a stuck cell, the run must see a result that differs from the clean one.
+      if (stuck_row >= 0) begin
+        int held_row;
+        held_row = stuck_row;
+        for (int index = 0; index < count; index++) stuck_out[index] = model_out[index];
+        stuck_row = -1;
+        model_run(sched, stripes);
+        stuck_row = held_row;
+        stuck_shows = 0;
+        for (int index = 0; index < count; index++) begin
+          if (model_out[index] != stuck_out[index]) stuck_shows = 1;
+          model_out[index] = stuck_out[index];
+        end
       end
     end else begin
       status = STATUS_NO_SCHEDULE;
@@ -750,10 +779,16 @@ module fec_top_tb;
     budget(4 * stripes + 300);
   endtask
 
-  // A packet of a type that the dispatcher drops.
-  task automatic do_other(input logic [3:0] kind, input int beats);
+  // A packet of a type that the dispatcher drops. Given a schedule, the header is that of a load (odd
+  // types) or of a block (even types) of it, so that a type taken for another shows.
+  task automatic do_other(input logic [3:0] kind, input int beats, input int like);
     logic [255:0] header;
     header = random_stripe();
+    if (like > 0 && kind[0]) begin
+      header = load_header(sched_kprime[like - 1], sched_count[like - 1], sched_rows[like - 1], 6'h3F);
+    end else if (like > 0) begin
+      header = block_header(sched_kprime[like - 1], beats, new_tag());
+    end
     header[HDR_TYPE_HI:HDR_TYPE_LO] = kind;
     ingress.push(header, beats == 0);
     for (int index = 0; index < beats; index++) ingress.push(random_stripe(), index == beats - 1);
@@ -803,7 +838,7 @@ module fec_top_tb;
         0: do_load(first, 6'(second));
         1: do_block(first, second, third != 0, tag);
         2: do_unmatched(first, second, tag);
-        default: do_other(4'(first), second);
+        default: do_other(4'(first), second, third);
       endcase
       packet_tags[packet_served + 1] = tag;
       packet_served++;
@@ -823,9 +858,9 @@ module fec_top_tb;
     post_packet(2, kprime, stripes, 0, tag);
   endtask
 
-  task automatic send_other(input logic [3:0] kind, input int beats);
+  task automatic send_other(input logic [3:0] kind, input int beats, input int like = -1);
     logic [15:0] unused;
-    post_packet(3, int'(kind), beats, 0, unused);
+    post_packet(3, int'(kind), beats, like + 1, unused);
   endtask
 
   // Keeps blocks of the pool flowing while traffic_on is set.
@@ -939,28 +974,71 @@ module fec_top_tb;
     end
   endtask
 
-  // A counter read while it counts must be one cycle's value.
-  task automatic watch_counter(input logic [11:0] address, input longint until_cycle);
+  // REPLAY_CYCLES of every engine, read in turn while the engines replay. A read returns one cycle's
+  // value, so the counter never goes back and never rises faster than the clock. The replay is one
+  // stretch of cycles, so between a read that found it started and one after which it still rose, the
+  // counter must have risen with every cycle that surely lay between the two reads.
+  task automatic watch_replay_cycles();
+    logic [31:0] values[$];
+    longint starts[$];
+    longint ends[$];
+    int engines[$];
     logic [31:0] value;
-    logic [31:0] previous;
-    longint previous_start;
     longint start;
-    int reads;
-    reads = 0;
-    previous = '0;
-    previous_start = 0;
-    while (cycle < until_cycle && egress.pending > 0) begin
+    int engine;
+    int reads[$];
+    int first;
+    int last;
+    engine = 0;
+    while (egress.pending > 0 && !finished) begin
       start = cycle;
-      read_reg(address, value);
-      if (reads > 0) begin
-        if (value < previous) fail($sformatf("counter %h went back from %0d to %0d", address, previous, value));
-        else if (64'(value - previous) > cycle - previous_start) begin
-          fail($sformatf("counter %h rose by %0d in %0d cycles", address, value - previous, cycle - previous_start));
+      read_reg(REG_REPLAY_CYCLES + 12'(8 * engine), value);
+      values.push_back(value);
+      starts.push_back(start);
+      ends.push_back(cycle);
+      engines.push_back(engine);
+      engine = (engine + 1) % ENGINES;
+    end
+    for (engine = 0; engine < ENGINES; engine++) begin
+      reads.delete();
+      foreach (engines[index]) if (engines[index] == engine) reads.push_back(index);
+      first = -1;
+      last = -1;
+      for (int position = 0; position + 1 < reads.size(); position++) begin
+        int now;
+        int next;
+        now = reads[position];
+        next = reads[position + 1];
+        if (values[next] < values[now]) begin
+          fail($sformatf("engine %0d: REPLAY_CYCLES went back from %0d to %0d", engine, values[now], values[next]));
+        end else if (64'(values[next] - values[now]) > ends[next] - starts[now]) begin
+          fail($sformatf("engine %0d: REPLAY_CYCLES rose by %0d in %0d cycles", engine, values[next] - values[now],
+                         ends[next] - starts[now]));
         end
+        if (first < 0 && values[now] != 0) first = now;
+        if (values[next] > values[now]) last = now;
       end
-      previous = value;
-      previous_start = start;
-      reads++;
+      if (first < 0 || last <= first) begin
+        fail($sformatf("engine %0d: no two reads of REPLAY_CYCLES fell inside its replay", engine));
+      end else if (64'(values[last] - values[first]) < starts[last] - ends[first]) begin
+        fail($sformatf("engine %0d: REPLAY_CYCLES rose by %0d over at least %0d cycles of replay", engine,
+                       values[last] - values[first], starts[last] - ends[first]));
+      end
+    end
+  endtask
+
+  // Once the engines are idle, their counters must stay as they are.
+  task automatic check_counters_still(input string what);
+    logic [31:0] earlier[2 * ENGINES];
+    logic [31:0] value;
+    for (int index = 0; index < 2 * ENGINES; index++) read_reg(REG_REPLAY_CYCLES + 12'(4 * index), earlier[index]);
+    wait_cycles(300);
+    for (int index = 0; index < 2 * ENGINES; index++) begin
+      read_reg(REG_REPLAY_CYCLES + 12'(4 * index), value);
+      if (value != earlier[index]) begin
+        fail($sformatf("%s: %s of engine %0d went from %0d to %0d while idle", what,
+                       index % 2 ? "REPLAY_OPS" : "REPLAY_CYCLES", index / 2, earlier[index], value));
+      end
     end
   endtask
 
@@ -985,7 +1063,7 @@ module fec_top_tb;
       for (int block = 0; block < ENGINES; block++) send_block(sched, sched_stripes[sched], 1, tag);
       if (round == 1) begin
         wait_ingress_idle(100000);
-        watch_counter(REG_REPLAY_CYCLES, NEVER);
+        watch_replay_cycles();
       end
       wait_results(watchdog_limit, "workload");
       if (round == 1) begin
@@ -997,6 +1075,7 @@ module fec_top_tb;
       if (seen != 8'h3F) fail($sformatf("round %0d: results came from engines %b, not from all six", round, seen));
       check_replay_counters(sched, 6'h3F, lowest);
       if (lowest < rate) rate = lowest;
+      check_counters_still($sformatf("workload, round %0d", round));
     end
     $display("FIGURE engine_ops_per_kcycle %0d", rate);
     $display("FIGURE row_units %0d", ROW_UNITS);
@@ -1072,11 +1151,17 @@ module fec_top_tb;
   endtask
 
   // run: egress stalls in the EMIT phase and ingress gaps
+  logic stalling = 0;
+
   task automatic run_stalls();
     int picks[$];
     logic [15:0] tag;
     int longest;
     int sched;
+    int ordered[ENGINES];
+    logic [15:0] order_tags[ENGINES];
+    logic [15:0] unmatched_tag;
+    int first_packet;
     pick_cases(2, 1600, picks);
     add_random_picks(2, 48, 400, picks);
     send_load(picks[0], 6'h07);
@@ -1108,6 +1193,7 @@ module fec_top_tb;
 
     // long stalls at random points of the stream
     egress.ready_percent = 90;
+    stalling = 1;
     fork
       begin
         while (egress.pending > 0 || !ingress.idle()) begin
@@ -1117,6 +1203,7 @@ module fec_top_tb;
           budget(1700);
           egress.hold_off = 0;
         end
+        stalling = 0;
       end
     join_none
     for (int block = 0; block < 12; block++) begin
@@ -1124,7 +1211,48 @@ module fec_top_tb;
       send_block(sched, sched_stripes[sched], 0, tag);
     end
     wait_results(watchdog_limit, "stalls, third round");
+    wait (!stalling);
+
+    // Completion order. Engine e replays 300 row operations fewer than engine e-1, so even at the peak
+    // rate the engines finish in the order 5 to 0, hundreds of cycles apart. Egress is held until the
+    // last can have finished, and the packets must then leave in that order, not in engine order.
+    egress.ready_percent = 100;
+    egress.long_stall_per_mille = 0;
+    ingress.gap_percent = 0;
+    ingress.long_gap_percent = 0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int index = 0; index < 100 + 300 * (ENGINES - 1 - engine); index++) add_random_op(24);
+      add_op(OP_SCALE_ADD, 1, 0, random_coef());
+      add_emits_in_order(24);
+      commit_schedule(free_kprime(12), 24, ordered[engine]);
+      send_load(ordered[engine], 6'(1 << engine));
+    end
+    longest = sched_row_ops[ordered[0]];
+    wait_ingress_idle(40000);
+    egress.hold_off = 1;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      send_block(ordered[engine], sched_stripes[ordered[engine]], 0, order_tags[engine]);
+    end
+    wait_ingress_idle(40000);
+    wait_cycles(8 * longest + 1000);
+    budget(8 * longest + 1000);
+
+    // A status-1 packet queued after all six are ready must leave after them.
+    send_unmatched(free_kprime(450), 2, unmatched_tag);
+    wait_ingress_idle(2000);
+    wait_cycles(100);
+    first_packet = egress.done_tags.size();
     egress.hold_off = 0;
+    wait_results(4000 + 8 * 24 * ENGINES, "completion order");
+    for (int place = 0; place < ENGINES; place++) begin
+      if (egress.done_tags[first_packet + place] != order_tags[ENGINES - 1 - place]) begin
+        fail($sformatf("completion order: packet %0d has tag %h, expected the one of engine %0d", place,
+                       egress.done_tags[first_packet + place], ENGINES - 1 - place));
+      end
+    end
+    if (egress.done_tags[first_packet + ENGINES] != unmatched_tag) begin
+      fail("completion order: the status-1 packet queued last did not leave last");
+    end
   endtask
 
   // run: dispatch cases
@@ -1209,15 +1337,20 @@ module fec_top_tb;
       fail("blocks of the K' held by engine 5 alone came from another engine");
     end
 
-    // packets of other types, a load with no engine, more and fewer stripes than K'
-    send_other(4'h0, 2);
-    send_other(4'h4, 0);
+    // packets of every other type, a load with no engine, more and fewer stripes than K'
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind != int'(PKT_LOAD) && kind != int'(PKT_BLOCK)) send_other(4'(kind), kind % 4, short_sched);
+    end
     send_other(4'hF, 5);
     send_block(short_sched, sched_stripes[short_sched], 1, tag);
     send_load(unloaded, 6'h00);
     send_block(unloaded, sched_stripes[unloaded], 0, tag);
     send_block(other, sched_kprime[other] + 3, 0, tag);
     send_block(other, sched_kprime[other] / 2, 0, tag);
+
+    // Stripes beyond the K'-th must not reach past row 319 into the schedule.
+    send_block(other, BLOCK_ROWS, 0, tag);
+    send_block(other, sched_stripes[other], 0, tag);
     wait_results(40000, "dropped packets");
     check_reg(REG_ERROR_COUNT, 32'hFFFF_FFFF, 32'h2, "after the load with no engine");
 
@@ -1336,6 +1469,10 @@ module fec_top_tb;
     order.shuffle();
     while (order.size() > rows - 5) void'(order.pop_back());
     foreach (order[index]) add_op(OP_EMIT, 0, order[index], 8'h0);
+
+    // A reserved opcode ends the replay, and the operations behind it must not issue.
+    add_op(3'd6, 1, 2, 8'h5);
+    for (int index = 0; index < 6; index++) add_op(OP_SCALE_ADD, index, 7, random_coef());
     commit_schedule(kprime, rows, sched);
   endtask
 
@@ -1374,11 +1511,20 @@ module fec_top_tb;
     add_op(OP_SCALE, 0, 5, 8'h00);
     add_op(OP_SCALE_ADD, 0, 5, 8'hFF);
     add_emits_in_order(rows);
+
+    // END inside the count ends the replay.
+    add_op(OP_END, 0, 0, 8'h0);
+    add_op(OP_XOR, 1, 0, 8'h0);
+    add_op(OP_SCALE, 0, 2, 8'h3);
+    add_op(OP_EMIT, 0, 0, 8'h0);
     commit_schedule(kprime, rows, sched);
   endtask
 
   task automatic run_hazards();
     int schedules[6];
+    int counted;
+    int lowest;
+    logic [7:0] seen;
     logic [15:0] tag;
     build_raw_schedule(free_kprime(100), schedules[0]);
     build_chain_schedule(free_kprime(80), schedules[1]);
@@ -1396,7 +1542,22 @@ module fec_top_tb;
     wait_results(watchdog_limit, "hazards");
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (engine_kprime[engine] != sched_kprime[schedules[engine]]) fail("bench error: hazard schedule moved");
+      check_reg(REG_REPLAY_OPS + 12'(8 * engine), 32'hFFFF_FFFF, 32'(sched_row_ops[schedules[engine]]),
+                $sformatf("REPLAY_OPS of engine %0d", engine));
     end
+
+    // The operation count alone ends a replay. The full schedule, loaded first, leaves row operations
+    // beyond the count of the next one. That count (2,560) has bit 11 set and fills its last word.
+    make_random_schedule(free_kprime(60), 64, 2560 - 64, counted);
+    send_load(schedules[4], 6'h3F);
+    send_load(counted, 6'h3F);
+    egress.done_source.delete();
+    for (int block = 0; block < ENGINES; block++) send_block(counted, sched_stripes[counted], 0, tag);
+    wait_results(8 * sched_row_ops[counted] + 20000, "replays ended by the count");
+    seen = '0;
+    foreach (egress.done_source[key]) seen[egress.done_source[key]] = 1;
+    if (seen != 8'h3F) fail($sformatf("replays ended by the count came from engines %b, not from all six", seen));
+    check_replay_counters(counted, 6'h3F, lowest);
   endtask
 
   // run: random traffic
@@ -1438,6 +1599,9 @@ module fec_top_tb;
     int sched;
     logic [15:0] tag;
     int steps;
+    int passes;
+    passes = 1;
+    void'($value$plusargs("passes=%d", passes));
     pick_cases(3, 1200, picks);
     foreach (picks[index]) pool.push_back(picks[index]);
     for (int index = 0; index < 5; index++) begin
@@ -1445,7 +1609,7 @@ module fec_top_tb;
                            10 + $urandom_range(200), sched);
       pool.push_back(sched);
     end
-    steps = 60;
+    steps = 60 * passes;
     fork
       begin
         while (!finished && register_checks_on) begin
@@ -1456,6 +1620,8 @@ module fec_top_tb;
     join_none
     register_checks_on = 1;
     for (int step = 0; step < steps; step++) begin
+      // Each further pass of 60 steps draws from the next seed.
+      if (step > 0 && step % 60 == 0) void'($urandom(seed + step / 60));
       case ($urandom_range(19))
         0, 1, 2: send_load(pool[$urandom_range(pool.size() - 1)], 6'($urandom));
         3: send_unmatched(free_kprime(400 + $urandom_range(100)), $urandom_range(4), tag);
@@ -1957,7 +2123,7 @@ module fec_top_tb;
   endtask
 
   // run: MBIST
-  task automatic mbist_complete(input string what);
+  task automatic mbist_complete(input string what, input logic [5:0] failing = '0);
     logic [31:0] value;
     int state;
     longint deadline;
@@ -1982,7 +2148,9 @@ module fec_top_tb;
         return;
       end
     end
-    if (value != 32'h0000_003F) fail($sformatf("%s: MBIST register %h after the test", what, value));
+    if (value != {18'h0, failing, 8'h3F}) begin
+      fail($sformatf("%s: MBIST register %h after the test, expected %h", what, value, {18'h0, failing, 8'h3F}));
+    end
     invalidate_all();
     check_reg(REG_STATUS, 32'h003F_00FF, 32'h0000_00C4, what);
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -1993,6 +2161,7 @@ module fec_top_tb;
   task automatic run_mbist();
     int picks[$];
     int sched;
+    int full_sched;
     logic [15:0] tag;
     logic [15:0] waiting_tag;
     logic running_seen;
@@ -2043,6 +2212,90 @@ module fec_top_tb;
       fail("block offered during MBIST did not return status 1");
     end
     reload_and_check(sched, 6'h3F, "block after the second MBIST");
+
+    // MBIST_START right behind a full load. The load has left ingress but not yet reached the banks,
+    // and only the engines' busy state keeps the test from starting on top of it.
+    make_random_schedule(free_kprime(300), MAX_ROWS, MAX_OPS - MAX_ROWS, full_sched);
+    send_load(full_sched, 6'h3F);
+    wait_ingress_idle(40000);
+    write_reg(REG_COMMAND, CMD_MBIST_START);
+    mbist_complete("MBIST behind a load");
+    reload_and_check(sched, 6'h3F, "block after MBIST behind a load");
+  endtask
+
+  // Random row operations, a third of them on one row, then the EMITs in order.
+  task automatic build_focus_schedule(input int kprime, input int rows, input int focus, input int row_ops,
+                                      output int sched);
+    int other;
+    for (int index = 0; index < row_ops; index++) begin
+      if (index % 3 != 0) begin
+        add_random_op(rows);
+      end else begin
+        other = random_row(rows);
+        while (other == focus) other = random_row(rows);
+        if ($urandom_range(1)) add_op(OP_SCALE_ADD, other, focus, random_coef());
+        else add_op(OP_XOR, focus, other, 8'h0);
+      end
+    end
+    add_emits_in_order(rows);
+    commit_schedule(kprime, rows, sched);
+  endtask
+
+  // run: MBIST against a stuck cell
+  // The MBIST register names the failing engine alone. The cell's bank, word and bit are confirmed by
+  // replays: the faulty engine's result must carry the stuck bit where that cell lies in its row, and the
+  // other engines' results must be clean.
+  task automatic run_mbist_fault();
+    string spec;
+    int fault_engine;
+    int fault_bank;
+    int fault_word;
+    int fault_bit;
+    int fault_value;
+    int rows;
+    int faulty_sched;
+    int clean_sched;
+    logic [5:0] others;
+    logic [15:0] tag;
+    logic [7:0] seen;
+    if (!$value$plusargs("sram_fault=%s", spec)
+        || $sscanf(spec, "%d,%d,%d,%d,%d", fault_engine, fault_bank, fault_word, fault_bit, fault_value) != 5
+        || fault_engine < 0 || fault_engine >= ENGINES || fault_bank < 0 || fault_bank >= BANKS
+        || fault_word < 0 || fault_word >= SCHED_BASE || fault_bit < 0 || fault_bit >= WORD_BITS
+        || fault_value < 0 || fault_value > 1) begin
+      fail("this run needs +sram_fault=ENGINE,BANK,WORD,BIT,VALUE with a word below 80");
+      return;
+    end
+
+    // MBIST flags the faulty engine and no other
+    write_reg(REG_COMMAND, CMD_MBIST_START);
+    mbist_complete("MBIST with a stuck cell", 6'(1 << fault_engine));
+
+    // the faulty engine, with the cell's row in use
+    stuck_row = 4 * fault_word + fault_bank / 2;
+    stuck_bit = WORD_BITS * (fault_bank % 2) + fault_bit;
+    stuck_value = fault_value[0];
+    rows = stuck_row + 24 < MAX_ROWS ? stuck_row + 24 : MAX_ROWS;
+    build_focus_schedule(free_kprime(rows / 2), rows, stuck_row, 600, faulty_sched);
+    build_focus_schedule(free_kprime(rows / 2), rows, stuck_row, 1500, clean_sched);
+    send_load(faulty_sched, 6'(1 << fault_engine));
+    stuck_shows = 0;
+    for (int block = 0; block < 8 && !stuck_shows; block++) begin
+      send_block(faulty_sched, sched_stripes[faulty_sched], 0, tag);
+    end
+    if (!stuck_shows) fail("bench: eight blocks left the stuck bit as it would have been");
+    wait_results(watchdog_limit, "replay on the faulty engine");
+    stuck_row = -1;
+
+    // the same row and bank of every other engine
+    egress.done_source.delete();
+    others = ~6'(1 << fault_engine);
+    send_load(clean_sched, others);
+    for (int block = 0; block < ENGINES - 1; block++) send_block(clean_sched, sched_stripes[clean_sched], 0, tag);
+    wait_results(watchdog_limit, "replays on the other engines");
+    seen = '0;
+    foreach (egress.done_source[key]) seen[egress.done_source[key]] = 1;
+    if (seen != {2'b00, others}) fail($sformatf("clean results came from engines %b, not %b", seen, others));
   endtask
 
   initial begin
@@ -2067,6 +2320,7 @@ module fec_top_tb;
       "reset_both": run_reset_both();
       "power": run_power();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_results(watchdog_limit, "end of run");
@@ -2075,7 +2329,10 @@ module fec_top_tb;
       int state;
       logic [31:0] value;
       read_status(state, value);
-      if (state == SEQ_RUN) check_reg(REG_OUTSTANDING, 32'hFFFF_FFFF, 32'h0, "end of run");
+      if (state == SEQ_RUN) begin
+        check_reg(REG_OUTSTANDING, 32'hFFFF_FFFF, 32'h0, "end of run");
+        check_counters_still("end of run");
+      end
     end
     verdict();
   end
