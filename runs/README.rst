@@ -128,6 +128,136 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - top_route.rst
+   * - engine-r4
+     - engine
+     - routed, read register in the units
+     - -4.5
+     - 
+     - +8.9
+     - 
+     - 0
+     - 27,721 core
+     - engine_closure.rst
+   * - engine-r5
+     - engine
+     - routed, out_ready budget 250 ps
+     - +23.5
+     - 
+     - +9.1
+     - 
+     - 0
+     - 27,721 core
+     - engine_closure.rst
+   * - engine-r6
+     - engine
+     - routed, views; BUFx4 port buffers
+     - +26.9
+     - 
+     - +10.3
+     - 135 before detailed routing
+     - 0
+     - 27,721 core
+     - engine_closure.rst
+   * - engine-s3
+     - engine
+     - whole sign-off of engine-r6
+     - +32.3
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 27,721 core
+     - engine_closure.rst
+   * - engine-s4
+     - engine
+     - whole sign-off of engine-r7, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     -
+     - 0
+     - 27,721 core
+     - engine_closure.rst
+   * - top-s1
+     - top
+     - whole sign-off of top-route1, stopped in DRC
+     - -242.8
+     - 
+     - -108.0
+     - 
+     - not run
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t1
+     - top
+     - trial: names, engine taps per half, top scan
+     - -469.5
+     - 
+     - -7.5
+     - 
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t2
+     - top
+     - trial: trunk on M6 and M7
+     - +3.5
+     - 0
+     - -102.2
+     - 
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t3, top-r3
+     - top
+     - trial and build: LVT tree
+     - -1.2
+     - 
+     - -9.5
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-s2
+     - top
+     - whole sign-off of top-r3
+     - +9.3
+     - 0
+     - -16.3
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t4
+     - top
+     - trial: flow hold margin 25 ps
+     - -4.1
+     - 
+     - -9.7
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t6, top-t7
+     - top
+     - trials: hold repair on the routed layout
+     - -35.8, -34.6
+     - 
+     - +1.8, +0.4
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-t9, top-r7
+     - top
+     - trial and build: routed hold repair without the m_axis_tready cone
+     - -4.1
+     - -7.3
+     - -9.4
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
    * - ir trial
      - top
      - floorplan grid

@@ -1,0 +1,20 @@
+name,figure,value
+fec_engine,bench_cycles,30586
+fec_engine,bench_engine_ops_per_kcycle,747
+fec_engine,bench_mixed_stripes_per_kcycle,183
+fec_engine,bench_row_units,4
+fec_engine,bench_sustained_end_ns,19298
+fec_engine,bench_sustained_start_ns,11238
+fec_engine,cell_area_um2,6380.56
+fec_engine,core_area_um2,27720.7
+fec_engine,die_area_um2,28477.4
+fec_engine,excepted_endpoints,0
+fec_engine,exceptions,4
+fec_engine,hold_slack_ns,0.006537
+fec_engine,period_ns,0.709
+fec_engine,power_mw,47.7762
+fec_engine,setup_slack_ns,0.032294
+fec_engine,sustained_ops_per_unit_kcycle,186.75
+fec_engine,synth_cells,36734
+fec_engine,timed_endpoints,31374
+fec_engine,wire_length_um,550769
