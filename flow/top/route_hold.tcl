@@ -63,6 +63,10 @@ dict for {name inst} $kept_cells {
   $inst setDoNotTouch 0
 }
 
+# The repair sizes cells down where that costs setup nothing, which left one gate driving
+# 0.40 ns of slew against 0.32 (run top-s3), so slew and capacitance are mended after it.
+repair_design
+
 # New and resized cells are legalized around the locked rest.
 set locked {}
 set changed {}
