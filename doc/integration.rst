@@ -85,18 +85,18 @@ early, which eats into hold, while egress data would reach the neighbour that mu
      - Typical (TT)
      - Fast (FF)
    * - clk
-     - 1,232 ps
-     - not yet measured
+     - 918 ps
      - 707 ps
+     - 587 ps
    * - pclk
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 58 ps
+     - 42 ps
+     - 33 ps
 
-The clk figures come from the first routed top (run top-route1, runs/top_route.rst), timed with
-the extracted parasitics of each corner, where the port registers of both ends lay within 23 ps
-of that mean at the slow corner and 16 ps at the fast one. The block does not meet timing yet, so
-these figures will move, and the typical corner and pclk are still to be measured.
+The figures come from the top's sign-off run top-s3 (runs/top_signoff.rst), timed with the
+extracted parasitics of each corner, where the port registers of both ends lay within 30.2 ps of
+that mean at the slow corner. The top still misses hold by up to 9.4 ps at its egress port, so a
+later layout can move these figures by a few picoseconds.
 
 Asynchronous ports
 ~~~~~~~~~~~~~~~~~~

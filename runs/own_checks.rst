@@ -879,3 +879,23 @@ Every figure rests on the SRAM's typical-only Liberty. The top's power table cam
 sign-off run that had not finished. All six engines are taken at full load at once. Dynamic drop,
 current density and decap are not checked. The check is not yet part of CI or of
 ``make signoff``.
+
+Runs on the frozen design
+-------------------------
+
+The own checks were run again on the layouts of the top's sign-off run top-s3 and the engine's
+run engine-s4 (``make scan-shift``, ``make flat-timing``, ``make vt-share``, ``make ir-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: engine 4 chains (1,804 and 1,805 flops); top 28 chains, 24 engine chains through the clamps, three core chains of 4,424 flops and the APB chain of 54, 8,912 cycles
+   * - flat timing
+     - fail: across the engine boundary setup met (+62.0 ps in, +76.4 ps out) and hold +28.7 ps in, but -0.8 ps out on 2 station registers at FF; port paths miss (setup -33.7 ps, hold -35.1 ps), because flat their budgets count from a mean that takes in the engines' registers
+   * - SLVT share
+     - pass: 0% of 328,776 logic cells (chip), 85,356 LVT
+   * - IR drop at 1.25 times the workload's power
+     - fail: top plus engine 1.19% (VDD), 1.03% (VDDS) and 2.59% (VSS) of 3%, but the engine's own drop is 0.417% against its 0.375% share, with the platform's estimate wire resistances (estimates, typical-only SRAM model)
