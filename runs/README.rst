@@ -258,6 +258,26 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - top_signoff.rst
+   * - top-s3
+     - top
+     - whole sign-off of top-r7
+     - +5.1
+     - 0
+     - -9.4
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
+   * - top-s4
+     - top
+     - whole sign-off of top-r8, SIGNOFF OPEN
+     - +5.1
+     - 0
+     - -9.6
+     - 0
+     - 0
+     - 259,200 die
+     - top_signoff.rst
    * - ir trial
      - top
      - floorplan grid

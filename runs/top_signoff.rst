@@ -159,3 +159,8 @@ read that layout:
    PASS  electrical   19 of 19 items passed
    OPEN  slack        hold/func/SS: -0.006426 ns, m_axis_tready to u_egress_port.u_port.skid_valid; 42 endpoints
                       hold/func/FF: -0.009605 ns, m_axis_tready to u_egress_port.u_port.out_data[65]; 255 endpoints
+   SIGNOFF OPEN fec_top (not signed off): 28 passed; open: slack
+
+Every other check of top-s4 passed, DRC, LVS, IR (1.47% worst rail), gate-level simulation of
+the final netlist (MBIST and the stuck-cell run among its 24 items), coverage and mutants
+among them. Setup met by 5.1 ps. The figures are recorded in runs/signoff.csv.
