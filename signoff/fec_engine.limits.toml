@@ -32,3 +32,9 @@ macro_mw.fakeram_256x128 = 2.0
 figure = "sustained_ops_per_unit_kcycle"
 value = "bench_engine_ops_per_kcycle / bench_row_units"
 min = 125
+
+# Outline at RTL freeze: 222.48 x 128.00 um, which places the engine at 63% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 28477
+max = 28478

@@ -57,3 +57,9 @@ top_layer = "M7"
 figure = "sustained_ops_per_unit_kcycle"
 value = "bench_engine_ops_per_kcycle / bench_row_units"
 min = 125
+
+# Outline at RTL freeze: 1,440 x 180 um, the 8:1 strip that holds the six engines in one row.
+[[goal]]
+figure = "die_area_um2"
+min = 259199
+max = 259201
