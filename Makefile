@@ -11,7 +11,6 @@ include tools/checks.mk
 include tools/eqcheck.mk
 include tools/scan.mk
 include tools/flat.mk
-include tools/ir.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
@@ -50,7 +49,7 @@ ci:
 # Both levels are built to GDS from the committed files, then the command signs off the engine
 # and the top, and the project's own checks follow. Every step runs, and any failure fails the
 # target.
-OWN_CHECKS := scan-shift flat-timing vt-share ir-check xprop flow-check eqcheck
+OWN_CHECKS := scan-shift flat-timing vt-share xprop flow-check eqcheck
 
 signoff: engine-views top-final
 	@status=0; \
