@@ -18,6 +18,7 @@ rtl/top/fec_apb_bridge.sv
 rtl/top/fec_dispatcher.sv
 rtl/top/fec_egress_arbiter.sv
 rtl/top/fec_egress_port.sv
+rtl/top/fec_output_stage.sv
 rtl/top/fec_error_source.sv
 rtl/top/fec_ingress.sv
 rtl/top/fec_pipe_register.sv

@@ -19,49 +19,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The paths from m_axis_tready into the egress port's registers leave the repair less room
-# between hold and setup than it needs. Mended here, their hold took 36 ps of setup through a
-# hold cell on the port's own net (trials top-t6 and top-t7), so their nets and gates are kept
-# as they are.
-set kept {}
-set kept_cells {}
-set nets [list [[$block findBTerm m_axis_tready] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  if {[$net isDoNotTouch] || [dict exists $kept [$net getName]]} continue
-  dict set kept [$net getName] $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-    if {![$inst isDoNotTouch]} {
-      dict set kept_cells [$inst getName] $inst
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-}
-dict for {name net} $kept {
-  $net setDoNotTouch 1
-}
-dict for {name inst} $kept_cells {
-  $inst setDoNotTouch 1
-}
-puts "route_hold.tcl: [dict size $kept] nets and [dict size $kept_cells] gates from m_axis_tready kept"
-
 global_route -start_incremental
 repair_timing -hold -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
-
-dict for {name net} $kept {
-  $net setDoNotTouch 0
-}
-dict for {name inst} $kept_cells {
-  $inst setDoNotTouch 0
-}
 
 # The repair sizes cells down where that costs setup nothing, which left one gate driving
 # 0.40 ns of slew against 0.32 (run top-s3), so slew and capacitance are mended after it.

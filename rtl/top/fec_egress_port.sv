@@ -18,12 +18,11 @@ module fec_egress_port
   input  logic                   m_axis_tready
 );
 
-  fec_skid_buffer #(
+  fec_output_stage #(
     .WIDTH(STREAM_BITS + 1)
   ) u_port (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(1'b1),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data({in_last, in_data}),
