@@ -688,6 +688,7 @@ class Checker:
         self.kinds = kinds
         self.options = options
         self.enable_cache = {}
+        self.clamps = {}
 
     def pin_net(self, instance, pin):
         bits = instance.pins.get(pin, [])
@@ -789,6 +790,8 @@ class Checker:
             if problem:
                 return "unclamped", f"net {bit} loads {describe(load)}: {problem}", set()
             flops.add(flop)
+            output = self.pin_net(instance, self.cells[instance.cell].outputs()[0])
+            self.clamps[instance.name] = (output, other)
         return "clamped", None, flops
 
 
@@ -806,6 +809,10 @@ def main():
     parser.add_argument("--engines", type=int, default=None, help="number of engines expected")
     parser.add_argument("--clamp-flop", default=r"\bclamp_q\b", help="pattern of clamp flop names")
     parser.add_argument("--test-port", default="test_mode")
+    parser.add_argument("--unloaded", action="append", default=None, metavar="PIN",
+                        help="engine output that the top may leave unread (repeat); once given, "
+                             "any other unloaded output fails")
+    parser.add_argument("--nets", help="write the engine output nets and the clamp output and enable nets")
     parser.add_argument("--verbose", action="store_true", help="list every unclamped bit")
     options = parser.parse_args()
 
@@ -858,6 +865,13 @@ def main():
             raise CheckError(f"{len(engines)} instances of {options.engine}, expected {options.engines}")
 
         outputs = [(pin, width) for pin, (direction, width) in engine_ports.items() if direction != "input"]
+        if options.unloaded is not None:
+            unknown_pins = sorted(set(options.unloaded) - {pin for pin, width in outputs})
+            if unknown_pins:
+                raise CheckError(f"--unloaded names no engine output: {', '.join(unknown_pins)}")
+        boundary_nets = []
+        owners = {}
+        sharing = []
         total_unclamped = 0
         for engine in engines:
             counts = {"clamped": 0, "unloaded": 0, "unclamped": 0}
@@ -871,6 +885,10 @@ def main():
                     bit = bits[offset] if offset < len(bits) else None
                     label = pin if width is None else f"{pin}[{size - 1 - offset + min(width)}]"
                     state, reason, bit_flops = checker.check_output(bit)
+                    if state == "unloaded" and options.unloaded is not None and pin not in options.unloaded:
+                        state, reason = "unclamped", "unloaded, and not listed as an output the top may leave unread"
+                    if bit is not None and not constant(bit):
+                        boundary_nets.append(nets.find(bit))
                     counts[state] += 1
                     flops |= bit_flops
                     if reason:
@@ -888,13 +906,35 @@ def main():
                 print(line)
             if len(problems) > 8 and not options.verbose:
                 print(f"  ... {len(problems) - 8} more")
+
+            # Each station powers its own engine down, so one engine's clamps follow one flop.
+            if len(flops) != 1:
+                sharing.append(f"{engine.name} has its clamps on {len(flops)} clamp flops")
+            for flop in flops:
+                owners.setdefault(flop, []).append(engine.name)
+        for flop, names in sorted(owners.items()):
+            if len(names) > 1:
+                sharing.append(f"clamp flop {plain(flop)} holds the clamps of {', '.join(names)}")
+        for line in sharing:
+            print(f"  {line}")
+        if options.nets:
+            zero_nets = set()
+            for output, enable in checker.clamps.values():
+                if output is None:
+                    raise CheckError("a clamp output is open or tied")
+                zero_nets.update((nets.find(output), nets.find(enable)))
+            with open(options.nets, "w") as handle:
+                handle.writelines(f"boundary {plain(net)}\n" for net in sorted(set(boundary_nets)))
+                handle.writelines(f"zero {plain(net)}\n" for net in sorted(zero_nets))
+            print(f"nets: {len(set(boundary_nets))} engine output nets, {len(checker.clamps)} clamps, "
+                  f"{len(zero_nets)} clamp output and enable nets written to {options.nets}")
     except CheckError as error:
         print(f"check_clamps: error: {error}")
         print("CLAMP CHECK FAIL")
         return 2
 
-    if total_unclamped:
-        print(f"CLAMP CHECK FAIL: {total_unclamped} unclamped engine outputs")
+    if total_unclamped or sharing:
+        print(f"CLAMP CHECK FAIL: {total_unclamped} unclamped engine outputs, {len(sharing)} clamp flop faults")
         return 1
     print(f"CLAMP CHECK PASS: {len(engines)} of {len(engines)} engines clamped")
     return 0

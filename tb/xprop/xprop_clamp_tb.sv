@@ -94,6 +94,7 @@ module xprop_clamp_tb;
       if ($isunknown(m_axis_tdata)) $error("m_axis_tdata unknown");
       if ($isunknown(pmu_vdds_req)) $error("pmu_vdds_req unknown");
       if ($isunknown(scan_out)) $error("scan_out unknown: %b", scan_out);
+`ifndef XPROP_NETLIST
       if ($isunknown({dut.busy_chain, dut.done_chain, dut.sched_valid_chain, dut.error_chain}))
         $error("engine status chain unknown");
       if ($isunknown({dut.mbist_done_chain, dut.mbist_fail_chain, dut.replay_chain, dut.op_issue_chain}))
@@ -109,6 +110,7 @@ module xprop_clamp_tb;
       if (dut.clamp_pass_chain !== '0) $error("a clamp opened: %b", dut.clamp_pass_chain);
       if (dut.engine_out_valid !== 'x || dut.engine_busy !== 'x || dut.engine_in_ready !== 'x)
         $error("engine outputs are not unknown");
+`endif
     end
   end
 
@@ -125,7 +127,13 @@ module xprop_clamp_tb;
   initial begin
     if (!$value$plusargs("vcd=%s", vcd_file)) vcd_file = "xprop_clamp.vcd";
     $dumpfile(vcd_file);
+`ifdef XPROP_NETLIST
+    // Only the netlist's own nets are dumped, because the cell models' insides would swamp the file.
+    $dumpvars(1, xprop_clamp_tb);
+    $dumpvars(1, dut);
+`else
     $dumpvars(0, xprop_clamp_tb);
+`endif
 
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
@@ -167,10 +175,16 @@ module xprop_clamp_tb;
 
     repeat (IDLE_CYCLES) @(posedge clk);
 
-    if (dut.seq_state !== UP_WAIT) $error("sequencer left UP_WAIT: state %0d", dut.seq_state);
+    // final state through the ports
+    u_apb.access(1'b0, 12'h00C, '0, read_data);
+    if (read_data[3:0] !== UP_WAIT) $error("sequencer left UP_WAIT: STATUS %h", read_data);
+    if (read_data[7:5] !== 3'b011) $error("STATUS %h: clamps, request and acknowledge are not on, 1 and 0", read_data);
+    if (pmu_vdds_req !== 1'b1) $error("pmu_vdds_req is %b in UP_WAIT", pmu_vdds_req);
     if (s_axis_tready !== 1'b0) $error("ingress opened with the engines off");
-    $display("xprop clamp run: %0d clk cycles checked, sequencer state %0d, clamps %b",
-             clk_checks, dut.seq_state, dut.clamp_pass_chain);
+`ifndef XPROP_NETLIST
+    if (dut.seq_state !== UP_WAIT) $error("sequencer left UP_WAIT: state %0d", dut.seq_state);
+`endif
+    $display("xprop clamp run: %0d clk cycles checked, STATUS %h", clk_checks, read_data);
     $finish;
   end
 
