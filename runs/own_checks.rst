@@ -339,218 +339,114 @@ The top is signed off with each engine as its Liberty view, so the paths between
 its station, and the clock arrivals inside the engines against the top's registers, are only
 seen flat. ``scripts/flat_timing.tcl`` links fec_top with its six engines from the engine's own
 final netlist, reads the top's SPEF and the engine's SPEF once for each copy
-(``read_spef -path u_engineN``), and reads ``constraints/fec_top.sdc`` in the modes func, off and
-shift with the clocks propagated. One session loads one corner: the slow one checks setup and
-hold, the fast one hold. ``tools/flat.mk`` holds the run:
+(``read_spef -path u_engineN``), and reads ``constraints/fec_top.sdc`` unchanged in the modes
+func, off and shift with the clocks propagated. The slow corner checks setup and hold, the fast
+one hold. ``tools/flat.mk`` holds the run:
 
 .. code-block:: make
 
-   make -f tools/flat.mk flat-timing FLAT_TOP=build/signoff/fec_top.s1 FLAT_ENGINE=build/signoff/fec_engine.s2
+   make flat-timing FLAT_TOP=build/snap/top-s4 FLAT_ENGINE=build/snap/engine-s4
 
-The folders default to ``build/signoff/fec_top`` and ``build/signoff/fec_engine``, and each
-gives ``layout/final.v`` and ``parasitics/CORNER.spef``. ``FLAT_TOP_SPEF`` and
-``FLAT_ENGINE_SPEF`` name one file in place of the latter, such as the flow's ``6_final.spef``.
-The reports are left in ``build/flat_timing/SS`` and ``build/flat_timing/FF``: for each mode and
-check the five worst paths of each path group, first over all paths, then through an engine
-input, then through an engine output, and ``summary.tsv`` with the figures below. A corner
-takes about 35 s on two threads and 1.6 GB.
+Each corner takes two router sessions. The first links the engines as the views that the top was
+signed off with (``FLAT_ENGINE_VIEWS``, default ``build/fec_engine/views``) and times func. The
+second is the flat run, which also compares every engine pin with the first. The folders default
+to ``build/signoff/fec_top`` and ``build/signoff/fec_engine``, and each gives ``layout/final.v``
+and ``parasitics/CORNER.spef``. ``FLAT_TOP_SPEF`` and ``FLAT_ENGINE_SPEF`` name one file in place
+of the latter. ``FLAT_SIGNOFF`` (default ``FLAT_TOP``) is the top's sign-off run whose reference
+register and slack table the check reads, and ``FLAT_SDC`` the SDC. The results go to
+``build/flat_timing/SS`` and ``FF`` (the view session in ``views/`` below each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``flat_timing.log``
+     - the session's log, with the lines that make prints
+   * - ``MODE_CHECK.rpt``
+     - the five worst paths of each group, over all paths, through an engine input and through
+       an engine output
+   * - ``MODE_CHECK_failing.tsv``
+     - every failing endpoint with its sign-off slack (none inside the engines)
+   * - ``summary.tsv``
+     - worst slack and failing endpoints by mode, check and path set
+   * - ``boundary.tsv``
+     - for each engine pin, slack in both sessions, clock at the engine's clk pin, clock-to-output
+       or setup and hold time at the port
+
+The whole target takes about 2 minutes on two threads and 1.85 GB.
 
 Before it times anything the script checks its inputs, and it stops with exit 2 when one of
 them fails:
 
 * every file can be read, and each SPEF is of its own design;
 * every cell links to a Liberty cell or to the engine netlist (fill, tap and decap cells have no
-  Liberty and are counted apart);
+  Liberty and are counted apart), and the engines are netlists or views as the session asks;
 * fec_top holds six instances of fec_engine;
 * every net that joins two pins or ports, or that reaches an engine port, is in its level's
   SPEF, and the timer finds no loaded driver without parasitics;
 * the SDC ran in the mode asked for, clk reaches the clk pin of every engine, and some timed
-  path enters an engine.
+  path enters an engine;
+* the port reference matches the sign-off run's (below);
+* every boundary path starts or ends inside its own engine.
 
-It then fails with exit 1 on any negative slack. Make passes a corner only on exit 0 with the
-PASS line, so a crash or a time-out fails too.
+It then fails with exit 1 on any negative slack in any mode. Make passes a corner only on exit 0
+of both sessions and the PASS line of the flat one, so a crash or a time-out fails too.
 
 The net lookup is there because the router reads a SPEF that leaves out a net without a
 message, and a net that crosses into an engine then times as a lumped load. With the engine's
 half of out_data[122] taken out of its SPEF, the annotation report still found nothing, and the
-worst path out of the engines read -58.5 ps instead of -76.2 ps.
+worst path out of the engines read -58.5 ps instead of -76.2 ps. The boundary check is there
+because the timer drops a ``-through`` that selects nothing (the unloaded sts_sched_valid pins)
+and returns the worst path of the whole design instead.
 
-Reading the SDC flat
-~~~~~~~~~~~~~~~~~~~~
+Port reference
+~~~~~~~~~~~~~~
 
-The SDC reads flat as it is, with two things to know. fec_top.sdc takes its mode from the
-environment variable SIGNOFF_MODE only, where fec_engine.sdc also takes a Tcl variable of that
-name, and it runs in the flow's mode, without a message, when the variable is unset. Neither SDC reads SIGNOFF_CORNER. The script sets both and checks the mode that
-the SDC ran in.
+The port budgets count from ``at_mean_arrival``, the register nearest the mean clock arrival.
+In sign-off that mean covers the top's own registers. Read flat, sign-off's procedure also counts the
+engines' 43,356 registers and picks a register inside an engine, which put every port path
+20 ps or more behind sign-off. The script therefore puts its own ``at_mean_arrival`` in place of
+sign-off's whenever the SDC sources its file, and takes the mean over the top's registers
+only, by the same rule.
 
-``at_mean_arrival`` counts every register that is not a macro, so flat it counts the engines'
-40,128 registers beside the top's 13,272. At SS their mean is 1,228.3 ps against 1,249.6 ps for
-the top's own registers, so the flat port budgets count from a register about 21 ps earlier
-than the top's own mean. Port paths are judged by the top's sign-off, and their flat figures
-are for reference.
+The register nearest the mean is a near tie (52 registers within 0.25 ps at SS), and the
+router's arrivals differ from sign-off's by about 0.2 ps, so the two timers pick different
+registers, which moved the egress hold paths by 6.3 ps through the reconvergence credit. The
+script therefore uses the sign-off run's reference register from its ``effective.sdc``, once it
+is seen to be one of the top's registers and our mean and its arrival lie within 1 ps of the
+sign-off mean in ``report.json``. The log gives both for each clock and mode:
 
-The off mode finds its six clamp flops flat too, and the 10% derate of the typical-only SRAM
-applies to the engines' SRAMs as it does at the engine level.
+.. code-block:: text
+
+   clk  ports count from g_station[5].u_station.fifo[450]$_DFFE_PP_/CLK, early 859.6 late 977.1 ps
+        mean of 13272 top registers 918.36 ps, sign-off top-s4 918.16 ps, flat minus sign-off +0.20 ps; nearest here g_station[5].u_station.fifo[174]$_DFFE_PP_/CLK
+
+fec_top.sdc takes its mode from the environment variable SIGNOFF_MODE only, and runs in the
+flow's mode, without a message, when it is unset. The script sets it and checks the mode that
+the SDC ran in. The off mode finds its six clamp flops flat too, and the 10% derate of the
+typical-only SRAM applies to the engines' SRAMs as it does at the engine level.
 
 Results
 ~~~~~~~
 
-The inputs were the top's sign-off run then in progress (``build/signoff/fec_top.s1``, whose
-layout and parasitics were complete) and run engine-s2, from which that top's engine views were
-made. The flat design has 328,926 cells. Each entry gives the worst slack in ps and the number
-of failing endpoints.
+On top-s4 with engine-s4 (``runs/flat_timing.rst``), setup at SS is +4.8 ps in func and off
+(sign-off +5.1) and +340.6 ps in shift. Hold fails in every mode, -12.0 ps at SS (132 endpoints)
+and -12.5 ps at FF (278), all at the top. Every endpoint that fails sign-off fails here too.
+Two endpoints fail only flat, at FF: g_station[0].u_station.word_q[88] (-0.78 ps, sign-off
++2.24) and word_q[47] (-0.23 ps, sign-off +3.29), both from u_engine0. Across all 852 engine
+outputs, flat hold at FF is up to 6.4 ps worse than with the views (mean 2.4 ps), so the top's
+hold repair must leave at least that on engine-to-top paths, and we recommend 8 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Mode
-     - Check
-     - All paths
-     - Into the engines
-     - Out of the engines
-   * - SS
-     - func
-     - setup
-     - -76.2, 324
-     - 3.9, 0
-     - -76.2, 34
-   * - SS
-     - func
-     - hold
-     - -190.9, 778
-     - 95.3, 0
-     - 31.3, 0
-   * - SS
-     - off
-     - setup
-     - -63.7, 290
-     - 3.9, 0
-     - no path
-   * - SS
-     - off
-     - hold
-     - -190.9, 778
-     - 95.3, 0
-     - no path
-   * - SS
-     - shift
-     - setup
-     - 478.3, 0
-     - 5,321.3, 0
-     - 4,552.8, 0
-   * - SS
-     - shift
-     - hold
-     - -190.9, 778
-     - 95.3, 0
-     - 32.7, 0
-   * - FF
-     - func
-     - hold
-     - -122.6, 782
-     - 15.0, 0
-     - -7.5, 4
-   * - FF
-     - off
-     - hold
-     - -122.6, 778
-     - 15.0, 0
-     - no path
-   * - FF
-     - shift
-     - hold
-     - -122.6, 782
-     - 15.0, 0
-     - -7.5, 4
-
-Mean clk arrival at the rising-edge registers, midway between early and late, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Registers
-     - SS
-     - FF
-   * - top's own
-     - 13,272
-     - 1,249.6
-     - 738.7
-   * - u_engine0
-     - 6,688
-     - 1,212.1
-     - 718.6
-   * - u_engine1
-     - 6,688
-     - 1,213.3
-     - 719.8
-   * - u_engine2
-     - 6,688
-     - 1,231.8
-     - 709.8
-   * - u_engine3
-     - 6,688
-     - 1,224.7
-     - 711.5
-   * - u_engine4
-     - 6,688
-     - 1,225.3
-     - 712.0
-   * - u_engine5
-     - 6,688
-     - 1,220.3
-     - 708.6
-
-Two misses are seen only flat. At SS, 34 registers of stations 3 and 4 miss setup from their
-engines: 30 from the drains' out_data, three from u_engine3's loader (in_ready_q) and one from
-u_engine4's sts_op_issue. The worst path:
-
-.. code-block:: text
-
-      Cap   Slew  Delay   Time   Description
-            34.9    0.6 1300.0 ^ u_engine4/u_drain.out_data[122]$_SDFFE_PP0P_/CLK (SDFHx3_ASAP7_75t_L)
-     21.2  399.5  186.2 1617.1 ^ u_engine4/output222/Y (HB1xp67_ASAP7_75t_L)
-           404.4   26.1 1643.2 ^ g_station[4].u_station.u_clamp_out.g_bit[122].u_and/A (AND2x2_ASAP7_75t_R)
-      0.6   13.5   32.3 1964.7 ^ hold37486/Y (BUFx4_ASAP7_75t_R)
-            13.5    0.1 1964.7 ^ g_station[4].u_station.word_q[122]$_SDFF_PP0_/D (DFFHQNx1_ASAP7_75t_R)
-            28.1    0.7 1879.7 ^ g_station[4].u_station.word_q[122]$_SDFF_PP0_/CLK (DFFHQNx1_ASAP7_75t_R)
-                   47.7 1902.5   clock reconvergence pessimism
-                         -76.2   slack (VIOLATED)
-
-The engine's and the station's clocks part at clk_root_buffer, about 400 ps from the pin, so 800
-to 900 ps of each path is not common. Without the derates both clocks would arrive at about
-1,235 ps. With them the late launch and the early capture lie 129 ps apart, and the pessimism
-removal gives back 47.7 ps for the common part. The data path also carries the engine's weak
-port buffer driving the wire to the clamp (186 ps) and eight hold buffers that the top's repair
-placed ahead of the register against the engine's fast view (about 200 ps). At FF, four station
-registers miss hold by up to 7.5 ps from the drains of engines 3, 4 and 5. On the worst,
-u_engine3's drain register is clocked at 650.2 ps and station 3's word_q[26] at 801.0 ps. Both
-misses come from clocks that part near the root, so the fix belongs in the top's clock tree
-(each engine and its station fed from a common branch near the leaves) and in a hold repair
-that is judged flat. Neither is changed here.
-
-The other failing endpoints are each level's own. In each engine copy 15 endpoints fail setup
-by up to 32.6 ps, as in engine-s2 (-32.7 ps). At the top, the 778 stream port registers fail
-hold and m_axis_tlast fails setup by 63.7 ps, which fec_top:slack covers. They read worse than
-in the top's own sign-off (hold -108.0 ps at SS on m_axis_tready to u_egress_port.packet_sent,
--190.9 ps here). In that layout the trunk and delay buffers of the clock carry the names of the
-nets they drive (clk_trunk_0 drives the net clk_trunk_0). The top's sign-off log warns
-(STA-1652) that nodes such as clk_trunk_0:22 are not found, and its report gives clk_trunk_0/Y
-a load of 1.60 fF where the SPEF holds 13.5 fF of wire. The router reads those nets whole
-(15.7 fF), so clk reaches the registers about 300 ps later here. The top's clock scripts should
-name the nets apart from their buffers.
-
-An earlier read, with an SDC that timed pclk and clk together in shift, gave shift hold
--1,179.9 ps at SS on u_apb_bridge.request to u_apb_bridge.u_request_sync.meta. That is a
-functional crossing into a plain flop, which scan_en does not stop. The SDC now bounds the two
-clocks in every mode, and the figures above are with it.
+The view session fails the same port endpoints as the flat one. The router's timer reads those
+hold paths up to 6.2 ps (SS) and 13.7 ps (FF) worse than sign-off with the same views, so the
+flat check can fail on port paths that sign-off passes.
 
 Bad inputs
 ~~~~~~~~~~
 
 Each bad input was a scratch copy under ``build/flat_timing/bad``, or a folder that does not
-exist, run for func setup at SS unless noted.
+exist.
 
 .. list-table::
    :header-rows: 1
@@ -558,27 +454,32 @@ exist, run for func setup at SS unless noted.
    * - Bad input
      - Printed
      - Exit
-   * - engine SPEF without the net out_data[122]
+   * - engine SPEF without the net out_data[122] (earlier version of the check)
      - ``cannot run: 6 nets have no parasitics, first u_engine0/out_data[122], ...``
      - 2
-   * - the top's SPEF given as the engine's
+   * - the top's SPEF given as the engine's (earlier version)
      - ``cannot run: build/signoff/fec_top.s1/parasitics/SS.spef is a SPEF of 'fec_top', not of fec_engine``
      - 2
-   * - default folders, before build/signoff/fec_top exists (make, both corners)
+   * - default folders, before build/signoff/fec_top exists (earlier version)
      - ``flat timing SS: cannot run: cannot read build/signoff/fec_top/layout/final.v``
      - 2, make fails
-
-A session limited to shift setup on the real inputs printed ``flat timing SS: PASS`` with exit 0,
-so the verdict does follow the slack.
+   * - SDC with setup uncertainty 400 ps
+     - ``flat timing SS: FAIL, negative slack in func setup, func hold, off setup, off hold, shift hold``
+     - 2 (make)
+   * - sign-off report with the old flat means (897.9 ps at SS)
+     - ``cannot run: our mean of clk (918.36 ps) is more than 1.0 ps off the sign-off mean (897.90 ps)``
+     - 2 (make)
+   * - engine-s4's sign-off folder as the top's
+     - ``cannot run: .../effective.sdc has no input delay on pclk with a reference pin``
+     - 2 (make)
 
 Not covered
 ~~~~~~~~~~~
 
-The typical corner and setup at FF were not run. Paths through the SRAMs rest on the kit's
-typical-only SRAM model and are estimates. The script ran in the router only, so OpenSTA's sta
-was not needed. It links from Liberty alone, as sta does, while openroad stops without the LEF
-views (ORD-2010). The flow's own 6_final netlists and SPEFs were not needed, because the
-sign-off outputs existed. Neither check is part of ``make signoff`` yet.
+The typical corner, setup at FF, pulse width and unconstrained endpoints are not checked flat.
+The view session times func only. Paths through the SRAMs rest on the kit's typical-only SRAM
+model and are estimates. The script links from Liberty alone, as sta does, while openroad stops
+without the LEF views (ORD-2010). The check is not yet part of ``make signoff``.
 
 SLVT share
 ----------
@@ -689,6 +590,6 @@ run engine-s4 (``make scan-shift``, ``make flat-timing``, ``make vt-share``).
    * - scan shift
      - pass: engine 4 chains (1,804 and 1,805 flops); top 28 chains, 24 engine chains through the clamps, three core chains of 4,424 flops and the APB chain of 54, 8,912 cycles
    * - flat timing
-     - fail: across the engine boundary setup met (+62.0 ps in, +76.4 ps out) and hold +28.7 ps in, but -0.8 ps out on 2 station registers at FF; port paths miss (setup -33.7 ps, hold -35.1 ps), because flat their budgets count from a mean that takes in the engines' registers
+     - fail, on top-s4 with engine-s4 and the sign-off reference register: setup +4.8 ps; across the engine boundary setup +62.0 ps in and +76.4 ps out, hold +47.0 ps in but -0.8 ps out on 2 station registers at FF that pass sign-off; hold -12.5 ps on 278 port endpoints (runs/flat_timing.rst)
    * - SLVT share
      - pass: 0% of 328,776 logic cells (chip), 85,356 LVT

@@ -4,8 +4,11 @@ set corner $::env(FLAT_CORNER)
 set checks $::env(FLAT_CHECKS)
 set out $::env(FLAT_OUT)
 file mkdir $out
-set summary [open $out/summary.tsv w]
-puts $summary "corner\tmode\tcheck\tpaths\tworst_ps\tfailing_endpoints"
+
+# With FLAT_ENGINE_VIEW the engines are linked from their timing view instead, as the top's
+# sign-off sees them. That session only writes the boundary figures that the flat one compares.
+set views [expr {[info exists ::env(FLAT_ENGINE_VIEW)] && $::env(FLAT_ENGINE_VIEW) ne ""}]
+set design [expr {$views ? "views" : "flat"}]
 
 # Worst slack in ps of the paths that the options select, or an empty string without any.
 proc worst_slack {side args} {
@@ -81,27 +84,246 @@ proc level_of {name} {
   return top
 }
 
+# port reference
+# The top's sign-off times each engine as its view, so the mean arrival behind at_mean_arrival
+# covers the top's own registers only. Read flat, sign-off's procedure would take in the engines'
+# registers as well and move every port budget by 20 ps or more. We therefore put our own
+# at_mean_arrival in place of sign-off's each time the SDC sources it. It takes the mean by the
+# same rule (rising-edge registers of the clock, no macros and no clock gates, each at the
+# midpoint of its early and late arrival) over the top's own registers.
+#
+# The register nearest the mean is a near tie among dozens (52 lie within 0.25 ps of it at SS in
+# top-s4), and this timer reads them about 0.2 ps apart from sign-off's, so the two would pick
+# different registers. That pick moves port slack by up to 6 ps through the clock reconvergence
+# credit. We therefore take the sign-off run's reference register, once it is seen to be a
+# register of the top and our mean and its arrival both lie within 1 ps of the sign-off mean.
+namespace eval flat {
+  variable references {}
+  variable signoff {}
+  variable tolerance 1.0
+}
+
+proc flat::at_mean_arrival {clock} {
+  variable references
+  variable signoff
+  variable tolerance
+  set_propagated_clock [all_clocks]
+  set middles {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[level_of $name] ne "top"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set middles $name [list [expr {($early + $late) / 2.0}] $early $late $pin]
+  }
+  if {![dict size $middles]} {
+    error "at_mean_arrival: $clock reaches no register of the top's own"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap {name times} $middles { lindex $times 0 }]] / [dict size $middles]}]
+  set ranked [lmap {name times} $middles { list [expr {abs([lindex $times 0] - $mean)}] $name }]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+
+  if {![dict exists $signoff $clock]} {
+    error "at_mean_arrival: no sign-off reference for $clock"
+  }
+  set theirs [dict get $signoff $clock]
+  set reference [dict get $theirs pin]
+  if {![dict exists $middles $reference]} {
+    error "the sign-off reference $reference of $clock is no register of the top's own here"
+  }
+  lassign [dict get $middles $reference] middle early late pin
+  foreach {what time} [list "our mean" $mean "the arrival at $reference" $middle] {
+    if {abs($time - [dict get $theirs mean]) > $tolerance} {
+      error [format "%s of %s (%.2f ps) is more than %.1f ps off the sign-off mean (%.2f ps)" \
+        $what $clock $time $tolerance [dict get $theirs mean]]
+    }
+  }
+  dict set references $clock [dict create pin $reference registers [dict size $middles] mean $mean \
+    early $early late $late nearest $nearest]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc flat::mean_clock_arrival {clock args} {
+  at_mean_arrival $clock
+  return [dict get $flat::references $clock mean]
+}
+
+# Called after every source command. Once sign-off's file has defined its procs, ours replace them.
+proc flat::after_source {command code result operation} {
+  if {[info procs ::at_mean_arrival] eq ""} {
+    return
+  }
+  foreach name {at_mean_arrival mean_clock_arrival} {
+    if {[info procs ::$name] ne ""} {
+      rename ::$name ""
+    }
+    interp alias {} ::$name {} ::flat::$name
+  }
+}
+trace add execution source leave flat::after_source
+
+# The reference pin and mean arrival of the top's sign-off run, from its effective SDC and its
+# report, for one clock.
+proc signoff_reference {run timing_mode corner clock} {
+  set sdc $run/timing/$timing_mode/$corner/effective.sdc
+  set report $run/report.json
+  foreach path [list $sdc $report] {
+    if {![file readable $path]} {
+      error "cannot read $path, the top's sign-off run to compare the port reference with"
+    }
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set pattern [format {set_input_delay [^\n]*-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+  if {![regexp $pattern $text -> pin]} {
+    error "$sdc has no input delay on $clock with a reference pin"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set figure clock_arrival_${clock}_${timing_mode}_${corner}_ns
+  if {![regexp "\"$figure\": (\[-0-9.eE+\]+)" $text -> mean]} {
+    error "$report has no figure $figure"
+  }
+  return [dict create pin $pin mean [expr {$mean * 1000.0}]]
+}
+
+# Worst hold (min) or setup (max) slack of the top's sign-off run at each endpoint, from the
+# run's slack table.
+proc signoff_slacks {run timing_mode corner side} {
+  set path $run/timing/$timing_mode/$corner/sta.tsv
+  if {![file readable $path]} {
+    error "cannot read $path, the top's sign-off slack table"
+  }
+  set handle [open $path]
+  set found {}
+  while {[gets $handle line] >= 0} {
+    if {![string match "slack\t$side\t*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] < 6 || ![string is double -strict [lindex $fields 4]]} {
+      close $handle
+      error "cannot read the line '$line' of $path"
+    }
+    set name [lindex $fields 5]
+    set slack [expr {[lindex $fields 4] * 1000.0}]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  close $handle
+  if {![dict size $found]} {
+    error "$path holds no $side slack"
+  }
+  return $found
+}
+
+# Boundary figures for every engine pin but clk, one row a pin and check: the worst slack of the
+# paths through the pin, the clock at the engine's clk pin, for an output the earliest (hold) or
+# latest (setup) arrival at the pins of the top that it drives, and for a view's input the setup
+# or hold time that the view gives.
+proc boundary_rows {engines checks} {
+  variable ::flat::unconnected 0
+  set rows {}
+  foreach engine $engines {
+    set name [get_full_name $engine]
+    set clock_pin [get_pins $name/clk]
+    foreach pin [get_pins -of_objects $engine] {
+      set port [get_property $pin name]
+      if {$port eq "clk"} {
+        continue
+      }
+      set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+
+      # The timer drops a -through that selects nothing, such as the pin of an engine output
+      # that the top leaves unloaded (sts_sched_valid), and then returns the worst path of the
+      # whole design. Such pins are counted and left out, and every path is checked below.
+      set outside [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+        -filter "direction == [expr {$direction eq "in" ? "output" : "input"}]"]
+      set outside [lmap other $outside { expr {[string match $name/* [get_full_name $other]] ? [continue] : $other} }]
+      set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
+      if {![llength $outside] && ![llength $ports]} {
+        incr ::flat::unconnected
+        continue
+      }
+
+      foreach check $checks {
+        set side [dict get {setup max hold min} $check]
+        set ends [find_timing_paths -path_delay $side -through $pin -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+          continue
+        }
+        set worst [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0]
+        lassign $worst slack end
+        set inside [get_full_name [get_property $end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]]
+        if {![string match $name/* $inside]} {
+          error "the worst $check path through [get_full_name $pin] [expr {$direction eq "in" ? "ends" : "starts"}] at $inside, outside $name"
+        }
+        set margin ""
+        if {$direction eq "in" && [get_full_name [get_property $end endpoint]] eq [get_full_name $pin]} {
+          set margin [expr {[$end margin] * 1e12}]
+        }
+        set clock [get_property $clock_pin arrival_${side}_rise]
+        set arrival ""
+        if {$direction eq "out" && [llength $outside]} {
+          set times {}
+          foreach other $outside {
+            lappend times [get_property $other arrival_${side}_rise] [get_property $other arrival_${side}_fall]
+          }
+          set arrival [tcl::mathfunc::$side {*}$times]
+        }
+        lappend rows [list $name $port $direction $check $slack $arrival $clock $margin]
+      }
+    }
+  }
+  return $rows
+}
+
 set status [catch {
 
-  foreach path [list {*}$::env(FLAT_LIBS) $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_TOP_NETLIST) \
-      $::env(FLAT_ENGINE_SPEF) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)] {
+  set inputs [list {*}$::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)]
+  if {$views} {
+    lappend inputs $::env(FLAT_ENGINE_VIEW)
+  } else {
+    lappend inputs $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_ENGINE_SPEF) $::env(FLAT_VIEW_BOUNDARY)
+  }
+  foreach path $inputs {
     if {![file readable $path]} {
       error "cannot read $path"
     }
   }
+  set signoff_run $::env(FLAT_SIGNOFF)
 
   # libraries and netlists
   foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
   }
-  read_verilog $::env(FLAT_ENGINE_NETLIST)
+  if {$views} {
+    read_liberty $::env(FLAT_ENGINE_VIEW)
+  } else {
+    read_verilog $::env(FLAT_ENGINE_NETLIST)
+    set engine_nets [spef_nets $::env(FLAT_ENGINE_SPEF) fec_engine]
+  }
   read_verilog $::env(FLAT_TOP_NETLIST)
   set top_nets [spef_nets $::env(FLAT_TOP_SPEF) fec_top]
-  set engine_nets [spef_nets $::env(FLAT_ENGINE_SPEF) fec_engine]
+
+  set summary [open $out/summary.tsv w]
+  puts $summary "corner\tmode\tcheck\tpaths\tworst_ps\tfailing_endpoints"
 
   set negative {}
   foreach timing_mode $::env(FLAT_MODES) {
-    puts "flat timing $corner $timing_mode"
+    puts "flat timing $corner $timing_mode ($design)"
 
     # Linking again clears the previous mode's constraints and parasitics.
     if {![link_design fec_top]} {
@@ -127,24 +349,34 @@ set status [catch {
     if {[llength $engines] != 6} {
       error "found [llength $engines] instances of fec_engine in fec_top, not six"
     }
+    foreach engine $engines {
+      set hierarchical [get_property $engine is_hierarchical]
+      if {$hierarchical == $views} {
+        error "[get_full_name $engine] is [expr {$hierarchical ? "its netlist" : "a Liberty cell"}] in the $design session"
+      }
+    }
 
     # parasitics
     # The router reads a net that a SPEF leaves out without a word, and a net that crosses into
     # an engine then times as a lumped load, so every net of both levels is looked up first.
     set missing [missing_parasitics "" $top_nets]
-    foreach engine $engines {
-      set ports {}
-      foreach pin [get_pins -of_objects $engine] {
-        dict set ports [get_property $pin name] 1
+    if {!$views} {
+      foreach engine $engines {
+        set ports {}
+        foreach pin [get_pins -of_objects $engine] {
+          dict set ports [get_property $pin name] 1
+        }
+        lappend missing {*}[missing_parasitics [get_full_name $engine]/ $engine_nets $ports]
       }
-      lappend missing {*}[missing_parasitics [get_full_name $engine]/ $engine_nets $ports]
     }
     if {[llength $missing]} {
       error "[llength $missing] nets have no parasitics, first [join [lrange $missing 0 4] {, }]"
     }
     read_spef $::env(FLAT_TOP_SPEF)
-    foreach engine $engines {
-      read_spef -path [get_full_name $engine] $::env(FLAT_ENGINE_SPEF)
+    if {!$views} {
+      foreach engine $engines {
+        read_spef -path [get_full_name $engine] $::env(FLAT_ENGINE_SPEF)
+      }
     }
 
     # A driver without parasitics is only allowed where nothing loads it (unused ports and the
@@ -177,6 +409,11 @@ set status [catch {
     set ::env(SIGNOFF_MODE) $timing_mode
     set ::env(SIGNOFF_CORNER) $corner
     set ::clock_tree_built 1
+    set flat::references {}
+    set flat::signoff {}
+    foreach clock {clk pclk} {
+      dict set flat::signoff $clock [signoff_reference $signoff_run $timing_mode $corner $clock]
+    }
     source $::env(FLAT_SDC)
     if {$::mode ne $timing_mode} {
       error "the SDC ran in mode $::mode, not $timing_mode"
@@ -188,34 +425,58 @@ set status [catch {
         error "clk does not reach [get_full_name $engine]/clk"
       }
     }
-    set reference [lindex $::core_outside [expr {[lsearch -exact $::core_outside -reference_pin] + 1}]]
-    if {$reference ne ""} {
-      puts "  clk port budgets count from [get_full_name $reference]"
+
+    # port reference against the top's sign-off
+    foreach clock {clk pclk} {
+      if {![dict exists $flat::references $clock]} {
+        error "the SDC took no port reference for $clock from at_mean_arrival"
+      }
+      set ours [dict get $flat::references $clock]
+      set theirs [dict get $flat::signoff $clock]
+      puts [format "  %-4s ports count from %s, early %.1f late %.1f ps" $clock \
+        [dict get $ours pin] [dict get $ours early] [dict get $ours late]]
+      puts [format "       mean of %d top registers %.2f ps, sign-off %s %.2f ps, flat minus sign-off %+.2f ps; nearest here %s" \
+        [dict get $ours registers] [dict get $ours mean] [file tail $signoff_run] [dict get $theirs mean] \
+        [expr {[dict get $ours mean] - [dict get $theirs mean]}] [dict get $ours nearest]]
+    }
+
+    if {$views} {
+      if {$timing_mode eq "func"} {
+        set handle [open $out/boundary.tsv w]
+        puts $handle "engine\tport\tdirection\tcheck\tslack_ps\tarrival_ps\tclock_ps\tmargin_ps"
+        foreach row [boundary_rows $engines $checks] {
+          puts $handle [join $row \t]
+        }
+        close $handle
+        puts "  boundary figures written to $out/boundary.tsv, $::flat::unconnected pins without a pin of the top left out"
+      }
     }
 
     # clock arrival by level
     # Mean of early and late arrival at the rising-edge registers of clk, macros left out.
-    set arrivals {}
-    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
-      if {[get_property [get_cells -of_objects $pin] is_macro]} {
-        continue
+    if {!$views} {
+      set arrivals {}
+      foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+          continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        dict lappend arrivals [level_of [get_full_name $pin]] [list $early $late]
       }
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      dict lappend arrivals [level_of [get_full_name $pin]] [list $early $late]
+      puts [format "  %-10s %9s %8s %10s %9s" level registers "mean ps" "early min" "late max"]
+      set every {}
+      foreach level [lsort [dict keys $arrivals]] {
+        set times [dict get $arrivals $level]
+        set means [lmap time $times { expr {([lindex $time 0] + [lindex $time 1]) / 2.0} }]
+        lappend every {*}$means
+        puts [format "  %-10s %9d %8.1f %10.1f %9.1f" $level [llength $times] \
+          [expr {[tcl::mathop::+ {*}$means] / [llength $means]}] \
+          [tcl::mathfunc::min {*}[lmap time $times { lindex $time 0 }]] \
+          [tcl::mathfunc::max {*}[lmap time $times { lindex $time 1 }]]]
+      }
+      puts [format "  %-10s %9d %8.1f" all [llength $every] [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]
     }
-    puts [format "  %-10s %9s %8s %10s %9s" level registers "mean ps" "early min" "late max"]
-    set every {}
-    foreach level [lsort [dict keys $arrivals]] {
-      set times [dict get $arrivals $level]
-      set means [lmap time $times { expr {([lindex $time 0] + [lindex $time 1]) / 2.0} }]
-      lappend every {*}$means
-      puts [format "  %-10s %9d %8.1f %10.1f %9.1f" $level [llength $times] \
-        [expr {[tcl::mathop::+ {*}$means] / [llength $means]}] \
-        [tcl::mathfunc::min {*}[lmap time $times { lindex $time 0 }]] \
-        [tcl::mathfunc::max {*}[lmap time $times { lindex $time 1 }]]]
-    }
-    puts [format "  %-10s %9d %8.1f" all [llength $every] [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]
 
     # engine boundary
     set into {}
@@ -237,6 +498,7 @@ set status [catch {
     # checks
     foreach check $checks {
       set side [dict get {setup max hold min} $check]
+      set signoff [signoff_slacks $signoff_run $timing_mode $corner $side]
       set report $out/${timing_mode}_$check.rpt
       file delete $report
       foreach {paths through} [list all {} "into engines" [list -through $into] "out of engines" [list -through $out_of]] {
@@ -252,14 +514,102 @@ set status [catch {
         }]
         puts [format "  %-5s %-15s worst %9s ps  %5d failing endpoints  %s" $check $paths \
           [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [dict size $failing] [join [lsort $levels] ", "]]
-        if {$paths eq "all" && [dict size $failing]} {
-          lappend negative "$timing_mode $check"
-        }
         set handle [open $report a]
         puts $handle "==== $check, $paths\n"
         close $handle
         report_checks -path_delay $side {*}$through -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
           -format full_clock_expanded -fields {slew cap input_pin} -digits 1 >> $report
+        if {$paths ne "all"} {
+          continue
+        }
+
+        # Every failing endpoint with the sign-off slack of the same endpoint. Endpoints inside
+        # the engines have none, because sign-off times the engines as views.
+        set handle [open $out/${timing_mode}_${check}_failing.tsv w]
+        puts $handle "endpoint\t${design}_ps\tsignoff_ps"
+        set not_failing {}
+        dict for {name slack} [lsort -stride 2 -index 1 -real $failing] {
+          set theirs none
+          set passes 1
+          if {[dict exists $signoff $name]} {
+            set theirs [format %.2f [dict get $signoff $name]]
+            set passes [expr {[dict get $signoff $name] >= 0}]
+          }
+          puts $handle [format "%s\t%.2f\t%s" $name $slack $theirs]
+          if {$passes} {
+            lappend not_failing [list $name $slack $theirs]
+          }
+        }
+        close $handle
+        puts [format "        %d of them fail sign-off too, %d pass there or are not timed there" \
+          [expr {[dict size $failing] - [llength $not_failing]}] [llength $not_failing]]
+        foreach row [lrange $not_failing 0 19] {
+          lassign $row name slack theirs
+          puts [format "        not failing in sign-off: %s %.2f ps, sign-off %s ps" $name $slack $theirs]
+        }
+        if {!$views && [dict size $failing]} {
+          lappend negative "$timing_mode $check"
+        }
+      }
+    }
+
+    # engine boundary against the views
+    # Flat minus view for each pin: slack, the clock at the engine's clk pin, and for an output
+    # the delay from that pin to the pins of the top that it drives, which is the clock-to-output
+    # plus the top's wire to its clamp.
+    if {!$views && $timing_mode eq "func"} {
+      set handle [open $::env(FLAT_VIEW_BOUNDARY)]
+      set header [gets $handle]
+      set view_rows {}
+      while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 8} {
+          error "cannot read the line '$line' of $::env(FLAT_VIEW_BOUNDARY)"
+        }
+        dict set view_rows [join [lrange $fields 0 3] /] $fields
+      }
+      close $handle
+      if {![dict size $view_rows]} {
+        error "$::env(FLAT_VIEW_BOUNDARY) holds no boundary figures"
+      }
+      set handle [open $out/boundary.tsv w]
+      puts $handle "engine\tport\tdirection\tcheck\tview_slack_ps\tflat_slack_ps\tslack_difference_ps\tview_clock_ps\tflat_clock_ps\tview_clock_to_output_ps\tflat_clock_to_output_ps\tview_margin_ps\tflat_margin_ps"
+      set groups {}
+      set unmatched 0
+      foreach row [boundary_rows $engines $checks] {
+        lassign $row engine port direction check slack arrival clock
+        set key $engine/$port/$direction/$check
+        if {![dict exists $view_rows $key]} {
+          incr unmatched
+          continue
+        }
+        lassign [dict get $view_rows $key] - - - - view_slack view_arrival view_clock view_margin
+        dict unset view_rows $key
+        set difference [expr {$slack - $view_slack}]
+        set view_output ""
+        set flat_output ""
+        set flat_margin ""
+        if {$direction eq "out"} {
+          set view_output [format %.1f [expr {$view_arrival - $view_clock}]]
+          set flat_output [format %.1f [expr {$arrival - $clock}]]
+        } elseif {$view_margin ne ""} {
+          # The flat path to the first register, as a setup or hold time at the port.
+          set flat_margin [format %.1f [expr {$view_margin - $difference}]]
+          set view_margin [format %.1f $view_margin]
+        }
+        puts $handle [join [list $engine $port $direction $check [format %.1f $view_slack] [format %.1f $slack] \
+          [format %.1f $difference] [format %.1f $view_clock] [format %.1f $clock] $view_output $flat_output \
+          $view_margin $flat_margin] \t]
+        dict lappend groups "$direction $check" [list $difference $engine/$port]
+      }
+      close $handle
+      set unmatched [expr {$unmatched + [dict size $view_rows]}]
+      puts "  engine boundary, flat minus views ($::flat::unconnected pins without a pin of the top left out, $unmatched timed in one session only)"
+      puts [format "  %-4s %-6s %6s %11s %8s  %s" side check pins "worst ps" "mean ps" "worst pin"]
+      dict for {group differences} $groups {
+        lassign [lindex [lsort -real -index 0 $differences] 0] worst pin
+        set mean [expr {[tcl::mathop::+ {*}[lmap row $differences { lindex $row 0 }]] / [llength $differences]}]
+        puts [format "  %-4s %-6s %6d %11.1f %8.1f  %s" {*}$group [llength $differences] $worst $mean $pin]
       }
     }
   }
@@ -270,6 +620,10 @@ set status [catch {
 if {$status} {
   puts "flat timing $corner: cannot run: $message"
   exit 2
+}
+if {$views} {
+  puts "flat timing $corner: views measured"
+  exit 0
 }
 if {[llength $negative]} {
   puts "flat timing $corner: FAIL, negative slack in [join $negative {, }]"

@@ -1,0 +1,327 @@
+Flat timing of top-s4 with engine-s4
+====================================
+
+The top is signed off with each engine as its Liberty view. ``make flat-timing`` links the same
+top with the six engines from engine-s4's own netlist and SPEF and times every mode at SS
+(setup and hold) and FF (hold). The inputs of every run below were the snapshots of the sign-off
+runs top-s4 and engine-s4 (``build/snap``), and the engine views that top-s4 was signed off with
+(a copy of ``build/fec_engine/views`` with the same SHA-256 as in top-s4's report):
+
+.. code-block:: make
+
+   make flat-timing FLAT_TOP=build/snap/top-s4 FLAT_ENGINE=build/snap/engine-s4 \
+     FLAT_ENGINE_VIEWS=build/flat_timing/views
+
+Cause of the port misses
+------------------------
+
+The top's port budgets count from ``at_mean_arrival clk``, which picks the register nearest the
+mean clock arrival. In sign-off the engines are views, so that mean covers the top's 13,272
+registers (918.16 ps at SS, 586.62 ps at FF). Read flat, sign-off's SDC procedure also counts the engines'
+43,356 registers, whose clock arrives about 25 ps earlier, and it picked a register inside an
+engine:
+
+.. code-block:: text
+
+   clk port budgets count from u_engine3/g_unit[2].u_unit.product_q[82]$_DFF_P_/CLK     (SS)
+   clk port budgets count from u_engine3/u_issue.src_q[6][3]$_DFFE_PP_/CLK               (FF)
+     top            13272    918.4      823.1    1017.5
+     all            56628    897.9
+
+An engine register also shares less of the clock tree with the port registers, so every port
+path lost both the 20 ps of mean and part of its reconvergence credit. The port misses of the
+old check came from the reference alone.
+
+Fix
+---
+
+``scripts/flat_timing.tcl`` now replaces sign-off's ``at_mean_arrival`` (and
+``mean_clock_arrival``) each time the SDC sources sign-off's procedures, so the SDC is read unchanged. Our
+version takes the mean by the same rule over the top's own registers only (no register under
+``u_engine*``, no macro, no clock gate).
+
+The register nearest that mean is a near tie. At SS, 52 registers lie within 0.25 ps of it
+(196 at FF), and the router's timer reads the arrivals about 0.2 ps apart from sign-off's, so
+the two picked different registers. That choice alone moved the egress hold paths by 6.3 ps at
+SS through the clock reconvergence credit (g_station[5].u_station.fifo[174] against sign-off's
+fifo[450]). The check therefore uses the sign-off run's own reference register, read from its
+``effective.sdc``. It first checks that the register is one of the top's own and that our mean
+and that register's arrival lie within 1 ps of the mean in sign-off's ``report.json``.
+Otherwise it stops with exit 2. The log shows the reference of each clock in each mode:
+
+.. code-block:: text
+
+   clk  ports count from g_station[5].u_station.fifo[450]$_DFFE_PP_/CLK, early 859.6 late 977.1 ps
+        mean of 13272 top registers 918.36 ps, sign-off top-s4 918.16 ps, flat minus sign-off +0.20 ps; nearest here g_station[5].u_station.fifo[174]$_DFFE_PP_/CLK
+   clk  ports count from g_station[3].u_station.u_ingress_stage.out_data[142]$_DFFE_PP_/CLK, early 550.2 late 623.0 ps
+        mean of 13272 top registers 586.69 ps, sign-off top-s4 586.62 ps, flat minus sign-off +0.07 ps; nearest here g_station[4].u_station.word_q[82]$_SDFF_PP0_/CLK
+
+Sign-off's port paths show the same register (early 859.4, late 976.9 ps at SS; 550.2 and
+623.0 ps at FF). pclk counts from u_apb_bridge.apb_prdata[27] at SS and u_apb_bridge.hold_addr[3]
+at FF, as in sign-off, with means 0.01 ps apart.
+
+Each corner now also runs a second session, which links the engines as their views, as the
+top's sign-off does. It gives the boundary figures below, and it separates what the hierarchy
+changes from what the router's timer reads differently from sign-off's.
+
+Before and after
+----------------
+
+Worst slack in ps and failing endpoints. "Before" is the check as committed before this change
+(``build/flat_timing/before``), "after" the new one (``build/flat_timing``), and "views" the new
+check's second session. Sign-off is top-s4's ``report.json`` and ``sta.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode, check
+     - Before
+     - After
+     - Views
+     - Sign-off top-s4
+   * - SS func setup
+     - -33.7, 35
+     - +4.8, 0
+     - +4.8, 0
+     - +5.1, 0
+   * - SS func hold
+     - -35.5, 260
+     - -12.0, 132
+     - -12.0, 132
+     - -6.4, 42
+   * - SS off setup
+     - -33.7, 35
+     - +4.8, 0
+     - not run
+     - +5.1, 0
+   * - SS off hold
+     - -35.5, 260
+     - -12.0, 132
+     - not run
+     - -6.4, 42
+   * - SS shift setup
+     - +340.6, 0
+     - +340.6, 0
+     - not run
+     - +340.5, 0
+   * - SS shift hold
+     - -35.5, 260
+     - -12.0, 132
+     - not run
+     - -6.4, 42
+   * - FF func hold
+     - -30.8, 641
+     - -12.5, 278
+     - -12.5, 276
+     - -9.6, 255
+   * - FF off hold
+     - -30.8, 639
+     - -12.5, 276
+     - not run
+     - -9.6, 255
+   * - FF shift hold
+     - -30.8, 641
+     - -12.5, 278
+     - not run
+     - -9.6, 255
+
+Setup now agrees with sign-off within 0.3 ps. Every failing endpoint after the fix is at the top,
+and every one that fails sign-off fails here too. The views session fails the same 132
+endpoints at SS as the flat one, so the rest of the gap to sign-off is the router's timer and not
+the hierarchy. On u_egress_port.u_port.out_data[39] it reads -12.0 ps where sign-off reads
+-5.9 ps. The difference is in one cell:
+
+.. code-block:: text
+
+   router    22.4  994.6 v _049707_/Y (AO32x1_ASAP7_75t_L)     8.4 ps slew, hold time 13.1
+   OpenSTA   27.5  999.2 v _049707_/Y (AO32x1_ASAP7_75t_L)    11.0 ps slew, hold time 12.1
+
+(OpenSTA's sta on the same netlist, SPEF and SDC with the views, a trial outside the check, gave
+-6.2 ps.) Over the failing endpoints, the views session reads hold 5.9 ps worse than sign-off on
+average at SS (up to 6.2 ps), and 3.1 ps at FF (up to 13.7 ps, on ingress port registers such as
+u_ingress.u_port.out_data[172]). These are port paths that the new egress stage and the new
+layout change, but the flat check can miss port paths that sign-off passes for this reason alone.
+
+Engine boundary
+---------------
+
+For each engine pin but clk, the check takes the worst path through it in both sessions. It
+writes, per pin, the slack, the clock at the engine's clk pin, for an output the delay from that
+pin to the top's clamp input (clock-to-output plus the top's short wire), and for an input the
+view's setup or hold time with its flat equivalent (the view's time less the slack difference).
+Flat minus views over all 852 outputs and 822 inputs, from ``build/flat_timing/*/boundary.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, pins, check
+     - Worst (ps)
+     - Mean (ps)
+     - Worst pin
+   * - FF, outputs, hold
+     - -6.4
+     - -2.4
+     - u_engine1/out_data[25]
+   * - FF, inputs, hold
+     - -11.4
+     - +1.5
+     - u_engine5/in_data[85]
+   * - SS, outputs, setup
+     - +1.9
+     - +7.9
+     - u_engine4/out_data[2]
+   * - SS, outputs, hold
+     - -12.9
+     - -6.4
+     - u_engine1/out_data[25]
+   * - SS, inputs, setup
+     - -14.6
+     - -1.7
+     - u_engine5/in_data[16]
+   * - SS, inputs, hold
+     - -18.3
+     - +2.3
+     - u_engine5/in_data[85]
+
+A sample of pins, clock-to-output (min at FF, max at SS) and setup or hold time at the port
+against the engine's clk pin, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner, check
+     - View
+     - Flat
+     - Slack, flat minus view
+   * - u_engine0/out_data[88]
+     - FF hold
+     - 226.9
+     - 227.2
+     - -3.0
+   * - u_engine0/out_data[47]
+     - FF hold
+     - 222.4
+     - 222.2
+     - -3.5
+   * - u_engine1/out_data[25]
+     - FF hold
+     - 225.0
+     - 222.8
+     - -6.4
+   * - u_engine4/out_data[122]
+     - FF hold
+     - 251.3
+     - 251.9
+     - -2.2
+   * - u_engine3/out_valid
+     - FF hold
+     - 218.9
+     - 221.1
+     - -0.6
+   * - u_engine1/out_data[25]
+     - SS setup
+     - 475.5
+     - 466.0
+     - +15.3
+   * - u_engine4/out_data[122]
+     - SS setup
+     - 536.4
+     - 530.5
+     - +10.3
+   * - u_engine5/in_data[85]
+     - FF hold
+     - 114.5
+     - 125.9
+     - -11.4
+   * - u_engine3/out_ready
+     - FF hold
+     - 81.7
+     - 78.2
+     - +3.5
+   * - u_engine5/in_data[16]
+     - SS setup
+     - -105.6
+     - -91.1
+     - -14.6
+
+Two effects add up. The view puts the engine's clock input (9.9 fF, most of it the engine's own
+wire to its root buffer) on the clk pin as one capacitance. Flat, the clock reaches the pin
+3.3 to 3.6 ps earlier at FF and 3.4 to 4.5 ps earlier at SS on every engine, which takes that
+much hold slack from every output and gives it to every input. Behind the pin, the flat
+clock-to-output differs from the view's by -2.8 to +3.3 ps at FF and by up to -11.4 ps at SS.
+The worst input (in_data[85]) needs 11.4 ps more hold at FF than its view states, but hold into
+the engines has 47.0 ps flat, and setup into them 62.0 ps.
+
+Two endpoints miss flat and pass sign-off, both at FF in func and shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - From
+     - Flat
+     - Views session
+     - Sign-off top-s4
+   * - g_station[0].u_station.word_q[88]$_SDFF_PP0_/D
+     - u_engine0/out_data[88]
+     - -0.78
+     - +2.3
+     - +2.24
+   * - g_station[0].u_station.word_q[47]$_SDFF_PP0_/D
+     - u_engine0/out_data[47]
+     - -0.23
+     - +3.3
+     - +3.29
+
+The views session agrees with sign-off within 0.1 ps on both, so the whole miss is the view's
+error. The worst flat loss on an engine-to-top hold path at FF is 6.4 ps, so the top's hold repair
+must leave at least 6.4 ps of hold slack, as sign-off reads it with the views, on every path that
+starts at an engine output. We recommend 8 ps on those paths only. A margin on every path would
+cost setup at the ports, where the egress budget is tight. The lumped clock pin could also be
+mended at the engine, by putting its clock root buffer beside the clk pin, which the layout of
+engine-s4 does not do.
+
+Bad inputs
+----------
+
+Each was run with the same make target and the same inputs, into ``build/flat_timing/bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Printed
+     - Exit
+   * - scratch copy of the SDC with setup uncertainty 400 ps (``FLAT_SDC``)
+     - SS: ``setup all worst -370.2 ps`` with 59,859 failing endpoints in func and 59,032 in off, and
+       ``flat timing SS: FAIL, negative slack in func setup, func hold, off setup, off hold, shift hold``
+     - 2 (make)
+   * - sign-off report with the clk means of the old flat reference, 897.9 ps at SS and 569.3 ps
+       at FF (``FLAT_SIGNOFF``)
+     - ``cannot run: our mean of clk (918.36 ps) is more than 1.0 ps off the sign-off mean (897.90 ps)``,
+       at both corners and in both sessions
+     - 2 (make)
+   * - engine-s4's sign-off folder as the top's (``FLAT_SIGNOFF``)
+     - ``cannot run: .../effective.sdc has no input delay on pclk with a reference pin``
+     - 2 (make)
+
+Shift setup stayed at +340.6 ps with the 400 ps uncertainty, because its worst path is a
+``set_max_delay -ignore_clock_latency`` bound, which takes no uncertainty. The real inputs fail
+hold in every mode at both corners, so the verdict of every mode was seen to fail. A netlist with
+a hold buffer removed was not tried.
+
+A first version of the boundary table ran ``-through`` the unloaded sts_sched_valid pins. The
+timer drops a ``-through`` that selects nothing and returns the worst path of the design instead,
+so such pins are now left out and counted (6), and each boundary path must start or end inside
+its engine or the run stops.
+
+Not checked
+-----------
+
+The typical corner, setup at FF, pulse width and check_setup's unconstrained endpoints are not
+part of the flat run. The view session times func only. Paths through the SRAMs rest on the
+typical-only SRAM model, so their figures are estimates. The timer gap to sign-off was looked at
+on one egress path. Whether the 8 ps margin holds on the re-laid-out top with the new egress
+stage is for its own flat run. The whole target (four sessions) took about 2 minutes on two threads
+and at most 1.85 GB.
