@@ -21,6 +21,12 @@ FLAT_ENGINE_DEF ?= $(FLAT_ENGINE)/layout/final.def
 # such a file in place of OUT/parasitics/CORNER.spef.
 flat_spef = $(or $(2),$(1)/parasitics/$(3).spef)
 
+# The top's sign-off run whose port reference and slack the flat run is compared with, the engine
+# views that it was timed with, and the top's SDC.
+FLAT_SIGNOFF ?= $(FLAT_TOP)
+FLAT_ENGINE_VIEWS ?= build/fec_engine/views
+FLAT_SDC ?= constraints/fec_top.sdc
+
 # Every threshold flavour is read, so that a netlist with SLVT cells still links.
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs = $(foreach vt,RVT LVT SLVT, \
@@ -31,20 +37,32 @@ flat_libs = $(foreach vt,RVT LVT SLVT, \
   $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(FLAT_LIB_DIR)/fakeram_256x128.lib
 
-# One session for each corner. It passes only with exit 0 and its PASS line, so that a crash or a
-# time-out fails too.
-flat_log = $(FLAT_BUILD)/$(1)/flat_timing.log
-flat_run = { mkdir -p $(FLAT_BUILD)/$(1); \
-  FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" FLAT_MODES="func off shift" FLAT_OUT=$(FLAT_BUILD)/$(1) \
-  FLAT_LIBS="$(strip $(call flat_libs,$(1)))" FLAT_SDC=constraints/fec_top.sdc \
+# One router session: corner, results folder, modes, checks, then the variables of that session.
+flat_session = FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_MODES="$(3)" FLAT_CHECKS="$(4)" $(5) \
+  FLAT_LIBS="$(strip $(call flat_libs,$(1)))" FLAT_SDC=$(FLAT_SDC) FLAT_SIGNOFF=$(FLAT_SIGNOFF) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(FLAT_TOP_SPEF),$(1)) \
-  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(call flat_spef,$(FLAT_ENGINE),$(FLAT_ENGINE_SPEF),$(1)) \
   timeout $(FLAT_TIMEOUT) $(LAYPNR) -threads $(FLAT_THREADS) -exit -no_init scripts/flat_timing.tcl \
-    > $(call flat_log,$(1)) 2>&1; \
+    > $(2)/flat_timing.log 2>&1
+
+# Each corner takes two sessions. The first links the engines as the views that the top was signed
+# off with and writes their boundary figures. The second links them flat, checks every mode and
+# compares the boundary with the first. A corner passes only with exit 0 of both and the PASS line
+# of the second, so that a crash or a time-out fails too.
+flat_views = $(FLAT_BUILD)/$(1)/views
+flat_log = $(FLAT_BUILD)/$(1)/flat_timing.log
+flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
+  $(call flat_session,$(1),$(call flat_views,$(1)),func,$(2),FLAT_ENGINE_VIEW=$(FLAT_ENGINE_VIEWS)/fec_engine_$(1).lib); \
+  views=$$?; \
+  grep -E '^flat timing $(1)' $(call flat_views,$(1))/flat_timing.log; \
+  [ $$views -eq 0 ] && grep -qx 'flat timing $(1): views measured' $(call flat_views,$(1))/flat_timing.log || \
+    { echo "flat timing $(1): the view session failed, exit $$views"; tail -5 $(call flat_views,$(1))/flat_timing.log; }; \
+  $(call flat_session,$(1),$(FLAT_BUILD)/$(1),func off shift,$(2), \
+    FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(call flat_spef,$(FLAT_ENGINE),$(FLAT_ENGINE_SPEF),$(1)) \
+    FLAT_VIEW_BOUNDARY=$(call flat_views,$(1))/boundary.tsv); \
   code=$$?; \
   grep -E '^(flat timing|  )' $(call flat_log,$(1)); \
   grep -q '^flat timing $(1): ' $(call flat_log,$(1)) || { echo "flat timing $(1): no verdict, exit $$code"; tail -5 $(call flat_log,$(1)); }; \
-  [ $$code -eq 0 ] && grep -qx 'flat timing $(1): PASS' $(call flat_log,$(1)); }
+  [ $$views -eq 0 ] && [ $$code -eq 0 ] && grep -qx 'flat timing $(1): PASS' $(call flat_log,$(1)); }
 
 .PHONY: flat-timing vt-share
 
