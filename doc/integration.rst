@@ -1,9 +1,77 @@
 Integration notes
 =================
 
-fec_top is one hard block of about 1,440 by 180 um. It sits between neighbours on both long
-edges, so every port is on the west or the east edge. The engines are hardened partitions inside
-it and are not seen from outside.
+fec_top is one hard block of 1,440 by 180 um. It sits between neighbours on both long edges, so
+every signal pin is on the west or the east edge, and its supplies enter from the chip's bump
+array above it. The six engines are hardened partitions inside it on the switched rail VDDS and
+are not seen from outside. The ports and registers themselves are specified in interface.rst.
+These notes give what the chip around the block must provide and match.
+
+The block is not signed off. The figures below come from the engine's sign-off run engine-s4
+(SIGNOFF PASS) and the top's run top-s4 (SIGNOFF OPEN, on hold at m_axis_tready). The top is
+being laid out again with a new egress output stage, so the top's figures will move by a few
+picoseconds or tenths of a percent once that layout is signed off. ``runs/timing_results.rst``
+and ``runs/ir_results.rst`` hold the full tables of both runs.
+
+Pins and layers
+---------------
+
+Every signal pin is a 24 by 192 nm shape on M4, on the M4 track grid (48 nm pitch, 12 nm
+offset), placed at the die edge. The streams lie in the spine's band at the south end of each
+short edge, around the clock, which enters at mid-spine height. The APB, handshake and test
+pins lie above the spine on the west edge, and the scan outputs above it on the east edge.
+
+.. list-table:: Pin positions in top-s4 (y from the south edge, um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - y
+   * - west
+     - s_axis_tdata
+     - 256
+     - 1.16 to 49.31
+   * - west
+     - s_axis_tlast, s_axis_tready, s_axis_tvalid, clk, rst_n
+     - 5
+     - 24.83 to 25.60
+   * - west
+     - pclk, presetn
+     - 2
+     - 51.04 and 52.14
+   * - west
+     - apb_paddr, apb_penable, apb_prdata, apb_pready, apb_psel, apb_pslverr, apb_pwdata, apb_pwrite
+     - 81
+     - 53.24 to 142.48
+   * - west
+     - pmu_vdds_ack, pmu_vdds_req
+     - 2
+     - 143.58 and 144.68
+   * - west
+     - scan_en, test_mode, scan_in[27:0]
+     - 30
+     - 145.84 to 178.14
+   * - east
+     - m_axis_tdata
+     - 256
+     - 1.16 to 49.31
+   * - east
+     - m_axis_tlast, m_axis_tready, m_axis_tvalid
+     - 3
+     - 25.02 to 25.40
+   * - east
+     - scan_out[27:0]
+     - 28
+     - 52.76 to 176.41
+
+Signal routing inside the block uses M1 to M7 (the engines M1 to M6, with their supply pins on
+M7). The M8 and M9 meshes of VDD, VDDS and VSS cover the whole outline, so the chip routes no
+signal over the block. The block has no supply pins. Its rails are fed where the
+chip's bumps land on the M9 straps, as given under Supplies below.
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output as loaded with 10 fF.
+Each switching port has a buffer of its own just inside the edge.
 
 Timing at the boundary
 ----------------------
@@ -65,49 +133,301 @@ neighbour's capture edge. Every budget applies at the slow corner with the setup
    * - scan
      - scan_in (west), scan_out (east)
      - both
-     - clk in shift
+     - clk and pclk in shift
      - 2.5 ns, shift only
 
-Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to see 10 fF.
+The budgets do not count from the clk or pclk pin. They count from the mean arrival of the clock
+at the block's own port registers (the 789 clk and 51 pclk registers behind the stream and APB
+ports), which is sign-off's reference. The clock tree is balanced from the middle of the spine to
+both ends, so that arrival lies several hundred picoseconds after the clk pin, and a neighbour
+must clock the registers that face these ports with the same latency.
 
-The budgets count from the mean arrival of the clock at the block's own port registers, not from
-the clk or pclk pin. The clock tree is balanced from the middle of the spine to both ends, so that
-arrival lies some hundreds of picoseconds after the pin, and a neighbour must clock the registers
-that face these ports with the same latency. As an example, an ingress beat launched by a
-neighbour register that is clocked in phase with the clk pin would reach the block that much
-early, which eats into hold, while egress data would reach the neighbour that much late.
-
-.. list-table:: Clock latency from the pin to the mean arrival at the port registers
+.. list-table:: Mean clock arrival at the port registers, run top-s4
    :header-rows: 1
 
    * - Clock
-     - Slow (SS, 0.63 V, 100 C)
-     - Typical (TT)
-     - Fast (FF)
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
    * - clk
-     - 918 ps
-     - 707 ps
-     - 587 ps
+     - 918.2 ps
+     - 707.5 ps
+     - 586.6 ps
    * - pclk
-     - 58 ps
-     - 42 ps
-     - 33 ps
+     - 57.5 ps
+     - 41.9 ps
+     - 33.5 ps
 
-The figures come from the top's sign-off run top-s3 (runs/top_signoff.rst), timed with the
-extracted parasitics of each corner, where the port registers of both ends lay within 30.2 ps of
-that mean at the slow corner. The top still misses hold by up to 9.4 ps at its egress port, so a
-later layout can move these figures by a few picoseconds.
+For example, at SS the reference edge reaches the port registers 918 ps after the edge at the
+clk pin. A neighbour register that sends ingress data should be clocked at that same moment, and
+its clock-to-output and wire must then bring the beat to s_axis_tdata within 280 ps. The block
+takes the remaining 429 ps, less the uncertainty. A neighbour register clocked in phase with the
+clk pin would instead launch 918 ps early, which eats into hold at the block, and egress data,
+which leaves the block up to 389 ps after the reference edge, would reach it 918 ps late.
+
+In top-s4 the farthest port register lay 30.0 ps from the mean at SS, 23.0 ps at TT and 20.8 ps
+at FF, against sign-off's window of 35.45 ps (5% of the period). The flow's own final timing
+report (``6_top_final_timing.rpt`` in the top flow's reports) prints the same reference in its
+first lines, as the port register count, the mean arrival and the spread of each end, so a new
+layout can be read before it is signed off. Those flow figures are for layout work only, and the
+hand-off takes sign-off's.
 
 Asynchronous ports
 ~~~~~~~~~~~~~~~~~~
 
-rst_n, presetn and pmu_vdds_ack have no timing relation to any clock. Each enters two-flop
-synchronizers, and the block bounds its inner wire to them by one period of the clock that takes
-it (709 ps for rst_n and pmu_vdds_ack, 5 ns for presetn). rst_n is taken by one synchronizer at the west
-end, which passes the reset along the spine one station a cycle. The minimum length of each reset is given in the interface specification.
+rst_n, presetn and pmu_vdds_ack have no timing relation to any clock. Each enters a two-flop
+synchronizer, and the block bounds its inner wire to the first stage by one period of the clock
+that takes it (709 ps for rst_n and pmu_vdds_ack, 5 ns for presetn). rst_n is taken by one
+synchronizer at the west end, which passes the reset along the spine one station a cycle.
 
-pmu_vdds_req leaves the block within 709 ps of the edge that sets the request flop, and the power
-controller samples it without a clock. During test it is held at 1 by test_mode.
+pmu_vdds_req leaves a flop of the power sequencer through one OR cell with test_mode, and is
+bounded to 709 ps from that flop's clock edge (315 ps at SS in top-s4). The power controller
+samples it without a clock.
 
 Between pclk and clk the APB bridge passes each access by a four-phase request and acknowledge
 with held data, so nothing in the neighbour's timing depends on the phase of the two clocks.
+
+Supply handshake
+----------------
+
+The power controller switches VDDS on the board. The block asks for the rail on pmu_vdds_req
+and learns its state from pmu_vdds_ack, and the controller must follow these rules:
+
+* pmu_vdds_ack is 1 only while VDDS is fully on, and falls before VDDS leaves its tolerance.
+* VDDS may be switched off only while pmu_vdds_req is 0, and switched on only while it is 1.
+* The controller may take any time to answer. The block waits without a time-out.
+
+The sequencer moves through the states of interface.rst. A power-up runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - pmu_vdds_req
+     - Clamps
+     - Engine reset
+     - Length
+   * - OFF, POWER_UP written over APB
+     - 0, then 1
+     - on
+     - asserted
+     - until the command
+   * - UP_WAIT
+     - 1
+     - on
+     - asserted
+     - until pmu_vdds_ack is seen at 1, 2 or 3 clk cycles after it rises
+   * - UP_RESET
+     - 1
+     - on
+     - asserted
+     - 16 clk cycles
+   * - UP_RELEASE
+     - 1
+     - on
+     - released
+     - 32 clk cycles
+   * - RUN
+     - 1
+     - off
+     - released
+     - every schedule invalid until reloaded
+
+A power-down (COMMAND.POWER_DOWN in RUN) stops dealing and waits in STOP until every engine is
+idle, no packet is outstanding and 32 more cycles have passed. It then turns the clamps on and
+asserts the engine reset for 32 cycles (DOWN_CLAMP), drops pmu_vdds_req and waits for
+pmu_vdds_ack to fall (DOWN_WAIT), and rests in OFF. The clamps are on one state before the
+request drops, and they stay on in every state in which VDDS may be off.
+
+After rst_n the sequencer starts in DOWN_WAIT with the request at 0, waits for pmu_vdds_ack to be
+0, and then powers up by itself, so every rst_n cycles VDDS once. While test_mode is 1
+pmu_vdds_req is forced to 1 and the clamps are open.
+
+Clamp values
+~~~~~~~~~~~~
+
+Every engine output passes an AND cell (AND2x2_ASAP7_75t_R) in the spine station under that
+engine, so every clamped output reads 0 while its station's clamp is on. The engine's outputs
+are all inactive at 0, so a clamped engine looks idle to the top. The top's own logic is on VDD and
+keeps working while VDDS is off. The APB registers can be read, and ingress takes at most two
+beats of the next packet and then holds s_axis_tready at 0 until the engines are back in RUN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine outputs, per engine
+     - Bits
+     - Clamp value
+   * - out_data, out_valid, out_last
+     - 130
+     - 0
+   * - in_ready
+     - 1
+     - 0
+   * - sts_busy, sts_done, sts_sched_valid, sts_error, sts_mbist_done, sts_mbist_fail, sts_replay, sts_op_issue
+     - 8
+     - 0
+   * - scan_out
+     - 4
+     - 0
+
+The top never reads sts_sched_valid, so that pin is left open and 142 clamps of each engine
+remain. The UPF (``upf/fec_top.upf``) describes them as the isolation strategies ISO_ENGINE0 to
+ISO_ENGINE5 (outputs, clamp value 0, supply VDD, location parent, enable
+``g_station[e]/u_station/clamp_open`` active low). The cells are in the RTL, so no tool inserts
+isolation from the UPF, and the switch SW_VDDS maps to the board regulator, not to a cell.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - UPF domain
+     - Feeds
+     - Switched
+     - Bumps
+   * - VDD
+     - PD_TOP
+     - the top's own cells in the spine, clamps and sequencer included
+     - never
+     - 15, in the row over the spine
+   * - VDDS
+     - PD_ENGINE
+     - u_engine0 to u_engine5 (each engine's own VDD pin)
+     - by the board, through the handshake
+     - 44, in the three rows over the engines
+   * - VSS
+     - PD_TOP and PD_ENGINE
+     - everything
+     - never
+     - 57, in all four rows
+
+All three rails are at 0.7 V (0.63 V at the slow corner). The bumps form a 50 um array aligned
+to the block at 25 um from its origin, 29 columns by 4 rows, with a 20 um pad. Bump row 0
+(y = 25 um) lies over the spine's centre and alternates VDD (even columns, starting at x = 25 um)
+and VSS. Rows 1 to 3 (y = 75, 125 and 175 um) alternate VDDS and VSS in both directions, with
+VDDS where the column and row numbers add to an odd number. Each bump must reach the M9 straps
+of its net under its pad. Sign-off feeds each net at points every 2.5 um along those straps
+(280 points for VDD, 657 for VDDS and 928 for VSS, in ``signoff/fec_top.sources.toml``).
+
+The IR limit is 3% of the supply at 1.25 times the workload's power, shared as 0.3% inside the
+engine and 2.1% at the top at the workload's power. In runs engine-s4 and top-s4 the worst drops
+at the workload's power (test=workload, 330.2 mW for the whole block) were:
+
+.. list-table:: Static IR drop, runs engine-s4 and top-s4 (estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Engine
+     - Sum
+     - Sum at 1.25 times
+   * - VDD
+     - 0.806%
+     - none
+     - 0.806%
+     - 1.007%
+   * - VDDS
+     - 0.650%
+     - 0.238%
+     - 0.888%
+     - 1.110%
+   * - VSS
+     - 1.469%
+     - 0.226%
+     - 1.694%
+     - 2.118%
+
+The SRAM power is the typical-only Liberty's plus 2.0 mW for each macro, so these drops are
+estimates. The sum adds the worst points of both levels, which is an upper bound. The chip's
+own grid and package add to these figures, and the chip's budget must leave room for them.
+
+Test
+----
+
+Every flop is on one of 28 scan chains, and chain k runs from scan_in[k] to scan_out[k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock in shift
+     - Contents
+   * - 4e to 4e+3 (e = 0 to 5)
+     - 1,804 or 1,805 each
+     - clk
+     - engine e, passing the top through its scan clamps
+   * - 24 to 26
+     - 4,424 each
+     - clk
+     - the top's core flops
+   * - 27
+     - 54
+     - pclk
+     - the APB side of the bridge
+
+Chains 1 and 3 of each engine pass an odd number of inverting cells, so they shift out the
+complement of what enters. The figures come from the scan shift run on the final netlists of
+top-s3 and engine-s4 (``runs/own_checks.rst``) and must be traced again on the final top.
+
+To shift, the tester sets test_mode and scan_en to 1, holds rst_n and presetn at 1, and drives clk
+and pclk with one 10 ns waveform. VDDS must be on, because the engine chains run through the
+engines. test_mode opens every clamp, forces pmu_vdds_req to 1 and opens every clock gate. The
+scan ports are timed with 2.5 ns outside the block in both directions. Only shift has been
+simulated, and capture with its scan_en change is not yet checked.
+
+MBIST
+~~~~~
+
+The March C- test of all 48 SRAMs is started with COMMAND.MBIST_START (bit 2 at 0x008) in RUN.
+Dealing stops as for a power-down, the test runs in all six engines at once once they are idle,
+and it takes about 2,600 clk cycles. Software polls the MBIST register (0x01C): bit 16 is 1 while
+the test runs, bits 5:0 are set as each engine finishes and bits 13:8 as an engine finds a fault.
+The test overwrites the schedule words, so every schedule is invalid afterwards and must be
+loaded again. Blocks sent before the reload are answered with status 1.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - rst_n
+     - 4 clk cycles
+     - the clk domain, and through the sequencer the engines and VDDS (one power cycle)
+   * - presetn
+     - 4 pclk cycles
+     - the pclk side of the APB bridge
+   * - engine reset (inside)
+     - 16 clk cycles, made by the sequencer
+     - each engine, in every power-up
+
+Both external resets are synchronous inside the block and may be asserted and released at any
+time. The interface specification gives what each does to traffic in flight.
+
+Known limits
+------------
+
+* The top is not signed off. In run top-s4 hold misses by 6.4 ps at SS (42 endpoints) and by
+  9.6 ps at FF (255), all from m_axis_tready into the egress port. The egress port now has a
+  two-entry output stage in which m_axis_tready moves only a read pointer and the entry flags,
+  and the top is being laid out again with it.
+* Flat timing of top-s3 with engine-s4 missed hold by 0.8 ps at FF on 2 station registers fed
+  from the engines' outputs.
+* The SRAM has a typical-only timing view and no power model of its own, so every path through
+  an SRAM and every IR figure is an estimate.
+* IR drop is solved statically. Electromigration, decap and the drop while VDDS switches on are
+  not analysed.
+* Scan capture and ATPG patterns are not covered, only shift through every chain.
+* ``signoff/pending`` lists every open item with its figure.
+
+Hand-off views
+--------------
+
+The view table of ``make handoff`` will be given here.
