@@ -11,6 +11,7 @@ include tools/checks.mk
 include tools/eqcheck.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
