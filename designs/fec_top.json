@@ -44,7 +44,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=mixed,emit_stalls",
       "+test=stalls",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",

@@ -1,7 +1,8 @@
 Verification runs
 =================
 
-The testbench of fec_top (tb/README.rst) has twelve runs, the most that sign-off takes. The same runs
+The testbench of fec_top (tb/README.rst) has twelve runs, the most that sign-off takes, and one of them
+runs two tests in turn (``+test=mixed,emit_stalls``). The same runs
 reach the engine where it stands, as dut.u_engine0 to dut.u_engine5, so the engine's mutants and
 coverage are judged by the top's bench. Every run below used ``-j 4`` and its own folder under
 build/verif/. The RTL is that of the commit that registers the bank read data in the row units (the
@@ -246,6 +247,201 @@ copy of one RTL file built under build/verif/ (the project's RTL was not touched
    * - completion order
      - fec_egress_arbiter.sv granting by source number alone
      - completion order: packet 1 has tag a17e, expected the one of engine 4
+
+Egress output stage and the port rules
+--------------------------------------
+
+The egress port's output stage was changed (commit "Egress port: two-entry output stage with a
+registered read pointer"), because m_axis_tready enabled about 260 flops and its hold could not be
+repaired (top-s4, review finding F1). Its behaviour at the ports is meant to be unchanged. We made the
+bench's stream rules explicit and counted, added a run with long stalls inside the result packet of
+every engine, and filled the gaps that a line-by-line reading of the reset requirements left. Every
+run prints its rules as ``assertion NAME: N checked, M failed`` (tb/README.rst lists them).
+
+All runs below were made from the project's root on the RTL of that commit, with the testbench as it
+now stands, in build/tb/ with at most three threads. Verilator runs used the binary of build/tb/v6,
+and the simulator's runs build/tb/sim/final. The two simulators draw different random streams, so
+their cycle counts differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Cycles
+     - Simulator
+     - Cycles
+   * - +test=workload
+     - pass
+     - 30,587
+     - pass
+     - 30,583
+   * - +test=mixed,emit_stalls
+     - pass
+     - 21,532
+     - pass
+     - 20,336
+   * - +test=stalls
+     - pass
+     - 53,351
+     - pass
+     - 43,241
+   * - +test=reset_core +seed=3
+     - pass
+     - 26,166
+     - pass
+     - 32,365
+   * - +test=reset_apb +seed=4
+     - pass
+     - 46,703
+     - pass
+     - 46,119
+   * - +test=reset_both +seed=5
+     - pass
+     - 29,598
+     - pass
+     - 28,244
+   * - +test=power +seed=6
+     - pass
+     - 15,494
+     - pass
+     - 16,127
+   * - +test=mbist
+     - pass
+     - 20,291
+     - pass
+     - 19,475
+   * - +test=mbist_fault +sram_fault=4,0,9,40,0
+     - pass
+     - 10,897
+     - pass
+     - 10,808
+   * - +test=dispatch
+     - pass
+     - 18,147
+     - pass
+     - 18,100
+   * - +test=hazards
+     - pass
+     - 26,652
+     - pass
+     - 26,535
+   * - +test=random +seed=11 +passes=2
+     - pass
+     - 12,341
+     - pass
+     - 15,351
+
+Over the twelve Verilator runs the rules were checked as follows, and none failed: valid_held and
+payload_stable 52,146 stalled cycles, stripe_order 20,631 stripes, packet_length and packet_arrives 850
+packets, packet_once 883 headers (those cut by rst_n included), ingress_closed 14,586 cycles,
+request_in_reset 3,660 cycles, scan_in_static and test_inputs_low 312,336 clk edges,
+down_wait_after_reset 7 resets, power_up_order 10 power-ups. The testbench as it stood before this
+work also passed all twelve of its runs on the same RTL (build/tb/base, 8,435 cycles for mixed alone).
+
+In emit_stalls (Verilator) each of the six engines had two long stalls inside its packets, with 556,
+871, 825, 750, 669 and 760 stalled cycles, and all twelve results arrived complete and correct.
+
+The sign-off run ``--only lock,design,bench,coverage`` (build/signoff/fec_top.tb) gives SIGNOFF PARTIAL
+with those four checks passing: bench 16 of 16 items (all twelve runs, 22.0 s of simulation), lines
+98.6% (1,473 of 1,494) and branches 97.7% (582 of 596). Mutants and gate-level runs were not run.
+
+The first reset of reset_core (presetn then rst_n, each alone at its minimum) and of reset_both (both
+together at their minimum) was also run under the simulator's random two-state start of fec_top, with
+start seeds 1, 2 and 3 (build/tb/sim/random). All six runs pass. The design's outputs before any
+reset differ between the seeds (m_axis_tdata[63:0] 755663acea7dcd3d, c4aa464381255a19 and
+0000000000000300 in reset_core), so the start states were really random. The four-state run of
+reset_core, which starts from unknown values, passes too.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Every new check was run once on a bad input given by a plusarg of the bench (tb/README.rst), with the
+Verilator binary of build/tb/v6. The faults at the egress port sit between the design and the bench's
+slave, because the RTL is not read by the bench's writer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run and fault
+     - First error
+   * - valid_held
+     - emit_stalls, +egress_fault=valid_drop
+     - valid_held: m_axis_tvalid dropped before its beat was taken
+   * - payload_stable
+     - emit_stalls, +egress_fault=data_change
+     - payload_stable: m_axis_tdata changed while stalled
+   * - payload_stable
+     - emit_stalls, +egress_fault=last_change
+     - payload_stable: m_axis_tlast changed while stalled
+   * - stripe_order (lost)
+     - emit_stalls, +egress_fault=stripe_drop
+     - stripe_order: tag 955c stripe 2 of 92: got 5a9bbef3bd0cd9ae expected d0c2bc4b6d71948f, which is
+       stripe 3
+   * - stripe_order (repeated)
+     - emit_stalls, +egress_fault=stripe_repeat
+     - stripe_order: tag 955c stripe 3 of 92: got d0c2bc4b6d71948f expected 5a9bbef3bd0cd9ae, which is
+       stripe 2
+   * - stripe_order (swapped)
+     - emit_stalls, +egress_fault=stripe_swap
+     - stripe_order: tag 955c stripe 2 of 92: got 5a9bbef3bd0cd9ae expected d0c2bc4b6d71948f, which is
+       stripe 3, then "2 of 92 stripes differ"
+   * - packet_once
+     - emit_stalls, +egress_fault=packet_repeat
+     - packet_once: result with tag 4e5e arrived twice, header 000000004e5e00000000005c00450003
+   * - packet_arrives
+     - emit_stalls, +egress_fault=packet_drop
+     - packet_arrives: 1 results never arrived, tags 955c (at the watchdog, 107,840 cycles)
+   * - stalls for every engine
+     - emit_stalls, +bench_fault=stall_skip
+     - emit_stalls: engine 3 had no long stall while its packet was on the port
+   * - scan_in_static
+     - mbist, +bench_fault=scan_in
+     - scan_in_static: scan_in changed while scan_en was low
+   * - test_inputs_low
+     - mbist, +bench_fault=scan_en
+     - test_inputs_low: scan_en 1, test_mode 0 in a functional run
+   * - ingress_reset
+     - reset_core, +bench_fault=ready_in_reset
+     - ingress_reset: s_axis_tready is 1 while rst_n is low
+   * - request_in_reset
+     - reset_core, +bench_fault=request_in_reset
+     - request_in_reset: pmu_vdds_req is 1 after rst_n before pmu_vdds_ack fell
+   * - apb_wait_in_reset
+     - reset_core, +bench_fault=pready_in_reset
+     - apb_wait_in_reset: an access begun in rst_n ended at cycle 9218, rst_n rose at 9251
+   * - apb_closed_in_reset
+     - reset_apb, +bench_fault=apb_in_reset
+     - apb_closed_in_reset: a POWER_DOWN offered in presetn was taken, state 5
+   * - down_wait_after_reset
+     - power, +bench_fault=early_ack
+     - down_wait_after_reset: STATUS 000000f2 after rst_n in state 2 with the acknowledge at 1
+
+The first version of apb_closed_in_reset failed on the unchanged design in both simulators ("a
+POWER_DOWN offered in presetn was taken, state 5"). The bench had offered the write in the first pclk
+cycle after presetn fell, before the two-stage synchronizer can see it, which the specification counts
+as an access in progress and allows to be carried out. The offer now starts at the third pclk edge of
+the reset. The first version of down_wait_after_reset failed in the simulator's power run for the same
+kind of reason: a reset aimed at DOWN_CLAMP had landed in DOWN_WAIT, where the controller's short
+answer was already under way. The check now applies only where the reset itself drops an acknowledged
+request, or in DOWN_WAIT with its slow answer.
+
+Not seen failing: power_up_order, which reuses the state-order check of the power run, and
+ingress_closed, which was only renamed and counted. The bench faults show that each check reads what it
+should and can fail. They are not faults of the design, and a fault inside the output stage was not
+tried because the bench is written without reading the RTL.
+
+Open
+~~~~
+
+* The constraints give scan_out a 14-cycle multicycle path in func and off. The bench cannot back it
+  with an assertion. The RTL ties scan_out, so in RTL runs such a check could never fail, and in the
+  netlist scan_out is the last flop of each chain, which moves with functional data whenever scan_en is
+  0. That exception rests on scan_out being read only in shift, not on its being static.
+* The random two-state start runs were made by hand. No make target repeats them, and sign-off's RTL
+  bench runs do not use that start.
+* Gate-level runs of the new runs were not made here.
 
 MBIST with a stuck cell
 -----------------------

@@ -113,6 +113,26 @@ module fec_tb_apb_master (
     busy = 0;
   endtask
 
+  // Drives an access for a number of pclk cycles whatever pready does, then leaves the bus idle. The
+  // testbench uses it to offer an access while presetn is low.
+  task automatic offer(input logic write, input logic [11:0] address, input logic [31:0] data, input int cycles);
+    while (busy) @(negedge pclk);
+    busy = 1;
+    @(negedge pclk);
+    paddr = address;
+    pwrite = write;
+    pwdata = data;
+    psel = 1;
+    penable = 0;
+    @(negedge pclk);
+    penable = 1;
+    repeat (cycles - 1) @(negedge pclk);
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    busy = 0;
+  endtask
+
   // Read with the map's rules on pslverr and reserved bits.
   task automatic read(input logic [11:0] address, output logic [31:0] value);
     logic slave_error;

@@ -22,6 +22,12 @@ module fec_tb_power_model (
   longint power_ups = 0;
   longint power_downs = 0;
 
+  // rst_n holds the request low until the acknowledge has fallen
+  logic [2:0] reset_history = '0;
+  logic reset_hold = 0;
+  longint request_reset_checks = 0;
+  longint request_reset_fails = 0;
+
   int errors = 0;
   string first_error = "";
   realtime first_time = 0;
@@ -45,7 +51,7 @@ module fec_tb_power_model (
     cycle++;
     if (!rst_n) reset_cycle = cycle;
     if (checks_on) begin
-      if ($isunknown(req)) begin
+      if ($isunknown(req) && ((rst_n && reset_history == 3'b111) || reset_history == 3'b000)) begin
         error("pmu_vdds_req is unknown");
       end else if (req && !last_req) begin
         req_rise_cycle = cycle;
@@ -55,8 +61,22 @@ module fec_tb_power_model (
         if (!ack && cycle - reset_cycle > 4) error("pmu_vdds_req fell before pmu_vdds_ack rose");
       end
       last_req = req;
+      if (reset_history == 3'b000) reset_hold = 1;
+      else if (rst_n && !ack) reset_hold = 0;
+      if (reset_hold) begin
+        request_reset_checks++;
+        if (req !== 1'b0) begin
+          request_reset_fails++;
+          error("request_in_reset: pmu_vdds_req is 1 after rst_n before pmu_vdds_ack fell");
+        end
+      end
     end
+    reset_history = {reset_history[1:0], rst_n};
   end
+
+  task automatic report();
+    $display("assertion request_in_reset: %0d checked, %0d failed", request_reset_checks, request_reset_fails);
+  endtask
 
   // Answer a change of the request after a random delay, once it has held.
   always @(negedge clk) begin

@@ -33,6 +33,20 @@ module fec_tb_stream_sink (
   int stall_left = 0;
   logic hold_off = 0;
 
+  // long stalls inside result packets
+  int packet_stall_percent = 0;
+  int packet_stall_min = 200;
+  int packet_stall_max = 600;
+  int packet_stall_skip = -1;
+  int packet_stall_at = -1;
+  int packet_stall_left = 0;
+  int packet_stall_length = 0;
+  int packet_stall_valid = 0;
+  int packet_stall_source = 0;
+  logic packet_stall_on = 0;
+  longint packet_stalls[8];
+  longint packet_stall_cycles[8];
+
   // receive state
   logic in_packet = 0;
   int current_slot = -1;
@@ -55,6 +69,25 @@ module fec_tb_stream_sink (
   logic [15:0] done_tags[$];
   int done_source[int];
   int done_status[int];
+  int current_source = 0;
+
+  // port rules, each counted where it applies
+  longint valid_held_checks = 0;
+  longint valid_held_fails = 0;
+  longint payload_stable_checks = 0;
+  longint payload_stable_fails = 0;
+  longint stripe_order_checks = 0;
+  longint stripe_order_fails = 0;
+  longint packet_length_checks = 0;
+  longint packet_length_fails = 0;
+  longint packet_once_checks = 0;
+  longint packet_once_fails = 0;
+  longint reset_idle_checks = 0;
+  longint reset_idle_fails = 0;
+  longint unpowered_idle_checks = 0;
+  longint unpowered_idle_fails = 0;
+  longint known_checks = 0;
+  longint known_fails = 0;
 
   int errors = 0;
   string first_error = "";
@@ -66,7 +99,11 @@ module fec_tb_stream_sink (
     tready = 0;
     for (int slot = 0; slot < SLOTS; slot++) slot_used[slot] = 0;
     for (int code = 0; code < 4; code++) status_count[code] = 0;
-    for (int source = 0; source < 8; source++) source_count[source] = 0;
+    for (int source = 0; source < 8; source++) begin
+      source_count[source] = 0;
+      packet_stalls[source] = 0;
+      packet_stall_cycles[source] = 0;
+    end
   end
 
   task automatic error(string message);
@@ -114,6 +151,8 @@ module fec_tb_stream_sink (
     pending = 0;
     in_packet = 0;
     current_slot = -1;
+    packet_stall_at = -1;
+    packet_stall_on = 0;
   endtask
 
   task automatic close_slot(int slot);
@@ -132,8 +171,15 @@ module fec_tb_stream_sink (
     if (beat[HDR_TYPE_HI:HDR_TYPE_LO] != PKT_RESULT) begin
       error($sformatf("egress packet of type %0d, header %h", beat[HDR_TYPE_HI:HDR_TYPE_LO], beat[127:0]));
     end
+    packet_once_checks++;
     if (!tag_slot.exists(int'(tag))) begin
-      error($sformatf("result with tag %h that no block in flight has, header %h", tag, beat[127:0]));
+      packet_once_fails++;
+      if (delivered_recently(tag)) begin
+        error($sformatf("packet_once: result with tag %h arrived twice, header %h", tag, beat[127:0]));
+      end else begin
+        error($sformatf("packet_once: result with tag %h that no block in flight has, header %h", tag,
+                        beat[127:0]));
+      end
       in_packet = !last;
       current_slot = -1;
       return;
@@ -146,10 +192,17 @@ module fec_tb_stream_sink (
       error($sformatf("tag %h came from source %0d, allowed %b", tag, source, slot_sources[slot]));
     end
     if (last != (slot_count[slot] == 0)) begin
-      error($sformatf("tag %h: tlast %b on the header of a packet of %0d stripes", tag, last,
+      packet_length_fails++;
+      error($sformatf("packet_length: tag %h: tlast %b on the header of a packet of %0d stripes", tag, last,
                       slot_count[slot]));
     end
     current_slot = slot;
+    current_source = int'(source);
+    packet_stall_at = -1;
+    if (packet_stall_percent > 0 && slot_count[slot] > 0 && int'(source) != packet_stall_skip &&
+        $urandom_range(99) < packet_stall_percent) begin
+      packet_stall_at = $urandom_range(slot_count[slot] - 1);
+    end
     stripe_index = 0;
     mismatches = 0;
     done_source[int'(tag)] = int'(source);
@@ -171,13 +224,44 @@ module fec_tb_stream_sink (
     return count;
   endfunction
 
+  function automatic string missing_tags();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_used[slot] && shown < 8) begin
+        text = {text, $sformatf(" %h", slot_tag[slot])};
+        shown++;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic bit delivered_recently(logic [15:0] tag);
+    for (int index = done_tags.size() - 1; index >= 0 && index >= done_tags.size() - 64; index--) begin
+      if (done_tags[index] == tag) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Names the expected stripe of this packet that a wrong beat equals, if any.
+  function automatic string match_note(int slot, logic [255:0] beat);
+    for (int index = 0; index < slot_count[slot]; index++) begin
+      if (beat === slot_data[slot][index]) return $sformatf(", which is stripe %0d", index);
+    end
+    return "";
+  endfunction
+
   task automatic finish_packet();
     int slot;
     slot = current_slot;
     in_packet = 0;
     if (slot < 0) return;
+    packet_length_checks++;
     if (mismatches > 0) begin
-      error($sformatf("tag %h: %0d of %0d stripes differ", slot_tag[slot], mismatches, slot_count[slot]));
+      error($sformatf("stripe_order: tag %h: %0d of %0d stripes differ", slot_tag[slot], mismatches,
+                      slot_count[slot]));
     end
     status_count[slot_status[slot] & 3]++;
     packets_done++;
@@ -197,26 +281,32 @@ module fec_tb_stream_sink (
       if (last) in_packet = 0;
       return;
     end
+    stripe_order_checks++;
     if (stripe_index >= slot_count[slot]) begin
-      error($sformatf("tag %h: stripe %0d beyond the count %0d", slot_tag[slot], stripe_index,
+      packet_length_fails++;
+      error($sformatf("packet_length: tag %h: stripe %0d beyond the count %0d", slot_tag[slot], stripe_index,
                       slot_count[slot]));
     end else if (beat !== slot_data[slot][stripe_index]) begin
+      stripe_order_fails++;
       if (mismatches == 0) begin
-        error($sformatf("tag %h stripe %0d of %0d: got %h expected %h", slot_tag[slot], stripe_index,
-                        slot_count[slot], beat[63:0], slot_data[slot][stripe_index][63:0]));
+        error($sformatf("stripe_order: tag %h stripe %0d of %0d: got %h expected %h%s", slot_tag[slot],
+                        stripe_index, slot_count[slot], beat[63:0], slot_data[slot][stripe_index][63:0],
+                        match_note(slot, beat)));
       end
       mismatches++;
     end
     stripe_index++;
     if (last) begin
       if (stripe_index != slot_count[slot]) begin
-        error($sformatf("tag %h: tlast after %0d of %0d stripes", slot_tag[slot], stripe_index,
+        packet_length_fails++;
+        error($sformatf("packet_length: tag %h: tlast after %0d of %0d stripes", slot_tag[slot], stripe_index,
                         slot_count[slot]));
       end
       finish_packet();
     end else if (stripe_index >= slot_count[slot]) begin
       if (stripe_index == slot_count[slot]) begin
-        error($sformatf("tag %h: no tlast on the last stripe", slot_tag[slot]));
+        packet_length_fails++;
+        error($sformatf("packet_length: tag %h: no tlast on the last stripe", slot_tag[slot]));
       end
     end
   endtask
@@ -226,21 +316,44 @@ module fec_tb_stream_sink (
     cycle++;
     in_reset = reset_history[13:0] != 14'h3FFF || !rst_n;
 
-    // protocol
-    if (checks_on) begin
+    // port rules
+    // From an unknown start state the reset needs eleven cycles to reach the east end.
+    if (checks_on && (!in_reset || reset_history[10:0] == 11'h0)) begin
+      known_checks++;
       if ($isunknown(tvalid) || (tvalid && $isunknown({tdata, tlast}))) begin
-        error("unknown value on the egress port");
+        known_fails++;
+        error("egress_known: unknown value on the egress port");
       end
+    end
+    if (checks_on) begin
+
       // The reset reaches the east end up to ten cycles after rst_n falls.
-      if (!reset_history[10] && tvalid !== 1'b0) begin
-        error("m_axis_tvalid is 1 eleven cycles after rst_n was low");
+      if (!reset_history[10]) begin
+        reset_idle_checks++;
+        if (tvalid !== 1'b0) begin
+          reset_idle_fails++;
+          error("reset_idle: m_axis_tvalid is 1 eleven cycles after rst_n was low");
+        end
       end
-      if (!powered && !in_reset && tvalid !== 1'b0) begin
-        error("m_axis_tvalid is 1 while VDDS is not acknowledged");
+      if (!powered && !in_reset) begin
+        unpowered_idle_checks++;
+        if (tvalid !== 1'b0) begin
+          unpowered_idle_fails++;
+          error("unpowered_idle: m_axis_tvalid is 1 while VDDS is not acknowledged");
+        end
       end
+
+      // A beat offered and not taken must stay offered, unchanged, until it is taken.
       if (last_valid && !last_ready && !in_reset) begin
-        if (tvalid !== 1'b1) error("m_axis_tvalid dropped before its beat was taken");
-        else if (tdata !== last_data || tlast !== last_last) error("m_axis_tdata changed while stalled");
+        valid_held_checks++;
+        payload_stable_checks++;
+        if (tvalid !== 1'b1) begin
+          valid_held_fails++;
+          error("valid_held: m_axis_tvalid dropped before its beat was taken");
+        end else if (tdata !== last_data || tlast !== last_last) begin
+          payload_stable_fails++;
+          error($sformatf("payload_stable: m_axis_%s changed while stalled", tlast !== last_last ? "tlast" : "tdata"));
+        end
       end
     end
     reset_history = {reset_history[14:0], rst_n};
@@ -256,15 +369,39 @@ module fec_tb_stream_sink (
       if (!in_packet) take_header(tdata, tlast);
       else take_stripe(tdata, tlast);
     end
+    if (packet_stall_on && tvalid === 1'b1) packet_stall_valid++;
     last_valid = tvalid === 1'b1;
     last_ready = tready;
     last_data = tdata;
     last_last = tlast;
   end
 
+  // A long stall inside a packet counts for its engine once it has held a waiting beat for at least
+  // half of its length, so that the engine's EMITs are really held back.
+  task automatic end_packet_stall();
+    if (packet_stall_on && packet_stall_valid >= packet_stall_length / 2) begin
+      packet_stalls[packet_stall_source]++;
+      packet_stall_cycles[packet_stall_source] += packet_stall_length;
+    end
+    packet_stall_on = 0;
+  endtask
+
   // tready pattern, changed on the falling edge
   always @(negedge clk) begin
+    if (packet_stall_on && !in_packet) packet_stall_on = 0;
     if (hold_off) begin
+      tready = 0;
+    end else if (packet_stall_left > 0) begin
+      packet_stall_left--;
+      tready = 0;
+      if (packet_stall_left == 0) end_packet_stall();
+    end else if (in_packet && current_slot >= 0 && packet_stall_at >= 0 && stripe_index == packet_stall_at) begin
+      packet_stall_at = -1;
+      packet_stall_length = packet_stall_min + $urandom_range(packet_stall_max - packet_stall_min);
+      packet_stall_left = packet_stall_length - 1;
+      packet_stall_valid = 0;
+      packet_stall_source = current_source;
+      packet_stall_on = 1;
       tready = 0;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -276,5 +413,19 @@ module fec_tb_stream_sink (
       tready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
     end
   end
+
+  // Prints every port rule with the times it was checked and failed.
+  task automatic report();
+    $display("assertion valid_held: %0d checked, %0d failed", valid_held_checks, valid_held_fails);
+    $display("assertion payload_stable: %0d checked, %0d failed", payload_stable_checks, payload_stable_fails);
+    $display("assertion stripe_order: %0d checked, %0d failed", stripe_order_checks, stripe_order_fails);
+    $display("assertion packet_length: %0d checked, %0d failed", packet_length_checks, packet_length_fails);
+    $display("assertion packet_once: %0d checked, %0d failed", packet_once_checks, packet_once_fails);
+    $display("assertion packet_arrives: %0d delivered, %0d missing", packets_done, pending);
+    $display("assertion egress_reset_idle: %0d checked, %0d failed", reset_idle_checks, reset_idle_fails);
+    $display("assertion egress_unpowered_idle: %0d checked, %0d failed", unpowered_idle_checks,
+             unpowered_idle_fails);
+    $display("assertion egress_known: %0d checked, %0d failed", known_checks, known_fails);
+  endtask
 
 endmodule

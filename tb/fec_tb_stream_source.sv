@@ -36,6 +36,10 @@ module fec_tb_stream_source (
   logic quiet = 0;
   logic checks_on = 0;
   logic [3:0] reset_history = '0;
+  longint ready_reset_checks = 0;
+  longint ready_reset_fails = 0;
+  longint ready_known_checks = 0;
+  longint ready_known_fails = 0;
 
   initial begin
     tdata = '0;
@@ -72,10 +76,21 @@ module fec_tb_stream_source (
 
   always @(posedge clk) begin
     cycle++;
-    if (checks_on && reset_history[2:0] == 3'b000 && tready !== 1'b0) begin
-      error("s_axis_tready is 1 while rst_n is low");
+    if (checks_on && reset_history[2:0] == 3'b000) begin
+      ready_reset_checks++;
+      if (tready !== 1'b0) begin
+        ready_reset_fails++;
+        error("ingress_reset: s_axis_tready is 1 while rst_n is low");
+      end
     end
-    if (checks_on && $isunknown(tready)) error("s_axis_tready is unknown");
+    // The synchronizer needs three edges of a reset before tready is known.
+    if (checks_on && ((rst_n && reset_history[2:0] == 3'b111) || reset_history[2:0] == 3'b000)) begin
+      ready_known_checks++;
+      if ($isunknown(tready)) begin
+        ready_known_fails++;
+        error("ingress_known: s_axis_tready is unknown");
+      end
+    end
     reset_history = {reset_history[2:0], rst_n};
     if (tvalid && tready === 1'b1) begin
       if (queue_data.size() > 0) begin
@@ -121,5 +136,10 @@ module fec_tb_stream_source (
       end
     end
   end
+
+  task automatic report();
+    $display("assertion ingress_reset: %0d checked, %0d failed", ready_reset_checks, ready_reset_fails);
+    $display("assertion ingress_known: %0d checked, %0d failed", ready_known_checks, ready_known_fails);
+  endtask
 
 endmodule

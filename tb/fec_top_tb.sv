@@ -78,6 +78,135 @@ module fec_top_tb;
     .scan_out(scan_out)
   );
 
+  // Faults of the bench's own making, for showing that its checks fail. With no +bench_fault or
+  // +egress_fault plusarg every helper sees the ports unchanged.
+  string bench_fault = "";
+  string egress_fault = "";
+  logic force_ingress_ready = 0;
+  logic force_request = 0;
+  logic force_pready = 0;
+  logic s_axis_tready_seen;
+  logic pmu_vdds_req_seen;
+  logic apb_pready_seen;
+  assign s_axis_tready_seen = s_axis_tready | force_ingress_ready;
+  assign pmu_vdds_req_seen = pmu_vdds_req | force_request;
+  assign apb_pready_seen = apb_pready | force_pready;
+
+  // egress fault stage
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_VALID_DROP = 1;
+  localparam int FAULT_DATA_CHANGE = 2;
+  localparam int FAULT_LAST_CHANGE = 3;
+  localparam int FAULT_STRIPE_DROP = 4;
+  localparam int FAULT_STRIPE_REPEAT = 5;
+  localparam int FAULT_STRIPE_SWAP = 6;
+  localparam int FAULT_PACKET_REPEAT = 7;
+  localparam int FAULT_PACKET_DROP = 8;
+  localparam int FAULT_BEATS = 400;
+
+  logic [255:0] egress_tdata;
+  logic egress_tvalid;
+  logic egress_tlast;
+  logic egress_tready;
+  int fault_kind = FAULT_NONE;
+  logic fault_hide;
+  logic fault_hold;
+  logic fault_take;
+  logic fault_replay;
+  logic fault_flip_data;
+  logic fault_flip_last;
+  logic fault_header_target;
+  int fault_phase = 0;
+  int fault_stalled = 0;
+  int fault_position = 0;
+  int fault_packets = 0;
+  int fault_stored = 0;
+  int fault_replay_index = 0;
+  logic fault_target = 0;
+  logic [255:0] fault_beats[FAULT_BEATS];
+  logic fault_lasts[FAULT_BEATS];
+
+  // The faulty packet is the second one of at least five stripes (the first for packet_repeat).
+  assign fault_header_target = fault_position == 0 && m_axis_tvalid === 1'b1 &&
+                               m_axis_tdata[HDR_COUNT_HI:HDR_COUNT_LO] >= 16'd5 &&
+                               fault_packets == (fault_kind == FAULT_PACKET_REPEAT ? 0 : 1);
+
+  always @(*) begin
+    fault_hide = 0;
+    fault_hold = 0;
+    fault_take = 0;
+    fault_replay = 0;
+    fault_flip_data = 0;
+    fault_flip_last = 0;
+    if (fault_phase == 0 && fault_stalled == 2 && m_axis_tvalid === 1'b1) begin
+      if (fault_kind == FAULT_VALID_DROP) begin
+        fault_hide = 1;
+        fault_hold = 1;
+      end
+      fault_flip_data = fault_kind == FAULT_DATA_CHANGE;
+      fault_flip_last = fault_kind == FAULT_LAST_CHANGE;
+    end
+    if (fault_phase == 0 && fault_target && fault_position == 3 && m_axis_tvalid === 1'b1) begin
+      fault_hide = fault_kind == FAULT_STRIPE_DROP || fault_kind == FAULT_STRIPE_SWAP;
+      fault_take = fault_hide;
+      fault_hold = fault_kind == FAULT_STRIPE_REPEAT;
+    end
+    if (fault_kind == FAULT_PACKET_DROP && ((fault_phase == 0 && fault_header_target) || fault_phase == 1)) begin
+      fault_hide = 1;
+      fault_take = 1;
+    end
+    if (fault_phase == 2) begin
+      fault_replay = 1;
+      fault_hold = 1;
+    end
+  end
+
+  assign egress_tvalid = fault_replay ? 1'b1 : fault_hide ? 1'b0 : m_axis_tvalid;
+  assign egress_tdata = fault_replay ? fault_beats[fault_replay_index] : m_axis_tdata ^ 256'(fault_flip_data);
+  assign egress_tlast = fault_replay ? fault_lasts[fault_replay_index] : m_axis_tlast ^ fault_flip_last;
+  assign m_axis_tready = fault_hold ? 1'b0 : fault_take ? 1'b1 : egress_tready;
+
+  always @(posedge clk) begin
+    if (fault_kind != FAULT_NONE) begin
+      fault_stalled <= m_axis_tvalid === 1'b1 && !m_axis_tready ? fault_stalled + 1 : 0;
+      if (fault_flip_data || fault_flip_last || (fault_kind == FAULT_VALID_DROP && fault_hide)) fault_phase <= 3;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if (fault_position == 0) begin
+          if (fault_header_target) begin
+            fault_target <= 1;
+            if (fault_phase == 0 && (fault_kind == FAULT_PACKET_DROP || fault_kind == FAULT_PACKET_REPEAT)) begin
+              fault_phase <= 1;
+            end
+          end else begin
+            fault_target <= 0;
+          end
+          if (m_axis_tdata[HDR_COUNT_HI:HDR_COUNT_LO] >= 16'd5) fault_packets <= fault_packets + 1;
+        end
+        fault_position <= m_axis_tlast ? 0 : fault_position + 1;
+
+        // capture for the replays
+        if ((fault_kind == FAULT_PACKET_REPEAT && ((fault_phase == 0 && fault_header_target) || fault_phase == 1)) ||
+            (fault_kind == FAULT_STRIPE_SWAP && fault_take)) begin
+          if (fault_stored < FAULT_BEATS) begin
+            fault_beats[fault_stored] <= m_axis_tdata;
+            fault_lasts[fault_stored] <= m_axis_tlast;
+          end
+          fault_stored <= fault_stored + 1;
+        end
+        if (fault_kind == FAULT_PACKET_REPEAT && fault_phase == 1 && m_axis_tlast) fault_phase <= 2;
+        if (fault_kind == FAULT_PACKET_DROP && fault_phase == 1 && m_axis_tlast) fault_phase <= 3;
+        if (fault_kind == FAULT_STRIPE_DROP && fault_take) fault_phase <= 3;
+        if (fault_kind == FAULT_STRIPE_SWAP && fault_take) fault_phase <= 1;
+        if (fault_kind == FAULT_STRIPE_SWAP && fault_phase == 1) fault_phase <= 2;
+      end
+      if (fault_kind == FAULT_STRIPE_REPEAT && fault_hold && egress_tvalid && egress_tready) fault_phase <= 3;
+      if (fault_replay && egress_tready) begin
+        if (fault_replay_index + 1 >= fault_stored) fault_phase <= 3;
+        else fault_replay_index <= fault_replay_index + 1;
+      end
+    end
+  end
+
   fec_tb_stream_source ingress (
     .clk(clk),
     .rst_n(rst_n),
@@ -85,17 +214,17 @@ module fec_top_tb;
     .tdata(s_axis_tdata),
     .tvalid(s_axis_tvalid),
     .tlast(s_axis_tlast),
-    .tready(s_axis_tready)
+    .tready(s_axis_tready_seen)
   );
 
   fec_tb_stream_sink egress (
     .clk(clk),
     .rst_n(rst_n),
     .powered(pmu_vdds_ack),
-    .tdata(m_axis_tdata),
-    .tvalid(m_axis_tvalid),
-    .tlast(m_axis_tlast),
-    .tready(m_axis_tready)
+    .tdata(egress_tdata),
+    .tvalid(egress_tvalid),
+    .tlast(egress_tlast),
+    .tready(egress_tready)
   );
 
   fec_tb_apb_master apb (
@@ -107,14 +236,14 @@ module fec_top_tb;
     .pwrite(apb_pwrite),
     .pwdata(apb_pwdata),
     .prdata(apb_prdata),
-    .pready(apb_pready),
+    .pready(apb_pready_seen),
     .pslverr(apb_pslverr)
   );
 
   fec_tb_power_model power (
     .clk(clk),
     .rst_n(rst_n),
-    .req(pmu_vdds_req),
+    .req(pmu_vdds_req_seen),
     .ack(pmu_vdds_ack)
   );
 
@@ -180,6 +309,13 @@ module fec_top_tb;
   logic last_ack = 0;
   logic [3:0] rst_history = '0;
   longint stopped_in_run_cycle = -1;
+  int core_resets = 0;
+  longint scan_in_checks = 0;
+  longint scan_in_fails = 0;
+  longint test_inputs_checks = 0;
+  longint test_inputs_fails = 0;
+  longint ready_closed_checks = 0;
+  longint ready_closed_fails = 0;
 
   function automatic int total_errors();
     return errors + apb.errors + ingress.errors + egress.errors + power.errors;
@@ -232,6 +368,13 @@ module fec_top_tb;
     ingress.quiet = 1;
     egress.quiet = 1;
     power.quiet = 1;
+    egress.report();
+    ingress.report();
+    power.report();
+    $display("assertion ingress_closed: %0d checked, %0d failed", ready_closed_checks, ready_closed_fails);
+    $display("assertion scan_in_static: %0d checked, %0d failed", scan_in_checks, scan_in_fails);
+    $display("assertion test_inputs_low: %0d checked, %0d failed", test_inputs_checks, test_inputs_fails);
+    report_resets();
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
     $display("summary: test %s seed %0d, %0d result packets, %0d stripes, %0d APB accesses, %0d errors",
              test_name, seed, egress.packets_done, egress.stripes_done, apb.accesses, total_errors());
@@ -251,13 +394,46 @@ module fec_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // scan_in static while scan_en is low, which the 14-cycle multicycle on scan_in rests on
+  logic scan_watch = 0;
+  logic [SCAN_CHAINS-1:0] scan_in_held = '0;
+
+  always @(scan_in or scan_en) begin
+    if (scan_watch && scan_in !== scan_in_held) begin
+      if (scan_en === 1'b0) begin
+        scan_in_fails++;
+        fail("scan_in_static: scan_in changed while scan_en was low");
+      end
+      scan_in_held = scan_in;
+    end
+  end
+
   // clocks
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
+    void'($value$plusargs("bench_fault=%s", bench_fault));
+    void'($value$plusargs("egress_fault=%s", egress_fault));
+    case (egress_fault)
+      "": fault_kind = FAULT_NONE;
+      "valid_drop": fault_kind = FAULT_VALID_DROP;
+      "data_change": fault_kind = FAULT_DATA_CHANGE;
+      "last_change": fault_kind = FAULT_LAST_CHANGE;
+      "stripe_drop": fault_kind = FAULT_STRIPE_DROP;
+      "stripe_repeat": fault_kind = FAULT_STRIPE_REPEAT;
+      "stripe_swap": fault_kind = FAULT_STRIPE_SWAP;
+      "packet_repeat": fault_kind = FAULT_PACKET_REPEAT;
+      "packet_drop": fault_kind = FAULT_PACKET_DROP;
+      default: $display("error: no egress fault named %s", egress_fault);
+    endcase
     void'($urandom(seed));
+
+    // scan_in takes a random value and keeps it, as a tester would leave it outside shift
+    scan_in = {$urandom, $urandom};
+    scan_in_held = scan_in;
+    scan_watch = 1;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
     pclk_phase_ns = 0.05 + $urandom_range(4900) / 1000.0;
@@ -295,12 +471,29 @@ module fec_top_tb;
       ready_allowed_cycle = cycle + ENGINE_RESET_CYCLES + UP_RELEASE_CYCLES;
     end
     last_ack = pmu_vdds_ack;
-    if (checks_on && cycle > reset_low_cycle + 3 && cycle < ready_allowed_cycle && s_axis_tready === 1'b1) begin
-      fail("s_axis_tready rose before the power-up after rst_n could have ended");
+    if (checks_on && cycle > reset_low_cycle + 3 && cycle < ready_allowed_cycle) begin
+      ready_closed_checks++;
+      if (s_axis_tready_seen !== 1'b0) begin
+        ready_closed_fails++;
+        fail("ingress_closed: s_axis_tready rose before the power-up after rst_n could have ended");
+      end
     end
     if (checks_on && rst_history[0] && $isunknown(scan_out)) fail("scan_out is unknown");
+    test_inputs_checks++;
+    if (scan_en !== 1'b0 || test_mode !== 1'b0) begin
+      test_inputs_fails++;
+      fail($sformatf("test_inputs_low: scan_en %b, test_mode %b in a functional run", scan_en, test_mode));
+    end
+    scan_in_checks++;
+    if (scan_in !== scan_in_held) begin
+      scan_in_fails++;
+      fail("scan_in_static: scan_in changed since the last clk edge");
+    end
     rst_history = {rst_history[2:0], rst_n};
     if (checks_on && cycle - run_start_cycle > watchdog_limit) begin
+      if (egress.pending > 0) begin
+        fail($sformatf("packet_arrives: %0d results never arrived, tags%s", egress.pending, egress.missing_tags()));
+      end
       fail($sformatf("watchdog: no end after %0d cycles", watchdog_limit));
       verdict();
     end
@@ -429,7 +622,8 @@ module fec_top_tb;
 
     // A result that never comes leaves nothing later to check, so the run ends here.
     if (egress.pending > 0) begin
-      fail($sformatf("%s: %0d results missing after %0d cycles", what, egress.pending, bound));
+      fail($sformatf("packet_arrives: %s: %0d results missing after %0d cycles, tags%s", what, egress.pending, bound,
+                     egress.missing_tags()));
       verdict();
     end
   endtask
@@ -886,6 +1080,19 @@ module fec_top_tb;
     traffic_on = 0;
     egress.clear_all();
     invalidate_all();
+    core_resets++;
+    if (core_resets == 2 && (bench_fault == "ready_in_reset" || bench_fault == "request_in_reset")) begin
+      fork
+        begin
+          repeat (3) @(negedge clk);
+          if (bench_fault == "ready_in_reset") force_ingress_ready = 1;
+          else force_request = 1;
+          @(negedge clk);
+          force_ingress_ready = 0;
+          force_request = 0;
+        end
+      join_none
+    end
   endtask
 
   // Holds rst_n low for the given number of rising edges and releases it on a falling edge.
@@ -912,22 +1119,65 @@ module fec_top_tb;
     presetn = 1;
   endtask
 
-  // Brings the design out of its first reset and into RUN.
-  task automatic power_on();
-    rst_n = 0;
-    presetn = 0;
-    repeat (8) @(negedge clk);
-    repeat (4) @(negedge pclk);
-    repeat (4) @(negedge clk);
+  task automatic checks_start();
     checks_on = 1;
     ingress.checks_on = 1;
     egress.checks_on = 1;
     apb.checks_on = 1;
     power.checks_on = 1;
-    @(negedge pclk);
-    presetn = 1;
-    repeat ($urandom_range(20)) @(negedge clk);
-    rst_n = 1;
+  endtask
+
+  // Brings the design out of its first reset and into RUN. By default both resets are long and
+  // overlap. With first_reset "alone" the design runs from its start state with both resets high,
+  // then gets presetn and later rst_n at their minimum lengths, one after the other. With "together"
+  // both start low and rise at their minimum lengths.
+  task automatic power_on();
+    string first_reset;
+    first_reset = test_name == "reset_core" ? "alone" : test_name == "reset_both" ? "together" : "long";
+    void'($value$plusargs("first_reset=%s", first_reset));
+    if (first_reset == "alone") begin
+      rst_n = 1;
+      presetn = 1;
+      repeat (20) @(negedge clk);
+      $display("outputs before any reset: s_axis_tready %b m_axis_tvalid %b m_axis_tdata %h pmu_vdds_req %b",
+               s_axis_tready, m_axis_tvalid, m_axis_tdata[63:0], pmu_vdds_req);
+      apb_reset_at($realtime, 4);
+      repeat (3 + $urandom_range(5)) @(negedge pclk);
+      core_resets++;
+      @(negedge clk);
+      rst_n = 0;
+      checks_start();
+      repeat (4) @(negedge clk);
+      rst_n = 1;
+    end else if (first_reset == "together") begin
+      rst_n = 0;
+      presetn = 0;
+      fork
+        begin
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1;
+        end
+        begin
+          repeat (4) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1;
+        end
+      join
+      checks_start();
+    end else begin
+      rst_n = 0;
+      presetn = 0;
+      repeat (8) @(negedge clk);
+      repeat (4) @(negedge pclk);
+      repeat (4) @(negedge clk);
+      checks_start();
+      @(negedge pclk);
+      presetn = 1;
+      repeat ($urandom_range(20)) @(negedge clk);
+      rst_n = 1;
+    end
+    $display("first reset: %s", first_reset);
     run_start_cycle = cycle;
     wait_state(SEQ_RUN, 4 * power.delay_max + 2000, "power-up after rst_n");
     check_reset_values("after rst_n");
@@ -1253,6 +1503,69 @@ module fec_top_tb;
     if (egress.done_tags[first_packet + ENGINES] != unmatched_tag) begin
       fail("completion order: the status-1 packet queued last did not leave last");
     end
+  endtask
+
+  // run: long egress stalls inside the result packet of every engine
+  task automatic run_emit_stalls();
+    int picks[$];
+    int sched;
+    logic [15:0] tag;
+    logic [7:0] seen;
+    pick_cases(2, 1400, picks);
+    if (picks.size() == 0) add_random_picks(1, 64, 400, picks);
+    sched = picks[picks.size() - 1];
+    send_load(sched, 6'h3F);
+
+    // Every packet with stripes gets one stall of 200 to 500 cycles at a random stripe, on top of
+    // random backpressure, so each engine's EMITs are held back while its packet is on the port.
+    egress.ready_percent = 60;
+    egress.packet_stall_percent = 100;
+    egress.packet_stall_min = 200;
+    egress.packet_stall_max = 500;
+    if (bench_fault == "stall_skip") egress.packet_stall_skip = 3;
+    seen = '0;
+    for (int round = 0; round < 2; round++) begin
+      egress.done_source.delete();
+      if (round == 1) ingress.gap_percent = 30;
+      for (int block = 0; block < ENGINES; block++) begin
+        send_block(sched, sched_stripes[sched], round == 0, tag);
+        budget(egress.packet_stall_max);
+      end
+      wait_results(watchdog_limit, $sformatf("emit stalls, round %0d", round));
+      foreach (egress.done_source[key]) seen[egress.done_source[key]] = 1;
+    end
+    egress.ready_percent = 100;
+    egress.packet_stall_percent = 0;
+    egress.packet_stall_skip = -1;
+    ingress.gap_percent = 0;
+    if (seen != 8'h3F) fail($sformatf("emit_stalls: results came from engines %b, not from all six", seen));
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      $display("emit_stalls: engine %0d had %0d long stalls inside its packets, %0d cycles", engine,
+               egress.packet_stalls[engine], egress.packet_stall_cycles[engine]);
+      if (egress.packet_stalls[engine] == 0) begin
+        fail($sformatf("emit_stalls: engine %0d had no long stall while its packet was on the port", engine));
+      end
+    end
+  endtask
+
+  // Both resets, and every helper back to its start settings, between the tests of a list.
+  task automatic restart();
+    egress.ready_percent = 100;
+    egress.long_stall_per_mille = 0;
+    egress.packet_stall_percent = 0;
+    egress.hold_off = 0;
+    ingress.gap_percent = 0;
+    ingress.long_gap_percent = 0;
+    ingress.hold = 0;
+    power.delay_min = 2;
+    power.delay_max = 40;
+    traffic_on = 0;
+    fork
+      core_reset(8);
+      apb_reset_at($realtime, 4);
+    join
+    wait_state(SEQ_RUN, 4 * power.delay_max + 4000, "power-up between tests");
+    check_reset_values("after the resets between tests");
   endtask
 
   // run: dispatch cases
@@ -1692,6 +2005,95 @@ module fec_top_tb;
     join
   endtask
 
+  // The four-phase handshake goes on after pready: the request falls, crosses to clk, and the
+  // acknowledge falls and crosses back. A sweep covers that too, two pclk periods and four clk cycles.
+  function automatic int handshake_cycles(int access_cycles);
+    return access_cycles + int'($ceil(2.0 * pclk_period_ns / clk_period_ns)) + 4;
+  endfunction
+
+  longint apb_wait_checks = 0;
+  longint apb_wait_fails = 0;
+  longint apb_closed_checks = 0;
+  longint apb_closed_fails = 0;
+  longint down_wait_checks = 0;
+  longint down_wait_fails = 0;
+  longint up_order_checks = 0;
+
+  task automatic report_resets();
+    $display("assertion apb_wait_in_reset: %0d checked, %0d failed", apb_wait_checks, apb_wait_fails);
+    $display("assertion apb_closed_in_reset: %0d checked, %0d failed", apb_closed_checks, apb_closed_fails);
+    $display("assertion down_wait_after_reset: %0d checked, %0d failed", down_wait_checks, down_wait_fails);
+    $display("assertion power_up_order: %0d checked", up_order_checks);
+  endtask
+
+  // An APB access that starts while the clk domain is in reset must wait until it has left it.
+  task automatic apb_during_core_reset();
+    logic [31:0] value;
+    logic slave_error;
+    logic done;
+    longint end_cycle;
+    longint rise_cycle;
+    while (apb.busy) @(negedge pclk);
+    core_reset_begin();
+    ingress.drop_all();
+    rise_cycle = NEVER;
+    end_cycle = -1;
+    fork
+      begin
+        apb.access(0, REG_ID, 32'h0, value, slave_error, done);
+        end_cycle = cycle;
+      end
+      begin
+        if (bench_fault == "pready_in_reset") begin
+          wait (apb_penable);
+          @(posedge pclk);
+          #0.1 force_pready = 1;
+          @(posedge pclk);
+          #0.1 force_pready = 0;
+        end
+      end
+      begin
+        repeat (60) @(negedge clk);
+        rst_n = 1;
+        rise_cycle = cycle;
+      end
+    join
+    budget(2 * power.delay_max + 400);
+    apb_wait_checks++;
+    if (!done || end_cycle < rise_cycle + 2) begin
+      apb_wait_fails++;
+      fail($sformatf("apb_wait_in_reset: an access begun in rst_n ended at cycle %0d, rst_n rose at %0d", end_cycle,
+                     rise_cycle));
+    end else if (value !== ID_VALUE || slave_error) begin
+      fail($sformatf("apb_wait_in_reset: ID read %h, pslverr %b after rst_n", value, slave_error));
+    end
+    wait_state(SEQ_RUN, 4 * power.delay_max + 4000, "power-up after an access in rst_n");
+  endtask
+
+  // A COMMAND write offered while presetn is seen low must not be taken. The bus carries a POWER_DOWN
+  // from the third pclk edge of a reset of ten for six cycles, and the state must stay RUN. The
+  // synchronizer sees presetn two edges late, so an access begun before the third edge may be taken.
+  task automatic apb_offered_in_reset();
+    int state;
+    logic [31:0] status;
+    while (apb.busy) @(negedge pclk);
+    fork
+      apb_reset_at($realtime, 10);
+      begin
+        wait (!presetn);
+        repeat (3) @(posedge pclk);
+        apb.offer(1, REG_COMMAND, CMD_POWER_DOWN, bench_fault == "apb_in_reset" ? 14 : 6);
+      end
+    join
+    wait_cycles(100);
+    read_status(state, status);
+    apb_closed_checks++;
+    if (state != SEQ_RUN) begin
+      apb_closed_fails++;
+      fail($sformatf("apb_closed_in_reset: a POWER_DOWN offered in presetn was taken, state %0d", state));
+    end
+  endtask
+
   task automatic recover_after_core_reset(input int sched, input string what);
     logic [15:0] tag;
     send_block(sched, sched_stripes[sched], 0, tag);
@@ -1762,10 +2164,12 @@ module fec_top_tb;
       reload_and_check(short_sched, 6'h01, "block after rst_n");
     end
 
-    // in every clk cycle of an APB access
+    apb_during_core_reset();
+
+    // in every clk cycle of an APB access and of the handshake's return to idle
     measure_access(access_cycles);
     $display("an APB access takes %0d clk cycles", access_cycles);
-    for (int offset = 0; offset <= access_cycles + 2; offset++) begin
+    for (int offset = 0; offset <= handshake_cycles(access_cycles); offset++) begin
       send_unmatched(free_kprime(500), 1, tag);
       wait_results(4000, "unmatched block before the cut");
       read_reg(REG_ERROR_COUNT, count_before);
@@ -1788,6 +2192,7 @@ module fec_top_tb;
     int access_cycles;
     int state;
     int taken_count;
+    bit cut_power_down;
     logic [31:0] value;
     logic [31:0] status;
     logic slave_error;
@@ -1813,8 +2218,9 @@ module fec_top_tb;
     // Odd offsets cut a POWER_DOWN with the stream paused; even ones cut a CLEAR_ERRORS in traffic.
     // A decoy write before each leaves other command bits in pwdata, so a mixed write would show.
     taken_count = 0;
-    for (int offset = 0; offset <= access_cycles + 8; offset++) begin
-      if (offset % 2) begin
+    for (int offset = 0; offset <= handshake_cycles(access_cycles); offset++) begin
+      cut_power_down = offset % 2 == 1 && offset <= access_cycles + 8;
+      if (cut_power_down) begin
         traffic_pause = 1;
         wait_ingress_idle(20000);
         write_reg(REG_ID, CMD_MBIST_START);
@@ -1827,15 +2233,15 @@ module fec_top_tb;
       end
       if (done && slave_error) fail($sformatf("offset %0d: pslverr on a whole COMMAND write", offset));
       state = int'(status[3:0]);
-      if (offset % 2 == 0 && state != SEQ_RUN) begin
+      if (!cut_power_down && state != SEQ_RUN) begin
         fail($sformatf("offset %0d: state %0d after a cut CLEAR_ERRORS", offset, state));
       end
       if (state == SEQ_MBIST) fail($sformatf("offset %0d: the cut write started MBIST", offset));
       wait_cycles(60);
       read_status(state, status);
       check_reg(REG_MBIST, 32'h0001_3F3F, 32'h0, "after a cut write");
-      if (offset % 2 == 0 && state != SEQ_RUN) fail($sformatf("offset %0d: state %0d after a cut CLEAR_ERRORS", offset, state));
-      if (offset % 2 == 1) begin
+      if (!cut_power_down && state != SEQ_RUN) fail($sformatf("offset %0d: state %0d after a cut CLEAR_ERRORS", offset, state));
+      if (cut_power_down) begin
         if (state != SEQ_RUN) begin
           taken_count++;
           wait_state(SEQ_OFF, 4 * power.delay_max + 40000, "cut POWER_DOWN");
@@ -1847,6 +2253,7 @@ module fec_top_tb;
       end
     end
     $display("cut POWER_DOWN writes carried out: %0d of %0d", taken_count, (access_cycles + 9) / 2);
+    apb_offered_in_reset();
 
     // at random points of traffic
     for (int iteration = 0; iteration < 8; iteration++) begin
@@ -1889,7 +2296,7 @@ module fec_top_tb;
     traffic_pool.delete();
     traffic_pool.push_back(short_sched);
     measure_access(access_cycles);
-    for (int offset = 0; offset <= access_cycles + 2; offset++) begin
+    for (int offset = 0; offset <= handshake_cycles(access_cycles); offset++) begin
       send_load(short_sched, 6'h3F);
       traffic_on = 1;
       fork
@@ -1983,6 +2390,10 @@ module fec_top_tb;
     bit hit;
     int attempts;
     int later[$];
+    int after_reset[$];
+    int first_state;
+    logic [31:0] status;
+    logic reset_ack;
     attempts = 0;
     clamp_delay = -1;
     power.delay_min = 2;
@@ -2046,7 +2457,28 @@ module fec_top_tb;
         default: ;
       endcase
       reset_cycle = cycle;
+      // The first read must find DOWN_WAIT where the controller still has its long answer ahead, that
+      // is where the reset itself drops the request, or in DOWN_WAIT with its slow acknowledge.
+      reset_ack = pmu_vdds_ack && (pmu_vdds_req || target == SEQ_DOWN_WAIT);
+      if (reset_ack) begin
+        power.delay_min = bench_fault == "early_ack" ? 0 : 200;
+        power.delay_max = bench_fault == "early_ack" ? 0 : 300;
+      end
       core_reset(4);
+      after_reset = '{SEQ_DOWN_WAIT, SEQ_OFF, SEQ_UP_WAIT, SEQ_UP_RESET, SEQ_UP_RELEASE, SEQ_RUN};
+      read_status(first_state, status);
+      if (reset_ack) begin
+        down_wait_checks++;
+        if (first_state != SEQ_DOWN_WAIT || status[6:5] != 2'b01) begin
+          down_wait_fails++;
+          fail($sformatf("down_wait_after_reset: STATUS %h after rst_n in state %0d with the acknowledge at 1",
+                         status, target));
+        end
+      end
+      up_order_checks++;
+      expect_states(after_reset, 4 * power.delay_max + 4000, $sformatf("power-up after rst_n in state %0d", target));
+      power.delay_min = 2;
+      power.delay_max = 30;
       if (target == SEQ_DOWN_CLAMP) begin
         hit = hit && power.req_fall_cycle > reset_cycle + 1;
         if (!hit && power.req_fall_cycle > write_cycle) clamp_delay = power.req_fall_cycle - write_cycle;
@@ -2167,6 +2599,7 @@ module fec_top_tb;
     logic running_seen;
     logic [31:0] value;
     int state;
+    int rate;
     pick_cases(1, 1600, picks);
     add_random_picks(1, 48, 600, picks);
     sched = picks[0];
@@ -2188,6 +2621,13 @@ module fec_top_tb;
     send_block(sched, sched_stripes[sched], 0, tag);
     wait_results(20000, "block after MBIST");
     reload_and_check(sched, 6'h3F, "block after MBIST and reload");
+    egress.ready_percent = 70;
+    egress.long_stall_per_mille = 5;
+    for (int block = 0; block < 2 * ENGINES; block++) send_block(sched, sched_stripes[sched], 0, tag);
+    wait_results(watchdog_limit, "traffic after MBIST and reload");
+    check_replay_counters(sched, 6'h3F, rate);
+    egress.ready_percent = 100;
+    egress.long_stall_per_mille = 0;
 
     // MBIST against blocks in flight
     for (int block = 0; block < ENGINES; block++) send_block(sched, sched_stripes[sched], 0, tag);
@@ -2298,6 +2738,20 @@ module fec_top_tb;
     if (seen != {2'b00, others}) fail($sformatf("clean results came from engines %b, not %b", seen, others));
   endtask
 
+  string test_list[$];
+
+  task automatic split_tests(input string text);
+    int start;
+    test_list.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        test_list.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endtask
+
   initial begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       engine_kprime[engine] = 0;
@@ -2308,21 +2762,44 @@ module fec_top_tb;
     check_field_model();
     discover_cases();
     power_on();
-    case (test_name)
-      "workload": run_workload();
-      "mixed": run_mixed();
-      "stalls": run_stalls();
-      "dispatch": run_dispatch();
-      "hazards": run_hazards();
-      "random": run_random();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "power": run_power();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    if (bench_fault == "scan_in" || bench_fault == "scan_en") begin
+      fork
+        begin
+          wait_cycles(2000);
+          @(negedge clk);
+          if (bench_fault == "scan_in") begin
+            scan_in[0] = !scan_in[0];
+          end else begin
+            scan_en = 1;
+            @(negedge clk);
+            scan_en = 0;
+          end
+        end
+      join_none
+    end
+
+    // A comma list runs its tests one after another, with both resets between them.
+    split_tests(test_name);
+    foreach (test_list[index]) begin
+      if (index > 0) restart();
+      $display("test %s", test_list[index]);
+      case (test_list[index])
+        "workload": run_workload();
+        "mixed": run_mixed();
+        "stalls": run_stalls();
+        "emit_stalls": run_emit_stalls();
+        "dispatch": run_dispatch();
+        "hazards": run_hazards();
+        "random": run_random();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_both": run_reset_both();
+        "power": run_power();
+        "mbist": run_mbist();
+        "mbist_fault": run_mbist_fault();
+        default: fail($sformatf("no test named %s", test_list[index]));
+      endcase
+    end
     wait_results(watchdog_limit, "end of run");
     wait_cycles(200);
     if (egress.pending == 0 && !finished) begin
