@@ -51,9 +51,12 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *]
 }
 
 # The chain stands beside the tap buffer and is legalized with the rest.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-# One buffer adds about 30 ps at the slow corner (29 to 33 ps in run top-s1).
-set step 30.0
+# The delay buffers share the tree's threshold voltage. RVT ones slowed down more than the LVT
+# tree from FF to SS, so the east port registers, behind one more of them, sat on the mean at SS
+# but 34 ps after it at FF (run top-r9), which left no hold repair for m_axis_tready.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# One buffer adds about 24 ps at the slow corner.
+set step 24.0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set means {}

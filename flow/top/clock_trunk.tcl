@@ -31,9 +31,11 @@ set ::top_clock(row) $strip_row
 # route on M6 and M7 and the leaves on M2 to M5, so the tree is estimated with M5.
 set_wire_rc -clock -layer M5
 
-# The trunk's wires are twice as wide and twice as far apart as the layer's own, which halves
-# their resistance and keeps neighbours' coupling down.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk's wires are twice as wide as the layer's own, which halves their resistance, and
+# four times as far apart. At twice the spacing the east half coupled to 9 to 15 fF of the
+# egress buses on each stage, against 3 to 5 fF in the west, and ran 10 ps a stage slower
+# (run top-r9).
+create_ndr -name clock_trunk -width *2 -spacing *4
 
 # The flow sources this file inside a procedure, so the buffer procedure keeps its settings in
 # a global array.
