@@ -168,7 +168,8 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp \
 # Global route stops the flow on any overflow. Its database is saved as DEF before the
 # detailed route, which starts again from it.
 TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl \
-  flow/top/global_route_report.tcl flow/top/route_hold.tcl flow/top/final_layers.tcl)
+  flow/top/global_route_report.tcl flow/top/route_hold.tcl flow/top/final_layers.tcl \
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_timing.tcl)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fec_top/base
 

@@ -7,8 +7,11 @@ source $::env(TOP_SETTINGS_DIR)/final_layers.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+write_def $::env(RESULTS_DIR)/5_2_route_hold.def
+exec env EXTRACT_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+  EXTRACT_DEF=$::env(RESULTS_DIR)/5_2_route_hold.def EXTRACT_SPEF=$::env(RESULTS_DIR)/5_2_route_hold.spef \
+  openroad -no_init -exit -threads 1 $::env(TOP_SETTINGS_DIR)/extract.tcl \
+  > $::env(LOG_DIR)/5_2_route_hold_extract.log 2>@1
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_2_route_hold.spef
 }
@@ -65,3 +68,5 @@ puts "route_hold.tcl: [llength $changed] new or resized cells, [dict size $nets]
 
 global_route -end_incremental
 detailed_route {*}$::all_args
+
+source $::env(TOP_SETTINGS_DIR)/eco.tcl
