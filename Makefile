@@ -50,7 +50,7 @@ ci:
 # Both levels are built to GDS from the committed files, then the command signs off the engine
 # and the top, and the project's own checks follow. Every step runs, and any failure fails the
 # target.
-OWN_CHECKS := scan-shift flat-timing vt-share xprop flow-check eqcheck
+OWN_CHECKS := scan-shift flat-timing vt-share xprop power-off-checks flow-check eqcheck
 
 signoff: engine-views top-final
 	@status=0; \

@@ -92,3 +92,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The sequencer turns the clamps on, asserts the engine reset and drops pmu_vdds_req in one step. The clamp flops sit in the stations, so VDDS can start to switch off while the far stations are still open.
      - The request drops only after DOWN_CLAMP has waited one round trip (32 cycles), so the clamp command has passed the last station.
      - message model (formal/messages.m); bench run test=power with a controller that answers one cycle after the request falls
+
+Findings after layout
+---------------------
+
+The rows below came from the sign-off runs of the frozen design and from reading their reports. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - ``m_axis_tready`` is the load enable of the egress port's 257 output flops and of its skid flop. One input with a 320 ps budget fans out to about 260 endpoints through a buffer tree, and at 918 ps of clock latency hold repair cannot pad the net without taking setup from the other leg of each enable multiplexer (run top-s4: hold -6.4 ps at SS on 42 endpoints, -9.6 ps at FF on 255).
+     - A two-entry output stage (``fec_output_stage``) writes its entries only from the internal side and selects its output by a registered read pointer, so ``m_axis_tready`` reaches five flops. The flow now extracts in OpenROAD for its routed repair, the tree's delay buffers are LVT like the rest of the tree, the trunk is spaced four tracks from its neighbours, and an ECO on the routed layout mends the last port paths (runs/top_closure.rst).
+     - bench assertions on the AXI4-Stream rules in every run, and test=emit_stalls with a long stall in every engine's result packet; whole sign-off of the top (runs/README.rst)
+   * - F2
+     - medium
+     - Flat timing counted the port budgets from the mean clock arrival over every register, the engines' included, while the top's sign-off counts from the top's own registers. Port paths then read 33.7 ps worse in setup and 35.1 ps in hold than the design is. Separately, hold out of the engines reads up to 6.4 ps worse flat than through the engine's views (2 station registers at -0.8 ps at FF in top-s3 with engine-s4).
+     - The flat check takes the reference register of the top's sign-off and compares every engine pin with the views. The routed ECO keeps 8 ps of hold on every path out of an engine.
+     - ``make flat-timing`` (runs/flat_timing.rst)
+   * - F3
+     - low
+     - The own IR check at 1.25 times the workload's power repeated sign-off's IR check with the platform's estimate wire resistances and read the engine about 40% worse (0.417% against 0.238%).
+     - Retired. Static drop is linear in current, so the locked shares at the workload's power (0.3% and 2.1%, 2.4% in all) hold the 3% limit at 1.25 times, and sign-off judges them at each level.
+     - sign-off ir at both levels; runs/ir_results.rst sums the rails
+   * - F4
+     - low
+     - The locked ``cells`` limits (92,000 and 54,000) are twice the specification's estimates and were listed as misstatements in signoff/pending.
+     - They are ceilings at twice the estimate on purpose, since synthesis settings alone move the count by half, so the rows were removed. runs/sizing.rst compares the counts with the estimates.
+     - sign-off size check at both levels
+   * - F5
+     - medium
+     - The top's constraints give ``scan_in`` and ``scan_out`` a 14-cycle multicycle path in the func and off modes, with a written reason but no proof or assertion that the chains stand still there.
+     - The testbench asserts in every functional run that ``scan_in`` never changes while ``scan_en`` is low and that ``scan_en`` and ``test_mode`` stay low. ``scan_out`` moves with functional data in func mode and is read only in shift, at the 10 ns strobe, which no functional assertion can show. Its exception rests on the tester reading it only in shift, not on the chain standing still, and stays open as a reason without an assertion.
+     - every bench run (the scan_in assertion); scan shift simulation for the shift side

@@ -36,3 +36,27 @@ Known points that the freeze leaves as they are:
 * The egress port's output register takes ``m_axis_tready`` in its own cycle, as a sender on
   valid/ready must. Its hold and setup windows at the top overlap by less than hold repair
   needs, which leaves the hold misses of ``runs/top_signoff.rst``.
+
+Change after the freeze: the egress output stage
+------------------------------------------------
+
+The top's whole sign-off run top-s4 failed hold on 42 endpoints at SS (-6.4 ps) and 255 at FF
+(-9.6 ps), every one of them from ``m_axis_tready``. In ``fec_skid_buffer`` the port's ready was
+the load enable of the 257 output flops and of the skid flop, so one input with a 320 ps budget
+fanned out to about 260 endpoints through a buffer tree on one leg of each enable multiplexer and
+a single inverter on the other. Hold repair cannot pad such a net without taking setup from the
+other leg, and three attempts at the layout (runs/top_signoff.rst) left the miss in place. That
+sign-off report is the reason for an RTL change after the freeze, at commit 25dd37a.
+
+The egress port now uses ``fec_output_stage``, a two-entry stage whose data flops are written
+only from the internal side, under a write pointer, and whose output is selected by a registered
+read pointer. ``m_axis_tready`` moves only the read pointer, the two entry flags, the registered
+ready toward the arbiter and ``packet_sent``: five endpoints instead of about 260. The port
+behaves the same cycle by cycle, the ingress and the stations keep ``fec_skid_buffer``, and the
+engine is unchanged. The outline stays as frozen; the top's synthesized cell count went from
+43,802 to 44,484.
+
+Every bench run passed on the new RTL before layout. The testbench gained the AXI4-Stream rules
+as counted assertions and a run with a long stall in every engine's result packet
+(runs/verification.rst). Coverage, mutants, the gate-level runs and the equivalence check were
+run again in the whole sign-off runs that runs/README.rst lists after this change.

@@ -48,3 +48,33 @@ placed engine (run engine-p8) and about 266,000 for the six, so the whole lands 
 
 The top's own logic is larger than the plan's 27,000, mostly in the spine stations (about 6,900
 cells each), whose 256-bit register stages and converters the estimate undercounted.
+
+Counts against the plan at the freeze
+-------------------------------------
+
+The locked ``cells`` limits of sign-off (92,000 an engine, 54,000 for the top's own logic) are
+ceilings at twice the specification's estimates, because synthesis settings alone move a count
+by half. They are not the plan. Against the plan itself the frozen design stands as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Specification's estimate
+     - Synthesized
+     - Run
+   * - fec_engine, four row units
+     - about 46,000
+     - 36,734
+     - engine-s4
+   * - fec_top, own cells
+     - about 27,000
+     - 44,484
+     - top-r14, after the egress output stage (43,802 at the freeze)
+
+The corrected planned size is about 37,000 cells an engine at four units and about 44,000 of the
+top's own, about 266,000 synthesized in all and near the specification's 303,000 once placement
+adds taps, buffers and the tree. The engine is smaller than estimated at four units (35,990 to
+36,734 cells in every synthesis since engine-p8). The top is larger because each
+of the six spine stations carries 256-bit register stages and converters, about 6,900
+cells a station, which the estimate undercounted.
