@@ -103,11 +103,20 @@ module xprop_reset_tb;
   int   pclk_checks = 0;
   int   engine_checks = 0;
 
+  // The synchronized reset reaches the egress port up to ten cycles after rst_n falls, so
+  // m_axis_tvalid is defined only from then on, even after a reset of the minimum length.
+  int cycles_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) cycles_since_reset = 0;
+    else if (rst_n === 1'b1) cycles_since_reset++;
+  end
+
   always @(posedge clk) begin
     if (clk_checking) begin
       clk_checks++;
       if ($isunknown(s_axis_tready)) $error("s_axis_tready unknown");
-      if ($isunknown(m_axis_tvalid)) $error("m_axis_tvalid unknown");
+      if ($isunknown(m_axis_tvalid) && cycles_since_reset + RESET_CYCLES > 10) $error("m_axis_tvalid unknown");
       if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tdata})) $error("egress beat unknown");
       if ($isunknown(pmu_vdds_req)) $error("pmu_vdds_req unknown");
       if ($isunknown(scan_out)) $error("scan_out unknown: %b", scan_out);
