@@ -96,17 +96,21 @@ proc level_of {name} {
 # top-s4), and this timer reads them about 0.2 ps apart from sign-off's, so the two would pick
 # different registers. That pick moves port slack by up to 6 ps through the clock reconvergence
 # credit. We therefore take the sign-off run's reference register, once it is seen to be a
-# register of the top and our mean and its arrival both lie within 1 ps of the sign-off mean.
+# register of the top, our mean lies within 1 ps of the sign-off mean, and the register's own
+# arrival within 5 ps of it. Flat, the engines' clock pins load the tree as wired rather than as
+# one pin capacitance, which moved that register 3.9 ps from sign-off's mean at SS in top-r14.
 namespace eval flat {
   variable references {}
   variable signoff {}
   variable tolerance 1.0
+  variable pin_tolerance 5.0
 }
 
 proc flat::at_mean_arrival {clock} {
   variable references
   variable signoff
   variable tolerance
+  variable pin_tolerance
   set_propagated_clock [all_clocks]
   set middles {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
@@ -141,10 +145,10 @@ proc flat::at_mean_arrival {clock} {
     error "the sign-off reference $reference of $clock is no register of the top's own here"
   }
   lassign [dict get $middles $reference] middle early late pin
-  foreach {what time} [list "our mean" $mean "the arrival at $reference" $middle] {
-    if {abs($time - [dict get $theirs mean]) > $tolerance} {
+  foreach {what time limit} [list "our mean" $mean $tolerance "the arrival at $reference" $middle $pin_tolerance] {
+    if {abs($time - [dict get $theirs mean]) > $limit} {
       error [format "%s of %s (%.2f ps) is more than %.1f ps off the sign-off mean (%.2f ps)" \
-        $what $clock $time $tolerance [dict get $theirs mean]]
+        $what $clock $time $limit [dict get $theirs mean]]
     }
   }
   dict set references $clock [dict create pin $reference registers [dict size $middles] mean $mean \
