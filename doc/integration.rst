@@ -7,11 +7,9 @@ array above it. The six engines are hardened partitions inside it on the switche
 are not seen from outside. The ports and registers themselves are specified in interface.rst.
 These notes give what the chip around the block must provide and match.
 
-The block is not signed off. The figures below come from the engine's sign-off run engine-s4
-(SIGNOFF PASS) and the top's run top-s4 (SIGNOFF OPEN, on hold at m_axis_tready). The top is
-being laid out again with a new egress output stage, so the top's figures will move by a few
-picoseconds or tenths of a percent once that layout is signed off. ``runs/timing_results.rst``
-and ``runs/ir_results.rst`` hold the full tables of both runs.
+The figures below come from the engine's sign-off run engine-s6 and the top's run top-s5 (layout
+top-r14), whose verdicts the README gives. ``runs/timing_results.rst`` and
+``runs/ir_results.rst`` hold the full tables of both runs.
 
 Pins and layers
 ---------------
@@ -21,7 +19,7 @@ offset), placed at the die edge. The streams lie in the spine's band at the sout
 short edge, around the clock, which enters at mid-spine height. The APB, handshake and test
 pins lie above the spine on the west edge, and the scan outputs above it on the east edge.
 
-.. list-table:: Pin positions in top-s4 (y from the south edge, um)
+.. list-table:: Pin positions in the final layout (y from the south edge, um)
    :header-rows: 1
 
    * - Edge
@@ -137,12 +135,11 @@ neighbour's capture edge. Every budget applies at the slow corner with the setup
      - 2.5 ns, shift only
 
 The budgets do not count from the clk or pclk pin. They count from the mean arrival of the clock
-at the block's own port registers (the 789 clk and 51 pclk registers behind the stream and APB
-ports), which is sign-off's reference. The clock tree is balanced from the middle of the spine to
+at the block's own registers, which is sign-off's reference for the port budgets. The clock tree is balanced from the middle of the spine to
 both ends, so that arrival lies several hundred picoseconds after the clk pin, and a neighbour
 must clock the registers that face these ports with the same latency.
 
-.. list-table:: Mean clock arrival at the port registers, run top-s4
+.. list-table:: Mean clock arrival at the block's registers, run top-s5
    :header-rows: 1
 
    * - Clock
@@ -150,23 +147,23 @@ must clock the registers that face these ports with the same latency.
      - TT
      - FF
    * - clk
-     - 918.2 ps
-     - 707.5 ps
-     - 586.6 ps
+     - 870.5 ps
+     - 676.9 ps
+     - 565.0 ps
    * - pclk
-     - 57.5 ps
-     - 41.9 ps
-     - 33.5 ps
+     - 46.1 ps
+     - 34.0 ps
+     - 27.6 ps
 
-For example, at SS the reference edge reaches the port registers 918 ps after the edge at the
+For example, at SS the reference edge reaches the registers 870 ps after the edge at the
 clk pin. A neighbour register that sends ingress data should be clocked at that same moment, and
 its clock-to-output and wire must then bring the beat to s_axis_tdata within 280 ps. The block
 takes the remaining 429 ps, less the uncertainty. A neighbour register clocked in phase with the
-clk pin would instead launch 918 ps early, which eats into hold at the block, and egress data,
-which leaves the block up to 389 ps after the reference edge, would reach it 918 ps late.
+clk pin would instead launch 870 ps early, which eats into hold at the block, and egress data,
+which leaves the block up to 389 ps after the reference edge, would reach it 870 ps late.
 
-In top-s4 the farthest port register lay 30.0 ps from the mean at SS, 23.0 ps at TT and 20.8 ps
-at FF, against sign-off's window of 35.45 ps (5% of the period). The flow's own final timing
+In top-s5 the farthest port register lay 27.5 ps from the mean, against sign-off's window of
+35.45 ps (5% of the period). The flow's own final timing
 report (``6_top_final_timing.rpt`` in the top flow's reports) prints the same reference in its
 first lines, as the port register count, the mean arrival and the spread of each end, so a new
 layout can be read before it is signed off. Those flow figures are for layout work only, and the
@@ -181,7 +178,7 @@ that takes it (709 ps for rst_n and pmu_vdds_ack, 5 ns for presetn). rst_n is ta
 synchronizer at the west end, which passes the reset along the spine one station a cycle.
 
 pmu_vdds_req leaves a flop of the power sequencer through one OR cell with test_mode, and is
-bounded to 709 ps from that flop's clock edge (315 ps at SS in top-s4). The power controller
+bounded to 709 ps from that flop's clock edge. The power controller
 samples it without a clock.
 
 Between pclk and clk the APB bridge passes each access by a four-phase request and acknowledge
@@ -371,7 +368,7 @@ Every flop is on one of 28 scan chains, and chain k runs from scan_in[k] to scan
 
 Chains 1 and 3 of each engine pass an odd number of inverting cells, so they shift out the
 complement of what enters. The figures come from the scan shift run on the final netlists of
-top-s3 and engine-s4 (``runs/own_checks.rst``) and must be traced again on the final top.
+top-r14 and engine-s4 (``runs/own_checks.rst``).
 
 To shift, the tester sets test_mode and scan_en to 1, holds rst_n and presetn at 1, and drives clk
 and pclk with one 10 ns waveform. VDDS must be on, because the engine chains run through the
@@ -414,12 +411,12 @@ time. The interface specification gives what each does to traffic in flight.
 Known limits
 ------------
 
-* The top is not signed off. In run top-s4 hold misses by 6.4 ps at SS (42 endpoints) and by
-  9.6 ps at FF (255), all from m_axis_tready into the egress port. The egress port now has a
-  two-entry output stage in which m_axis_tready moves only a read pointer and the entry flags,
-  and the top is being laid out again with it.
-* Flat timing of top-s3 with engine-s4 missed hold by 0.8 ps at FF on 2 station registers fed
-  from the engines' outputs.
+* The stream ports close with a few picoseconds to spare (top-s5: setup +1.2 ps at SS, hold
+  +0.6 ps at FF). Every port register adds 10% of its clock latency to each side of its path, so
+  a neighbour that matches the latency above but not its spread must leave that margin itself.
+* Flat timing of top-r14 with the engine passes at FF, and at SS on hold and across the engine
+  boundary, but reads the egress outputs up to 20.1 ps short in setup where sign-off reads
+  +56.6 ps on the same path (``runs/flat_timing.rst``).
 * The SRAM has a typical-only timing view and no power model of its own, so every path through
   an SRAM and every IR figure is an estimate.
 * IR drop is solved statically. Electromigration, decap and the drop while VDDS switches on are
@@ -430,4 +427,56 @@ Known limits
 Hand-off views
 --------------
 
-The view table of ``make handoff`` will be given here.
+``make handoff`` builds every view below into build/handoff from the signed-off layouts of both
+levels (engine run engine-s6, top run top-s5, layout top-r14), and fails on a view that is missing
+or empty. The port budgets in each SDC count from the clock pin of one register near the mean
+clock arrival of the top's own registers. The top's Liberty views differ from the top's sign-off
+at its ports by up to about 50 ps (runs/handoff.rst), so port timing should be closed on the
+netlist, SPEF and SDC rather than on those views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in build/handoff
+     - Make target
+     - Comes from
+   * - GDS of fec_top with the six engines
+     - gds/fec_top.gds
+     - ``make handoff-gds``
+     - the top's final stream-out, which merges the engine's GDS
+   * - GDS of fec_engine
+     - gds/fec_engine.gds
+     - ``make handoff-gds``
+     - the engine's final stream-out
+   * - LEF of fec_engine and fec_top
+     - lef/fec_engine.lef, lef/fec_top.lef
+     - ``make handoff-views``
+     - the engine's views, and the top's final DEF
+   * - Liberty of fec_engine at SS, TT and FF
+     - lib/fec_engine_{SS,TT,FF}.lib
+     - ``make handoff-views``
+     - the engine's views, one corner a session, which the top was signed off with
+   * - Liberty of fec_top at SS and FF (func mode)
+     - lib/fec_top_{SS,FF}.lib
+     - ``make handoff-views``
+     - the top's final DEF and its SPEF, one corner a session, without the port driver
+   * - gate-level netlists, with and without supply pins
+     - netlist/LEVEL.v, netlist/LEVEL.pg.v
+     - ``make handoff-extract``
+     - each level's final DEF
+   * - SPEF, one extraction read at SS, TT and FF
+     - spef/LEVEL.spef
+     - ``make handoff-extract``
+     - OpenROAD's extraction of each final DEF with the platform's rules and via resistances
+   * - SDC by mode (engine func and shift; top func, off and shift)
+     - sdc/LEVEL_MODE.sdc
+     - ``make handoff-sdc``
+     - the committed SDC resolved on the extracted layout at SS, in ps and fF
+   * - UPF
+     - upf/fec_top.upf
+     - ``make handoff-upf``
+     - upf/fec_top.upf
+
+The platform's SRAM has an abstract and no layout, so its GDS cell is empty in both levels and
+must be supplied by the memory's owner.

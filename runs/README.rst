@@ -278,6 +278,56 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - top_signoff.rst
+   * - top-r9
+     - top
+     - routed, egress output stage; sign-off slack only
+     - met
+     - 0
+     - -26.5
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
+   * - top-r10
+     - top
+     - routed, OpenROAD extraction in the flow; sign-off slack only
+     - +15.1
+     - 0
+     - -25.9
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
+   * - top-r11
+     - top
+     - routed, LVT delay chains, trunk spacing; sign-off slack only
+     - -5.6
+     - -22.6
+     - -0.4
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
+   * - top-t12
+     - top
+     - routed, LVT repair buffers only (dropped)
+     - -17.8 (flow)
+     - -221.5 (flow)
+     - -65.5 (flow)
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
+   * - top-r13
+     - top
+     - routed with the ECO, 7 swaps; ECO's own timing
+     - +1.2
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
    * - ir trial
      - top
      - floorplan grid

@@ -576,20 +576,29 @@ at the top, 2.4% in all, and 1.25 times 2.4% is 3%), which sign-off judges at ea
 README's IR row gives sign-off's figures for each rail at both levels, their sum and that sum
 times 1.25.
 
-Runs on the frozen design
+Runs on the final layouts
 -------------------------
 
-The own checks were run again on the layouts of the top's sign-off run top-s3 and the engine's
-run engine-s4 (``make scan-shift``, ``make flat-timing``, ``make vt-share``).
+The own checks were run again on the final layouts: the top's layout top-r14, signed off in run
+top-s5 (and timed by the slack-only run whose files flat timing reads), and the engine's layout of
+engine-s4, signed off again in run engine-s6.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - scan shift
-     - pass: engine 4 chains (1,804 and 1,805 flops); top 28 chains, 24 engine chains through the clamps, three core chains of 4,424 flops and the APB chain of 54, 8,912 cycles
-   * - flat timing
-     - fail, on top-s4 with engine-s4 and the sign-off reference register: setup +4.8 ps; across the engine boundary setup +62.0 ps in and +76.4 ps out, hold +47.0 ps in but -0.8 ps out on 2 station registers at FF that pass sign-off; hold -12.5 ps on 278 port endpoints (runs/flat_timing.rst)
-   * - SLVT share
-     - pass: 0% of 328,776 logic cells (chip), 85,356 LVT
+   * - scan shift (``make scan-shift``)
+     - pass: engine 4 chains (1,805 and 1,804 flops), 3,675 cycles; top 28 chains, 24 engine chains through the clamps, three core chains of 4,425, 4,425 and 4,424 flops and the APB chain of 54, 8,915 cycles
+   * - flat timing (``make flat-timing``)
+     - FF passes in every mode; at SS hold passes and the engine boundary meets setup (+54.0 ps in, +115.8 ps out), but 115 egress outputs read up to 20.1 ps short of setup where sign-off reads +56.6 ps; the views session reads the same -20.1 ps (runs/flat_timing.rst)
+   * - SLVT share (``make vt-share``)
+     - pass: 0% of 329,240 cells (top and six engines), 82,794 LVT
+   * - four-state runs (``make xprop``)
+     - pass: clamp run, shortest-reset runs of the top and the engine
+   * - clamp netlist check and four-state clamp run on the final top netlist (``make power-off-checks``)
+     - pass: every engine output but sts_sched_valid clamped, no unknown in 68,657 signals with every engine output unknown
+   * - layout checks (``make flow-check``)
+     - pass at both levels; the top's slack item is accepted by the row fec_top_flow_slack, because the flow's two-corner report reads the stream ports up to 40 ps worse than sign-off
+   * - equivalence (``make eqcheck``)
+     - both final netlists equivalent to their RTL
