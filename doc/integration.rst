@@ -310,10 +310,10 @@ of its net under its pad. Sign-off feeds each net at points every 2.5 um along t
 (280 points for VDD, 657 for VDDS and 928 for VSS, in ``signoff/fec_top.sources.toml``).
 
 The IR limit is 3% of the supply at 1.25 times the workload's power, shared as 0.3% inside the
-engine and 2.1% at the top at the workload's power. In runs engine-s4 and top-s4 the worst drops
-at the workload's power (test=workload, 330.2 mW for the whole block) were:
+engine and 2.1% at the top at the workload's power. In runs engine-s6 and top-s5 the worst drops
+at the workload's power (test=workload, 329.1 mW for the whole block) were:
 
-.. list-table:: Static IR drop, runs engine-s4 and top-s4 (estimates)
+.. list-table:: Static IR drop, runs engine-s6 and top-s5 (estimates)
    :header-rows: 1
 
    * - Rail
@@ -322,20 +322,20 @@ at the workload's power (test=workload, 330.2 mW for the whole block) were:
      - Sum
      - Sum at 1.25 times
    * - VDD
-     - 0.806%
+     - 0.651%
      - none
-     - 0.806%
-     - 1.007%
+     - 0.651%
+     - 0.814%
    * - VDDS
      - 0.650%
      - 0.238%
      - 0.888%
      - 1.110%
    * - VSS
-     - 1.469%
+     - 1.298%
      - 0.226%
-     - 1.694%
-     - 2.118%
+     - 1.524%
+     - 1.905%
 
 The SRAM power is the typical-only Liberty's plus 2.0 mW for each macro, so these drops are
 estimates. The sum adds the worst points of both levels, which is an upper bound. The chip's

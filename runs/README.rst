@@ -328,6 +328,46 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - top_closure.rst
+   * - top-r14
+     - top
+     - routed with the ECO, 8 swaps; sign-off slack
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
+   * - engine-s5
+     - engine
+     - whole sign-off of engine-r7, SIGNOFF FAIL on record only (the bench's mixed figure moved with the new run)
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - top_closure.rst
+   * - engine-s6
+     - engine
+     - whole sign-off of engine-r7 with --record, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - top_closure.rst
+   * - top-s5
+     - top
+     - whole sign-off of top-r14 with --record, SIGNOFF PASS
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - top_closure.rst
    * - ir trial
      - top
      - floorplan grid

@@ -1,10 +1,10 @@
 name,figure,value
-fec_engine,bench_cycles,30586
+fec_engine,bench_cycles,30587
 fec_engine,bench_engine_ops_per_kcycle,747
-fec_engine,bench_mixed_stripes_per_kcycle,183
+fec_engine,bench_mixed_stripes_per_kcycle,170
 fec_engine,bench_row_units,4
-fec_engine,bench_sustained_end_ns,19298
-fec_engine,bench_sustained_start_ns,11238
+fec_engine,bench_sustained_end_ns,19300
+fec_engine,bench_sustained_start_ns,11240
 fec_engine,cell_area_um2,6380.56
 fec_engine,core_area_um2,27720.7
 fec_engine,die_area_um2,28477.4
@@ -12,30 +12,30 @@ fec_engine,excepted_endpoints,0
 fec_engine,exceptions,4
 fec_engine,hold_slack_ns,0.006537
 fec_engine,period_ns,0.709
-fec_engine,power_mw,47.7762
+fec_engine,power_mw,47.7707
 fec_engine,setup_slack_ns,0.032294
 fec_engine,sustained_ops_per_unit_kcycle,186.75
 fec_engine,synth_cells,36734
 fec_engine,timed_endpoints,31374
 fec_engine,wire_length_um,550769
-fec_top,bench_cycles,30586
+fec_top,bench_cycles,30587
 fec_top,bench_engine_ops_per_kcycle,747
-fec_top,bench_mixed_stripes_per_kcycle,183
+fec_top,bench_mixed_stripes_per_kcycle,170
 fec_top,bench_row_units,4
-fec_top,bench_sustained_end_ns,19298
-fec_top,bench_sustained_start_ns,11238
-fec_top,cell_area_um2,10131.6
+fec_top,bench_sustained_end_ns,19300
+fec_top,bench_sustained_start_ns,11240
+fec_top,cell_area_um2,10088.9
 fec_top,core_area_um2,69489.1
 fec_top,die_area_um2,259200
 fec_top,excepted_endpoints,496
 fec_top,exceptions,20
-fec_top,hold_slack_ns,-0.009605
+fec_top,hold_slack_ns,0.000568
 fec_top,max_delays_ns,15.709
 fec_top,multicycles,27
 fec_top,period_ns,0.709
-fec_top,power_mw,330.203
-fec_top,setup_slack_ns,0.005144
+fec_top,power_mw,329.113
+fec_top,setup_slack_ns,0.001236
 fec_top,sustained_ops_per_unit_kcycle,186.75
-fec_top,synth_cells,43802
-fec_top,timed_endpoints,82530
-fec_top,wire_length_um,1.50711e+06
+fec_top,synth_cells,44478
+fec_top,timed_endpoints,82542
+fec_top,wire_length_um,1.4128e+06

@@ -140,9 +140,28 @@ own cells.
      - +1.2
      - met
      - -0.4 (1)
+   * - top-r14 (top-s5)
+     - ECO on the hold path's own cells, 8 swaps
+     - +1.2
+     - +36.6
+     - +0.6
 
 Counts of failing endpoints are in parentheses. The top-r13 figures are the ECO's own
-single-corner timing. The last row and the whole run that followed are in runs/README.rst.
+single-corner timing, and the top-r14 figures those of sign-off's whole run top-s5. In top-r14 the
+ECO swapped seven cells to LVT for setup (four AO cells of the ingress port, one buffer, and the
+XNOR and AND gates before ``read_pointer`` and ``entry_valid[0]``) and the OAI21 gate on the hold
+path of ``in_ready`` to RVT:
+
+.. code-block:: text
+
+   eco.tcl: before, worst setup at SS -5.6 ps, worst hold at FF -0.4 ps
+   eco.tcl: round 1, _074591_ to OAI21x1_ASAP7_75t_R for hold at u_egress_port.u_port.in_ready$_SDFF_PP0_/D
+   eco.tcl: u_egress_port.u_port.in_ready$_SDFF_PP0_/D stays short of hold by 0.4 ps, with 3.4 ps of setup at SS
+   eco.tcl: after, worst setup at SS 1.2 ps, worst hold at FF 0.6 ps
+
+``in_ready`` ends 0.4 ps short of the ECO's own 1 ps target but meets hold. The flow's two-corner
+final report still reads the ingress ports at -28.3 ps, which the layout check accepts through the
+row fec_top_flow_slack of signoff/pending.
 
 A faster clock trunk
 --------------------
@@ -153,3 +172,23 @@ about 20 ps. Stronger drivers, shorter stages and wider wires on M6 and M7 could
 15 ps off each of the nine stages to the halves' buffers, about 135 ps of latency at SS, which
 would give back about 13 ps on each side of every port path. This is an estimate from the stage
 delays above; it was not built, because the port paths closed without it.
+
+Whole runs
+----------
+
+The engine was signed off again (engine-s6, with --record, after engine-s5 failed only on its
+record because the testbench's mixed run now carries the EMIT stalls), and the top's layout
+top-r14 was signed off whole in run top-s5:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 122 s
+   PASS  gatesim      24 of 24 items passed, 354 s
+   PASS  slack        54 of 54 items passed, 405 s
+   PASS  mutants      2 of 2 items passed, 799 s
+   PASS  lvs          7 of 7 items passed, 819 s
+   PASS  clocks       24 of 24 items passed, 822 s
+   PASS  ir           3 of 3 items passed, 969 s
+   PASS  drc          3 of 3 items passed, 2161 s
+   SIGNOFF PASS fec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
