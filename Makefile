@@ -49,12 +49,17 @@ ci:
 
 # Both levels are built to GDS from the committed files, then the command signs off the engine
 # and the top, and the project's own checks follow. Every step runs, and any failure fails the
-# target.
+# target. The top is built in a make of its own once the engine's views exist, since the top's
+# stages choose between those views and the provisional ones when make reads them.
+# SIGNOFF_FLAGS passes options to both sign-off runs, for example --release or --record.
 OWN_CHECKS := scan-shift flat-timing vt-share xprop power-off-checks flow-check eqcheck
+SIGNOFF_FLAGS ?=
 
-signoff: engine-views top-final
+signoff:
+	$(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory top-final
 	@status=0; \
-	signoff run signoff/fec_engine.toml || status=1; \
-	signoff run signoff/fec_top.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fec_engine.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fec_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
