@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
 include tools/xprop.mk
+include tools/reset.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 include tools/scan.mk
@@ -52,7 +53,7 @@ ci:
 # target. The top is built in a make of its own once the engine's views exist, since the top's
 # stages choose between those views and the provisional ones when make reads them.
 # SIGNOFF_FLAGS passes options to both sign-off runs, for example --release or --record.
-OWN_CHECKS := scan-shift flat-timing vt-share xprop power-off-checks flow-check eqcheck
+OWN_CHECKS := scan-shift flat-timing vt-share xprop reset-random power-off-checks flow-check eqcheck
 SIGNOFF_FLAGS ?=
 
 signoff:

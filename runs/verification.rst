@@ -346,12 +346,96 @@ The sign-off run ``--only lock,design,bench,coverage`` (build/signoff/fec_top.tb
 with those four checks passing: bench 16 of 16 items (all twelve runs, 22.0 s of simulation), lines
 98.6% (1,473 of 1,494) and branches 97.7% (582 of 596). Mutants and gate-level runs were not run.
 
+Random start state
+~~~~~~~~~~~~~~~~~~
+
 The first reset of reset_core (presetn then rst_n, each alone at its minimum) and of reset_both (both
-together at their minimum) was also run under the simulator's random two-state start of fec_top, with
-start seeds 1, 2 and 3 (build/tb/sim/random). All six runs pass. The design's outputs before any
-reset differ between the seeds (m_axis_tdata[63:0] 755663acea7dcd3d, c4aa464381255a19 and
-0000000000000300 in reset_core), so the start states were really random. The four-state run of
-reset_core, which starts from unknown values, passes too.
+together at their minimum) also runs under the simulator's random two-state start of fec_top, with
+start seeds 1, 2 and 3. ``make reset-random`` (tools/reset.mk) makes these six runs in
+build/reset_random, two at a time, and prints one verdict line for each. A run passes when the
+simulator exits 0 and its log holds ``BENCH PASS``. A missing log, a time-out (600 s), a crash or a
+log without a verdict fails it. The target also fails unless the outputs that the bench prints while
+the design still holds its start state differ between every two seeds of a test. reset_core prints
+them after 20 clk cycles with both resets high. The resets of reset_both are low from the start, so
+the bench now prints its outputs before the first clock edge, at the start of that run. The
+simulator's own seed stays at 1, so the start state is all that changes between the seeds.
+
+All six runs pass, and the start states differ in both tests. The bench's seed is the same in every
+run, so the cycle counts do not change with the start seed. The times are those of one run at a time
+on two cores (about 10 s for the whole target).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start seed
+     - Verdict
+     - Cycles
+     - Time
+     - Outputs before the first reset (tready, tvalid, tdata[63:0], req)
+   * - reset_core
+     - 1
+     - pass
+     - 32,478
+     - 1.6 s
+     - 0, 0, 755663acea7dcd3d, 1
+   * - reset_core
+     - 2
+     - pass
+     - 32,478
+     - 1.5 s
+     - 0, 0, c4aa464381255a19, 1
+   * - reset_core
+     - 3
+     - pass
+     - 32,478
+     - 1.4 s
+     - 0, 0, 0000000000000300, 1
+   * - reset_both
+     - 1
+     - pass
+     - 28,879
+     - 1.7 s
+     - 1, 1, fa8c86e5ec0d23ff, 1
+   * - reset_both
+     - 2
+     - pass
+     - 28,879
+     - 1.8 s
+     - 1, 1, 5d7dc0437596f47b, 0
+   * - reset_both
+     - 3
+     - pass
+     - 28,879
+     - 1.4 s
+     - 1, 0, 9c8b8ea51add79ab, 0
+
+The new line of reset_both is printed without a delay or a new process, so it changes no random
+draw: reset_both ``+seed=5`` still takes 28,244 cycles in the simulator. Built with Verilator 5
+(``--binary --timing``) from bench.f, the bench passes reset_core (31,011 cycles) and reset_both
+(30,578 cycles), with all outputs 0 before the first reset. The four-state run of reset_core, which
+starts from unknown values, passes too.
+
+The target was seen to fail on three bad inputs, given through its override variables. With
+``RESET_RANDOM_START=`` every seed runs from the simulator's four-state start. All six runs pass, and
+the check fails because every seed prints the same unknown outputs:
+
+.. code-block:: text
+
+   reset-random reset_core seed 3: pass (1.7 s) BENCH PASS
+     start state: s_axis_tready x m_axis_tvalid x m_axis_tdata xxxxxxxxxxxxxxxx pmu_vdds_req 0
+   reset-random reset_core: FAIL, 1 distinct start states in 3 printed of 3 seeds
+
+With ``RESET_RANDOM_PLUSARGS=+bench_fault=ready_in_reset`` the start states still differ and all six
+runs fail. The simulator exits 0 there, so only the missing ``BENCH PASS`` fails them:
+
+.. code-block:: text
+
+   reset-random reset_core seed 1: FAIL, no BENCH PASS (2.0 s) BENCH FAIL: 3095.139 ns: ingress_reset: s_axis_tready is 1 while rst_n is low
+   reset-random reset_both seed 1: FAIL, no BENCH PASS (1.3 s) BENCH FAIL: 1247.485 ns: ingress_reset: s_axis_tready is 1 while rst_n is low
+
+With ``RESET_RANDOM_TIMEOUT=1`` and reset_core alone, each run was cut off after a second and failed
+with "timed out after 1 s" and no verdict.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -439,8 +523,8 @@ Open
   with an assertion. The RTL ties scan_out, so in RTL runs such a check could never fail, and in the
   netlist scan_out is the last flop of each chain, which moves with functional data whenever scan_en is
   0. That exception rests on scan_out being read only in shift, not on its being static.
-* The random two-state start runs were made by hand. No make target repeats them, and sign-off's RTL
-  bench runs do not use that start.
+* ``make reset-random`` repeats the random two-state start runs in CI and in ``make signoff``, but
+  sign-off's own RTL bench runs do not use that start.
 * Gate-level runs of the new runs were not made here.
 
 MBIST with a stuck cell

@@ -64,6 +64,7 @@ step top-function signoff_partial build/ci/top-function.log signoff/fec_top.toml
   --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
 step engine-function signoff_partial build/ci/engine-function.log signoff/fec_engine.toml \
   --only lock,design,bench,coverage --out build/signoff/fec_engine.function
+step reset-random make reset-random
 
 # engine at full size through routing, its checks and the views that the top reads
 step engine-floorplan make engine-floorplan

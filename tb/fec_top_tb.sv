@@ -1152,6 +1152,8 @@ module fec_top_tb;
     end else if (first_reset == "together") begin
       rst_n = 0;
       presetn = 0;
+      $display("outputs before the first clock edge: s_axis_tready %b m_axis_tvalid %b m_axis_tdata %h pmu_vdds_req %b",
+               s_axis_tready, m_axis_tvalid, m_axis_tdata[63:0], pmu_vdds_req);
       fork
         begin
           repeat (4) @(posedge clk);
