@@ -93,9 +93,9 @@ proc level_of {name} {
 # midpoint of its early and late arrival) over the top's own registers.
 #
 # The register nearest the mean is a near tie among dozens (52 lie within 0.25 ps of it at SS in
-# top-s4), and this timer reads them about 0.2 ps apart from sign-off's, so the two would pick
-# different registers. That pick moves port slack by up to 6 ps through the clock reconvergence
-# credit. We therefore take the sign-off run's reference register, once it is seen to be a
+# top-s4), and a session that reads them even 0.2 ps apart from sign-off's picks another register.
+# That pick moves port slack by up to 6 ps through the clock reconvergence credit. We therefore
+# take the sign-off run's reference register, once it is seen to be a
 # register of the top, our mean lies within 1 ps of the sign-off mean, and the register's own
 # arrival within 5 ps of it. Flat, the engines' clock pins load the tree as wired rather than as
 # one pin capacitance, which moved that register 3.9 ps from sign-off's mean at SS in top-r14.
@@ -361,7 +361,7 @@ set status [catch {
     }
 
     # parasitics
-    # The router reads a net that a SPEF leaves out without a word, and a net that crosses into
+    # The timer reads a net that a SPEF leaves out without a word, and a net that crosses into
     # an engine then times as a lumped load, so every net of both levels is looked up first.
     set missing [missing_parasitics "" $top_nets]
     if {!$views} {
@@ -393,13 +393,15 @@ set status [catch {
         continue
       }
       set driver [get_pins -quiet $name]
-      if {![llength $driver]} {
-        set driver [get_ports -quiet $name]
-      }
-      if {![llength $driver]} {
+      set net ""
+      if {[llength $driver]} {
+        set net [get_nets -quiet -of_objects $driver]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        # A port's net carries the port's name.
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+      } else {
         error "cannot find the unannotated driver $name"
       }
-      set net [get_nets -quiet -of_objects $driver]
       if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         error "$name drives loads and has no parasitics"
       }
