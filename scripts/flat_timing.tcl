@@ -77,6 +77,27 @@ proc missing_parasitics {prefix annotated {ports {}}} {
   return $missing
 }
 
+# The pin whose arrival stands for an engine's clock input. A view's clk pin is a leaf pin. Flat,
+# clk is a pin of the hierarchy, which OpenSTA gives no arrival and no clocks, so the engine's one
+# leaf load of clk stands in, the input of its clock root buffer.
+proc engine_clock_pin {engine} {
+  set name [get_full_name $engine]
+  set pin [get_pins $name/clk]
+  if {![get_property $engine is_hierarchical]} {
+    return $pin
+  }
+  set loads {}
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] {
+    if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+      lappend loads $leaf
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "$name/clk has [llength $loads] leaf loads inside the engine, not one"
+  }
+  return [lindex $loads 0]
+}
+
 proc level_of {name} {
   if {[regexp {^(u_engine\d+)/} $name -> engine]} {
     return $engine
@@ -233,16 +254,36 @@ proc signoff_slacks {run timing_mode corner side} {
   return $found
 }
 
-# Boundary figures for every engine pin but clk, one row a pin and check: the worst slack of the
-# paths through the pin, the clock at the engine's clk pin, for an output the earliest (hold) or
-# latest (setup) arrival at the pins of the top that it drives, and for a view's input the setup
-# or hold time that the view gives.
+# Boundary figures for every engine pin but clk, one row a pin and check: the worst slack through
+# the pin, the clock at the engine's clock input, for an output the earliest (hold) or latest
+# (setup) arrival at the pins of the top that it drives, and for a view's input the setup or hold
+# time that the view gives.
+#
+# A path search through each of the 1,700 pins ran for hours flat in OpenSTA. The slack is read
+# instead at the leaf pins that every path through the boundary pin passes: the top's loads of an
+# output, and for an input the view's own pin or, flat, the engine's loads of that port. Both
+# sessions read it the same way, so the difference between them stands.
+proc pin_slack {pins side} {
+  set slacks {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 proc boundary_rows {engines checks} {
   variable ::flat::unconnected 0
   set rows {}
   foreach engine $engines {
     set name [get_full_name $engine]
-    set clock_pin [get_pins $name/clk]
+    set flat [get_property $engine is_hierarchical]
+    set clock_pin [engine_clock_pin $engine]
     foreach pin [get_pins -of_objects $engine] {
       set port [get_property $pin name]
       if {$port eq "clk"} {
@@ -250,37 +291,47 @@ proc boundary_rows {engines checks} {
       }
       set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
 
-      # The timer drops a -through that selects nothing, such as the pin of an engine output
-      # that the top leaves unloaded (sts_sched_valid), and then returns the worst path of the
-      # whole design. Such pins are counted and left out, and every path is checked below.
-      set outside [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
-        -filter "direction == [expr {$direction eq "in" ? "output" : "input"}]"]
+      # Pins without a pin of the top on their net (sts_sched_valid, which the top leaves
+      # unloaded) are counted and left out.
+      set net [get_nets -quiet -of_objects $pin]
+      set outside [get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq "in" ? "output" : "input"}]"]
       set outside [lmap other $outside { expr {[string match $name/* [get_full_name $other]] ? [continue] : $other} }]
-      set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
-      if {![llength $outside] && ![llength $ports]} {
+      if {[llength [get_ports -quiet -of_objects $net]]} {
+        error "[get_full_name $pin] meets a port of the top without a clamp"
+      }
+      if {![llength $outside]} {
         incr ::flat::unconnected
         continue
+      }
+      if {$direction eq "out"} {
+        set carriers $outside
+      } elseif {!$flat} {
+        set carriers [list $pin]
+      } else {
+        set carriers {}
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet $name/$port]] {
+          if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+            lappend carriers $load
+          }
+        }
       }
 
       foreach check $checks {
         set side [dict get {setup max hold min} $check]
-        set ends [find_timing_paths -path_delay $side -through $pin -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
+        set slack [pin_slack $carriers $side]
+        if {$slack eq ""} {
           continue
         }
-        set worst [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0]
-        lassign $worst slack end
-        set inside [get_full_name [get_property $end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]]
-        if {![string match $name/* $inside]} {
-          error "the worst $check path through [get_full_name $pin] [expr {$direction eq "in" ? "ends" : "starts"}] at $inside, outside $name"
-        }
         set margin ""
-        if {$direction eq "in" && [get_full_name [get_property $end endpoint]] eq [get_full_name $pin]} {
-          set margin [expr {[$end margin] * 1e12}]
+        if {$direction eq "in" && !$flat} {
+          set ends [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $ends]} {
+            set margin [expr {[[lindex $ends 0] margin] * 1e12}]
+          }
         }
         set clock [get_property $clock_pin arrival_${side}_rise]
         set arrival ""
-        if {$direction eq "out" && [llength $outside]} {
+        if {$direction eq "out"} {
           set times {}
           foreach other $outside {
             lappend times [get_property $other arrival_${side}_rise] [get_property $other arrival_${side}_fall]
@@ -426,9 +477,10 @@ set status [catch {
     }
     set_propagated_clock [all_clocks]
     foreach engine $engines {
-      set clocks [get_property [get_pins [get_full_name $engine]/clk] clocks]
+      set clock_pin [engine_clock_pin $engine]
+      set clocks [get_property $clock_pin clocks]
       if {[lsearch -exact [lmap clock $clocks { get_name $clock }] clk] < 0} {
-        error "clk does not reach [get_full_name $engine]/clk"
+        error "clk does not reach [get_full_name $clock_pin]"
       }
     }
 
