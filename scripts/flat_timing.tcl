@@ -367,10 +367,8 @@ set status [catch {
   if {$views} {
     read_liberty $::env(FLAT_ENGINE_VIEW)
   } else {
-    read_verilog $::env(FLAT_ENGINE_NETLIST)
     set engine_nets [spef_nets $::env(FLAT_ENGINE_SPEF) fec_engine]
   }
-  read_verilog $::env(FLAT_TOP_NETLIST)
   set top_nets [spef_nets $::env(FLAT_TOP_SPEF) fec_top]
 
   set summary [open $out/summary.tsv w]
@@ -380,7 +378,12 @@ set status [catch {
   foreach timing_mode $::env(FLAT_MODES) {
     puts "flat timing $corner $timing_mode ($design)"
 
-    # Linking again clears the previous mode's constraints and parasitics.
+    # Linking again clears the previous mode's constraints and parasitics. OpenSTA drops the
+    # netlists once it has linked them, so each mode reads them again.
+    if {!$views} {
+      read_verilog $::env(FLAT_ENGINE_NETLIST)
+    }
+    read_verilog $::env(FLAT_TOP_NETLIST)
     if {![link_design fec_top]} {
       error "fec_top does not link"
     }
