@@ -68,11 +68,16 @@ flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
 
 .PHONY: flat-timing vt-share
 
-# Setup at the slow corner, hold at both.
+# Setup at the slow corner, hold at both. FLAT_CORNERS=SS or FF runs one, so that the two can
+# run side by side into the same folder.
+FLAT_CORNERS ?= SS FF
+
 flat-timing:
+	$(if $(and $(strip $(FLAT_CORNERS)),$(filter-out SS FF,$(FLAT_CORNERS))),$(error FLAT_CORNERS takes SS and FF only))
+	$(if $(strip $(FLAT_CORNERS)),,$(error FLAT_CORNERS names no corner))
 	@status=0; \
-	$(call flat_run,SS,setup hold) || status=1; \
-	$(call flat_run,FF,hold) || status=1; \
+	$(if $(filter SS,$(FLAT_CORNERS)),$(call flat_run,SS,setup hold) || status=1;) \
+	$(if $(filter FF,$(FLAT_CORNERS)),$(call flat_run,FF,hold) || status=1;) \
 	exit $$status
 
 vt-share:
