@@ -98,6 +98,12 @@ proc engine_clock_pin {engine} {
   return [lindex $loads 0]
 }
 
+# A register that the clock does not reach in a mode (shift blocks some) reads an infinite
+# arrival, and the midpoint of its early and late arrival is then no number.
+proc finite_time {value} {
+  return [expr {[string is double -strict $value] && ![regexp -nocase {inf|nan} $value] && abs($value) < 1e20}]
+}
+
 proc level_of {name} {
   if {[regexp {^(u_engine\d+)/} $name -> engine]} {
     return $engine
@@ -148,6 +154,9 @@ proc flat::at_mean_arrival {clock} {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
+    if {![finite_time $early] || ![finite_time $late]} {
+      continue
+    }
     dict set middles $name [list [expr {($early + $late) / 2.0}] $early $late $pin]
   }
   if {![dict size $middles]} {
@@ -517,13 +526,22 @@ set status [catch {
     # Mean of early and late arrival at the rising-edge registers of clk, macros left out.
     if {!$views} {
       set arrivals {}
+      set unreached 0
       foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} {
           continue
         }
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
+        if {![finite_time $early] || ![finite_time $late]} {
+          incr unreached
+          continue
+        }
         dict lappend arrivals [level_of [get_full_name $pin]] [list $early $late]
+      }
+      puts "  $unreached registers of clk without a clock arrival in this mode"
+      if {![dict size $arrivals]} {
+        error "clk reaches no register with an arrival"
       }
       puts [format "  %-10s %9s %8s %10s %9s" level registers "mean ps" "early min" "late max"]
       set every {}
