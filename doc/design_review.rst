@@ -115,8 +115,8 @@ The rows below came from the sign-off runs of the frozen design and from reading
    * - F2
      - medium
      - Flat timing counted the port budgets from the mean clock arrival over every register, the engines' included, while the top's sign-off counts from the top's own registers. Port paths then read 33.7 ps worse in setup and 35.1 ps in hold than the design is. Separately, hold out of the engines reads up to 6.4 ps worse flat than through the engine's views (2 station registers at -0.8 ps at FF in top-s3 with engine-s4).
-     - The flat check takes the reference register of the top's sign-off and compares every engine pin with the views. The routed ECO keeps 8 ps of hold on every path out of an engine.
-     - ``make flat-timing`` (runs/flat_timing.rst)
+     - The flat check takes the reference register of the top's sign-off and compares every engine pin with the views. The routed ECO keeps 8 ps of hold on every path out of an engine. The check runs in OpenSTA, as sign-off does, because the router's timer read the egress outputs 76.7 ps away from sign-off through its handling of ``-reference_pin``.
+     - ``make flat-timing`` on the release layouts: no failing endpoint in any mode at SS or FF, hold out of the engines at most 6.1 ps worse flat at FF (runs/flat_timing.rst)
    * - F3
      - low
      - The own IR check at 1.25 times the workload's power repeated sign-off's IR check with the platform's estimate wire resistances and read the engine about 40% worse (0.417% against 0.238%).

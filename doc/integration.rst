@@ -8,8 +8,9 @@ are not seen from outside. The ports and registers themselves are specified in i
 These notes give what the chip around the block must provide and match.
 
 The figures below come from the engine's sign-off run engine-s6 and the top's run top-s5 (layout
-top-r14), whose verdicts the README gives. ``runs/timing_results.rst`` and
-``runs/ir_results.rst`` hold the full tables of both runs.
+top-r14), whose verdicts the README gives. The release runs engine-s7 and top-s6 rebuilt the same
+layouts from a clean checkout and read the same figures, and ``runs/timing_results.rst`` and
+``runs/ir_results.rst`` hold their full tables.
 
 Pins and layers
 ---------------
@@ -411,12 +412,11 @@ time. The interface specification gives what each does to traffic in flight.
 Known limits
 ------------
 
-* The stream ports close with a few picoseconds to spare (top-s5: setup +1.2 ps at SS, hold
+* The stream ports close with a few picoseconds to spare (top-s6: setup +1.2 ps at SS, hold
   +0.6 ps at FF). Every port register adds 10% of its clock latency to each side of its path, so
   a neighbour that matches the latency above but not its spread must leave that margin itself.
-* Flat timing of top-r14 with the engine passes at FF, and at SS on hold and across the engine
-  boundary, but reads the egress outputs up to 20.1 ps short in setup where sign-off reads
-  +56.6 ps on the same path (``runs/flat_timing.rst``).
+* Flat timing of the release layouts passes at SS and FF in every mode, but in shift it leaves
+  the engine registers behind the engines' clock gates untimed (``runs/flat_timing.rst``).
 * The SRAM has a typical-only timing view and no power model of its own, so every path through
   an SRAM and every IR figure is an estimate.
 * IR drop is solved statically. Electromigration, decap and the drop while VDDS switches on are

@@ -368,6 +368,26 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - top_closure.rst
+   * - engine-s7
+     - engine
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 1a9f2b5, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - release.rst
+   * - top-s6
+     - top
+     - release 1.0, the same make, SIGNOFF PASS
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - release.rst
    * - ir trial
      - top
      - floorplan grid

@@ -1,5 +1,208 @@
-Flat timing of top-s4 with engine-s4
-====================================
+Flat timing
+===========
+
+The top is signed off with each engine as its Liberty view. ``make flat-timing`` links the same
+top with the six engines from the engine's own netlist and SPEF, and times every mode at SS (setup
+and hold) and FF (hold). A second session at each corner links the engines as their views and
+writes the boundary figures that the flat session compares with.
+
+Release 1.0 (top-s6 with engine-s7), in OpenSTA
+-----------------------------------------------
+
+The check now runs in OpenSTA, the timer that sign-off uses. In the router's timer it failed the
+egress outputs at SS (-20.1 ps at m_axis_tdata[7] in top-r14) where sign-off read +56.6 ps. The
+two timers read an output delay with ``-reference_pin`` differently. On the same path, with the
+same reference register (u_regs.error_count[3]) and the same SPEF, the router's timer took that
+register's early, derated arrival and added the clock reconvergence credit, and OpenSTA took its
+late arrival without a credit:
+
+.. code-block:: text
+
+   router's timer                                  OpenSTA (sign-off's session)
+   1519.6 ^ u_regs.error_count[3]/CLK              1631.5 ^ u_regs.error_count[3]/CLK
+    -25.0   clock uncertainty                       -25.0   clock uncertainty
+    +35.6   clock reconvergence pessimism            +0.0   clock reconvergence pessimism
+   -320.0   output external delay                  -320.0   output external delay
+   1210.2   data required time                     1286.5   data required time
+   1230.3   data arrival time                      1229.9   data arrival time
+    -20.1   slack (VIOLATED)                         56.6   slack (MET)
+
+The whole 76.7 ps lies in the reference arrival (112.0 ps) less the credit (35.6 ps). It is not
+an effect of the hierarchy, so the check follows sign-off's timer. Three changes made the script
+run in OpenSTA: a port's net is found by the port's name, the engine's clock input is read at its
+clock root buffer (OpenSTA gives a hierarchical pin no arrival), and the netlists are read again
+for each mode, since OpenSTA drops them once linked. The boundary slack is now read at the leaf
+pins that every path through an engine pin passes (the top's loads of an output, and the view's
+pin or, flat, the engine's loads of an input), the same way in both sessions, because a path
+search through each of the 1,700 pins ran for hours flat. Registers that the clock does not reach
+in a mode are left out of the reference mean, as sign-off leaves them out.
+
+The run read the sign-off folders of the release run (REL is its build folder), with the engine views that top-s6 was
+signed off with:
+
+.. code-block:: make
+
+   make flat-timing FLAT_CORNERS=SS FLAT_TOP=REL/signoff/fec_top FLAT_ENGINE=REL/signoff/fec_engine \
+     FLAT_ENGINE_VIEWS=REL/fec_engine/views
+   make flat-timing FLAT_CORNERS=FF ...   (the same, side by side)
+
+Worst slack in ps. No endpoint fails in any mode at either corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Check
+     - All paths
+     - Into the engines
+     - Out of the engines
+   * - SS
+     - func
+     - setup
+     - +1.2
+     - +54.2
+     - +120.2
+   * - SS
+     - func
+     - hold
+     - +30.0
+     - +142.0
+     - +77.2
+   * - SS
+     - off
+     - setup
+     - +1.2
+     - +54.2
+     - none
+   * - SS
+     - off
+     - hold
+     - +30.0
+     - +142.0
+     - none
+   * - SS
+     - shift
+     - setup
+     - +340.5
+     - +5464.1
+     - +5950.7
+   * - SS
+     - shift
+     - hold
+     - +30.0
+     - +142.0
+     - +77.2
+   * - FF
+     - func
+     - hold
+     - +0.6
+     - +78.2
+     - +17.0
+   * - FF
+     - off
+     - hold
+     - +0.6
+     - +78.2
+     - none
+   * - FF
+     - shift
+     - hold
+     - +0.6
+     - +78.2
+     - +17.0
+
+In shift, 2,645 registers of each engine (15,870 in all) have no clock arrival flat. They sit
+behind the engine's clock gates, whose SE pin shift holds at 1, and OpenSTA passes no rising edge
+through such a gate. Those registers are untimed in the flat shift session. The engine's own
+sign-off times them in its shift mode, and the top's sign-off sees them only as the view. In the
+off mode no path leaves an engine, since the clamps hold its outputs, so that set reads "none".
+
+The port reference is sign-off's to the hundredth of a picosecond (clk 870.50 ps at SS and
+565.00 ps at FF over the top's 13,274 registers), and the views session reads sign-off's worst
+setup (+1.2 ps) and hold (+36.6 ps at SS, +0.6 ps at FF) exactly. Flat, the port paths keep those
+figures, so the hierarchy moves none of them.
+
+Across the engine boundary, flat minus views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Side, check
+     - Pins
+     - Worst (ps)
+     - Mean (ps)
+     - Worst pin
+   * - SS
+     - in, setup
+     - 822
+     - -18.2
+     - -2.0
+     - u_engine2/in_data[52]
+   * - SS
+     - in, hold
+     - 822
+     - -18.2
+     - +2.8
+     - u_engine5/in_data[85]
+   * - SS
+     - out, setup
+     - 852
+     - +1.9
+     - +10.8
+     - u_engine3/out_data[2]
+   * - SS
+     - out, hold
+     - 852
+     - -12.7
+     - -6.6
+     - u_engine0/out_data[25]
+   * - FF
+     - in, hold
+     - 822
+     - -11.7
+     - +1.7
+     - u_engine0/in_data[85]
+   * - FF
+     - out, hold
+     - 852
+     - -6.1
+     - -2.5
+     - u_engine0/out_data[18]
+
+At FF, where hold binds, paths out of the engines read up to 6.1 ps worse flat than with the
+views, within the 8 ps that the routed ECO keeps on them. The worst hold out of the engines is
++17.0 ps flat (+19.7 ps with the views). At SS the hold loss is larger (12.7 ps) but those paths
+have +77.2 ps. Inputs lose up to 18.2 ps, against +142.0 ps of hold and +54.2 ps of setup into the
+engines.
+
+The session with the views takes about a minute a corner, and the flat one about ten minutes a
+mode, most of it in the first timing update with seven SPEFs. The two corners took about 35
+minutes side by side, at 9 GB each.
+
+Bad input
+~~~~~~~~~
+
+With a scratch copy of the SDC whose setup uncertainty is 400 ps (``FLAT_SDC``), SS only:
+
+.. code-block:: text
+
+   flat timing SS func (flat)
+     setup all             worst    -373.8 ps  59853 failing endpoints  top 13527 (-373.8), u_engine0 7721 (-342.7), ...
+   flat timing SS off (flat)
+     setup all             worst    -373.8 ps  59026 failing endpoints  ...
+   flat timing SS shift (flat)
+     setup all             worst     340.5 ps      0 failing endpoints
+   flat timing SS: FAIL, negative slack in func setup, off setup
+   make: *** [tools/flat.mk:78: flat-timing] Error 1
+
+Shift setup passes there because its worst path is a ``set_max_delay -ignore_clock_latency``
+bound, which takes no uncertainty. The run printed every failing endpoint with its sign-off slack
+(for example u_ingress.u_port.skid_data[65] at -373.76 ps against +1.24 ps in sign-off).
+
+top-s4 with engine-s4, in the router's timer
+--------------------------------------------
 
 The top is signed off with each engine as its Liberty view. ``make flat-timing`` links the same
 top with the six engines from engine-s4's own netlist and SPEF and times every mode at SS
@@ -13,7 +216,7 @@ runs top-s4 and engine-s4 (``build/snap``), and the engine views that top-s4 was
      FLAT_ENGINE_VIEWS=build/flat_timing/views
 
 Cause of the port misses
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's port budgets count from ``at_mean_arrival clk``, which picks the register nearest the
 mean clock arrival. In sign-off the engines are views, so that mean covers the top's 13,272
@@ -33,7 +236,7 @@ path lost both the 20 ps of mean and part of its reconvergence credit. The port 
 old check came from the reference alone.
 
 Fix
----
+~~~
 
 ``scripts/flat_timing.tcl`` now replaces sign-off's ``at_mean_arrival`` (and
 ``mean_clock_arrival``) each time the SDC sources sign-off's procedures, so the SDC is read unchanged. Our
@@ -65,7 +268,7 @@ top's sign-off does. It gives the boundary figures below, and it separates what 
 changes from what the router's timer reads differently from sign-off's.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Worst slack in ps and failing endpoints. "Before" is the check as committed before this change
 (``build/flat_timing/before``), "after" the new one (``build/flat_timing``), and "views" the new
@@ -143,7 +346,7 @@ u_ingress.u_port.out_data[172]). These are port paths that the new egress stage 
 layout change, but the flat check can miss port paths that sign-off passes for this reason alone.
 
 Engine boundary
----------------
+~~~~~~~~~~~~~~~
 
 For each engine pin but clk, the check takes the worst path through it in both sessions. It
 writes, per pin, the slack, the clock at the engine's clk pin, for an output the delay from that
@@ -283,7 +486,7 @@ mended at the engine, by putting its clock root buffer beside the clk pin, which
 engine-s4 does not do.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each was run with the same make target and the same inputs, into ``build/flat_timing/bad``.
 
@@ -317,7 +520,7 @@ so such pins are now left out and counted (6), and each boundary path must start
 its engine or the run stops.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The typical corner, setup at FF, pulse width and check_setup's unconstrained endpoints are not
 part of the flat run. The view session times func only. Paths through the SRAMs rest on the

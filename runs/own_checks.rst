@@ -347,7 +347,8 @@ one hold. ``tools/flat.mk`` holds the run:
 
    make flat-timing FLAT_TOP=build/snap/top-s4 FLAT_ENGINE=build/snap/engine-s4
 
-Each corner takes two router sessions. The first links the engines as the views that the top was
+Each corner takes two sessions in OpenSTA, the timer that sign-off uses (tools/README.rst gives
+the reason). The first links the engines as the views that the top was
 signed off with (``FLAT_ENGINE_VIEWS``, default ``build/fec_engine/views``) and times func. The
 second is the flat run, which also compares every engine pin with the first. The folders default
 to ``build/signoff/fec_top`` and ``build/signoff/fec_engine``, and each gives ``layout/final.v``
@@ -374,7 +375,9 @@ register and slack table the check reads, and ``FLAT_SDC`` the SDC. The results 
      - for each engine pin, slack in both sessions, clock at the engine's clk pin, clock-to-output
        or setup and hold time at the port
 
-The whole target takes about 2 minutes on two threads and 1.85 GB.
+The whole target took about 35 minutes on the release layouts, with the two corners run side by
+side (``FLAT_CORNERS=SS`` and ``FLAT_CORNERS=FF``) at about 9 GB each. Flat, each mode takes about
+ten minutes, most of it in the first timing update.
 
 Before it times anything the script checks its inputs, and it stops with exit 2 when one of
 them fails:
@@ -388,7 +391,7 @@ them fails:
 * the SDC ran in the mode asked for, clk reaches the clk pin of every engine, and some timed
   path enters an engine;
 * the port reference matches the sign-off run's (below);
-* every boundary path starts or ends inside its own engine.
+* no engine pin meets a port of the top without a clamp.
 
 It then fails with exit 1 on any negative slack in any mode. Make passes a corner only on exit 0
 of both sessions and the PASS line of the flat one, so a crash or a time-out fails too.
@@ -396,9 +399,12 @@ of both sessions and the PASS line of the flat one, so a crash or a time-out fai
 The net lookup is there because the router reads a SPEF that leaves out a net without a
 message, and a net that crosses into an engine then times as a lumped load. With the engine's
 half of out_data[122] taken out of its SPEF, the annotation report still found nothing, and the
-worst path out of the engines read -58.5 ps instead of -76.2 ps. The boundary check is there
-because the timer drops a ``-through`` that selects nothing (the unloaded sts_sched_valid pins)
-and returns the worst path of the whole design instead.
+worst path out of the engines read -58.5 ps instead of -76.2 ps. The first version searched paths
+``-through`` each engine pin, and the router's timer dropped a ``-through`` that selects nothing
+(the unloaded sts_sched_valid pins) and returned the worst path of the whole design. Pins without
+a pin of the top on their net are now counted and left out, and the boundary slack is read at the
+leaf pins that every path through the pin passes, since OpenSTA took hours for the path searches
+flat.
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -429,6 +435,12 @@ typical-only SRAM applies to the engines' SRAMs as it does at the engine level.
 
 Results
 ~~~~~~~
+
+On the release layouts (top-s6 with engine-s7) the check passes at SS and FF in every mode with no
+failing endpoint: setup +1.2 ps and hold +30.0 ps at SS, hold +0.6 ps at FF, the same as sign-off,
+and hold out of the engines +17.0 ps at FF, 6.1 ps at most below the views (runs/flat_timing.rst).
+In shift, the 15,870 engine registers behind the engines' clock gates have no clock arrival flat
+and are untimed there. The figures below are those of the first version, in the router's timer.
 
 On top-s4 with engine-s4 (``runs/flat_timing.rst``), setup at SS is +4.8 ps in func and off
 (sign-off +5.1) and +340.6 ps in shift. Hold fails in every mode, -12.0 ps at SS (132 endpoints)
@@ -477,9 +489,10 @@ Not covered
 ~~~~~~~~~~~
 
 The typical corner, setup at FF, pulse width and unconstrained endpoints are not checked flat.
-The view session times func only. Paths through the SRAMs rest on the kit's typical-only SRAM
-model and are estimates. The script links from Liberty alone, as sta does, while openroad stops
-without the LEF views (ORD-2010). The check is not yet part of ``make signoff``.
+The view session times func only. In shift, the engine registers behind the engines' clock gates
+are untimed flat (OpenSTA passes no rising edge through a gate whose SE pin is held at 1). Paths
+through the SRAMs rest on the kit's typical-only SRAM model and are estimates. The script links
+from Liberty alone. The check is part of ``make signoff``.
 
 SLVT share
 ----------
@@ -591,7 +604,7 @@ engine-s4, signed off again in run engine-s6.
    * - scan shift (``make scan-shift``)
      - pass: engine 4 chains (1,805 and 1,804 flops), 3,675 cycles; top 28 chains, 24 engine chains through the clamps, three core chains of 4,425, 4,425 and 4,424 flops and the APB chain of 54, 8,915 cycles
    * - flat timing (``make flat-timing``)
-     - FF passes in every mode; at SS hold passes and the engine boundary meets setup (+54.0 ps in, +115.8 ps out), but 115 egress outputs read up to 20.1 ps short of setup where sign-off reads +56.6 ps; the views session reads the same -20.1 ps (runs/flat_timing.rst)
+     - in the router's timer: FF passes in every mode; at SS hold passes and the engine boundary meets setup (+54.0 ps in, +115.8 ps out), but 115 egress outputs read up to 20.1 ps short of setup where sign-off reads +56.6 ps; the views session reads the same -20.1 ps. In OpenSTA, on the release layouts (top-s6 with engine-s7, the same layouts): pass at SS and FF in every mode (runs/flat_timing.rst)
    * - SLVT share (``make vt-share``)
      - pass: 0% of 329,240 cells (top and six engines), 82,794 LVT
    * - four-state runs (``make xprop``)

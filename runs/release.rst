@@ -1,0 +1,129 @@
+Release 1.0 run
+===============
+
+Release 1.0 was built and signed off by one ``make signoff`` in a fresh clone of commit 1a9f2b5,
+with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel && cd rel
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds the top on those views in a make
+of its own, runs ``signoff run --release`` on both levels and then the project's own checks. The
+sign-off runs are named engine-s7 and top-s6. With ``--release`` sign-off applies its release bars,
+under which nothing may be open, and its record check compares every main figure with
+``runs/signoff.csv``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+     - Time
+   * - fec_engine
+     - engine-s7
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +32.3 ps
+     - +6.5 ps
+     - 17 minutes
+   * - fec_top
+     - top-s6
+     - SIGNOFF PASS, release: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - +1.2 ps
+     - +0.6 ps
+     - 61 minutes
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 230 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3665 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... synth_cells=44478 die_area_um2=2.592e+05 core_area_um2=69489 cell_area_um2=10089
+     wire_length_um=1.4128e+06 power_mw=329.11 period_ns=0.709 setup_slack_ns=0.001236
+     hold_slack_ns=0.000568 timed_endpoints=82542 ...
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals that of engine-s6 and top-s5, and the record check passed at both levels, so
+``runs/signoff.csv`` stands as it is. Sign-off cannot record in a release run ("CI and releases
+compare figures with the record"). The flow is deterministic at its fixed thread counts: an
+earlier build from another fresh clone (commit fe03317, the same flow and design) gave the same
+final DEF of both levels, byte for byte (SHA-256 c4a217e1... for the engine, 160a9300... for the
+top). Its GDS files differ only in their time stamps.
+
+The layout took 18.5 minutes (engine 3, top 15, with its routed ECO), the engine's sign-off 17 and
+the top's 61, of which the deck took most. Two flat timing runs shared the machine during the top's
+sign-off.
+
+Own checks
+----------
+
+The own checks ran in the same make, after both sign-off runs. All passed but flat timing,
+which stopped on a fault of its own script, so the make ended with exit 2 after 125 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in the release run
+   * - scan shift (``make scan-shift``)
+     - pass: engine 4 chains, 3,675 cycles; top 28 chains (24 through the clamps), 8,915 cycles
+   * - flat timing (``make flat-timing``)
+     - stopped at both corners with ``cannot run: clk does not reach u_engine0/clk``, a fault of the
+       script at 1a9f2b5 (below)
+   * - SLVT share (``make vt-share``)
+     - pass: 0% of 329,240 logic cells (top and six engines), 82,794 of them LVT
+   * - four-state runs (``make xprop``)
+     - pass: clamp run (4,915 cycles, 1,768 signals, no unknown), shortest resets of the top and the
+       engine
+   * - random-start resets (``make reset-random``)
+     - pass: six runs, and the start states differ between the three seeds of each test
+   * - clamp netlist check and four-state clamp run on the final top netlist
+       (``make power-off-checks``)
+     - pass: 852 clamps on 858 engine output nets, 6 of 6 engines clamped; no unknown in 68,657
+       signals
+   * - layout checks (``make flow-check``)
+     - pass at both levels; the top's slack item is accepted by the row fec_top_flow_slack
+   * - equivalence (``make eqcheck``)
+     - both final netlists EQUIVALENT to their RTL (exit 0)
+
+Flat timing
+~~~~~~~~~~~
+
+The script at 1a9f2b5 had moved to OpenSTA, the timer that sign-off uses, after its session with
+the engine views was seen to read sign-off's figures there. Its flat session had not run in
+OpenSTA before, and in the release run it stopped at both corners, because OpenSTA gives the
+engine's hierarchical clk pin no clocks. Two more faults showed once that was mended: OpenSTA drops
+the netlists once linked, so the second mode did not link, and in shift a register without a clock
+arrival made the reference mean no number. Commits fcc0c68, 002d9e1 and ee6e1f1 mend the three,
+and ``make flat-timing`` at ee6e1f1 on the release run's sign-off folders and engine views passes:
+
+.. code-block:: text
+
+   flat timing SS func (flat)
+     clk  ports count from u_regs.error_count[3]$_SDFFE_PP0P_/CLK, early 810.4 late 922.5 ps
+          mean of 13274 top registers 870.50 ps, sign-off fec_top 870.50 ps, flat minus sign-off +0.00 ps
+     setup all             worst       1.2 ps      0 failing endpoints
+     hold  all             worst      30.0 ps      0 failing endpoints
+   flat timing SS: PASS
+   flat timing FF func (flat)
+     hold  all             worst       0.6 ps      0 failing endpoints
+     hold  out of engines  worst      17.0 ps      0 failing endpoints
+   flat timing FF: PASS
+
+runs/flat_timing.rst gives every mode and the boundary. A ``make signoff`` at the tag would run the
+mended script. It was not run again whole, because the layouts, constraints and sign-off
+configuration are those of 1a9f2b5.
+
+Open
+----
+
+The items that stay open are listed in the README's Release 1.0 section and in signoff/pending.
