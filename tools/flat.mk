@@ -68,16 +68,19 @@ flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
 
 .PHONY: flat-timing vt-share
 
-# Setup at the slow corner, hold at both. FLAT_CORNERS=SS or FF runs one, so that the two can
-# run side by side into the same folder.
+# Setup at the slow corner, hold at both. The corners run side by side, each into its own folder,
+# and print their lines once both have ended. FLAT_CORNERS=SS or FF runs one.
 FLAT_CORNERS ?= SS FF
+flat_checks = $(if $(filter SS,$(1)),setup hold,hold)
 
 flat-timing:
 	$(if $(and $(strip $(FLAT_CORNERS)),$(filter-out SS FF,$(FLAT_CORNERS))),$(error FLAT_CORNERS takes SS and FF only))
 	$(if $(strip $(FLAT_CORNERS)),,$(error FLAT_CORNERS names no corner))
-	@status=0; \
-	$(if $(filter SS,$(FLAT_CORNERS)),$(call flat_run,SS,setup hold) || status=1;) \
-	$(if $(filter FF,$(FLAT_CORNERS)),$(call flat_run,FF,hold) || status=1;) \
+	@mkdir -p $(FLAT_BUILD); \
+	$(foreach corner,$(FLAT_CORNERS),( $(call flat_run,$(corner),$(call flat_checks,$(corner))) ) \
+	  > $(FLAT_BUILD)/$(corner).out 2>&1 & pid_$(corner)=$$!;) \
+	status=0; \
+	$(foreach corner,$(FLAT_CORNERS),wait $$pid_$(corner) || status=1; cat $(FLAT_BUILD)/$(corner).out;) \
 	exit $$status
 
 vt-share:
