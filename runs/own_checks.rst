@@ -376,7 +376,8 @@ register and slack table the check reads, and ``FLAT_SDC`` the SDC. The results 
        or setup and hold time at the port
 
 The whole target took about 35 minutes on the release layouts, with the two corners run side by
-side (``FLAT_CORNERS=SS`` and ``FLAT_CORNERS=FF``) at about 9 GB each. Flat, each mode takes about
+side (``FLAT_CORNERS=SS`` and ``FLAT_CORNERS=FF``) at about 9 GB each. The target now runs them
+side by side itself. Flat, each mode takes about
 ten minutes, most of it in the first timing update.
 
 Before it times anything the script checks its inputs, and it stops with exit 2 when one of
