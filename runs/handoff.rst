@@ -41,6 +41,26 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.0
+-----------
+
+``make handoff`` ran with its stage prerequisites in the release clone of commit 1a9f2b5, right
+after the ``make signoff`` that signed off engine-s7 and top-s6, so every view comes from the
+signed-off layouts. It found every stage built, wrote the views in about two minutes, and the
+last step passed with all 21 views present (532 MB in build/handoff):
+
+.. code-block:: text
+
+   gds/fec_engine.gds             77,644,674  ok
+   lib/fec_engine_FF.lib             780,649  ok
+   gds/fec_top.gds               204,236,932  ok
+   spef/fec_top.spef             126,471,329  ok
+   lib/fec_top_SS.lib              1,653,710  ok
+   sdc/fec_top_shift.sdc             291,375  ok
+   all views present
+
+The port comparison below was not repeated on these views.
+
 Run handoff-t1
 --------------
 
@@ -356,8 +376,9 @@ What failed or stays open
   its netlist, SPEF and SDC, or leave that margin on input hold when it uses the views.
 * The comparison above was made with the router's extraction, about 17% above sign-off's
   capacitance. The target has since moved to OpenROAD's extraction, which sign-off also uses.
-* The end-to-end run used a top that is not signed off, and ``make handoff`` was not run with its
-  stage prerequisites, because the top was being rebuilt in the shared build folder.
+* The port comparison was made on a top that is not signed off. ``make handoff`` has since run
+  with its stage prerequisites on the release layouts (above), but the comparison was not repeated
+  there.
 * The engine's views were reused as the engine flow wrote them, in the flow mode of its SDC
   (scan_en free), and were not compared with the engine's sign-off timing here.
 * The top's views are of mode func only, and no TT view of the top is written.
