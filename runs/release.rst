@@ -57,7 +57,8 @@ Every figure equals that of engine-s6 and top-s5, and the record check passed at
 compare figures with the record"). The flow is deterministic at its fixed thread counts: an
 earlier build from another fresh clone (commit fe03317, the same flow and design) gave the same
 final DEF of both levels, byte for byte (SHA-256 c4a217e1... for the engine, 160a9300... for the
-top). Its GDS files differ only in their time stamps.
+top). Its GDS files differ in their bytes. A GDS carries the time it was written, and the
+difference was not examined further.
 
 The layout took 18.5 minutes (engine 3, top 15, with its routed ECO), the engine's sign-off 17 and
 the top's 61, of which the deck took most. Two flat timing runs shared the machine during the top's
