@@ -388,6 +388,26 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - release.rst
+   * - engine-s8
+     - engine
+     - second clean ``make signoff SIGNOFF_FLAGS=--release``, at the tag v1.0 (516ca3e), SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - release.rst
+   * - top-s7
+     - top
+     - the same make, SIGNOFF PASS
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - release.rst
    * - ir trial
      - top
      - floorplan grid

@@ -124,6 +124,17 @@ runs/flat_timing.rst gives every mode and the boundary. A ``make signoff`` at th
 mended script. It was not run again whole, because the layouts, constraints and sign-off
 configuration are those of 1a9f2b5.
 
+Second clean run, at the tag
+----------------------------
+
+A second ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of the tagged commit
+516ca3e, with an empty build folder. It built the same final DEF of both levels (SHA-256
+c4a217e1... and 160a9300...) in 19 minutes and gave SIGNOFF PASS under the release bars again, as
+engine-s8 (06:25 to 06:42) and top-s7 (06:43 to 07:27), with the same slack (+32.3 and +6.5 ps,
++1.2 and +0.6 ps). Its own checks began with scan shift, which passed at both levels, and its
+flat timing, now with both corners side by side, was still running when this record was written.
+The verdicts of its remaining own checks are not recorded here.
+
 Open
 ----
 
