@@ -59,3 +59,21 @@ top-eqcheck: $(TOP_BUILD)/final.stamp
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIVALENCE)/in/stages
 	$(call eqcheck_job,$(TOP_EQUIVALENCE),fec_top,$(TOP_EQUIVALENCE_LIBS),clk pclk,off)
 	$(call eqcheck_run,$(TOP_EQUIVALENCE))
+
+# fec_top ECO 1: its final netlist against the patched RTL. Every scan_out is gated with scan_en
+# on both sides, so with scan_en held at 0 the ports are compared and not taken off.
+ECO1_EQUIVALENCE ?= $(ECO1_BUILD)/eqcheck
+ECO1_EQUIVALENCE_NETLIST ?= $(ECO1_RESULTS)/6_final.v
+
+.PHONY: eco1-eqcheck
+eco1-eqcheck: $(ECO1_BUILD)/layout.stamp
+	rm -rf $(ECO1_EQUIVALENCE)
+	mkdir -p $(ECO1_EQUIVALENCE)/in
+	$(GATESYN) ref --top fec_top $(addprefix --lib ,$(TOP_EQUIVALENCE_LIBS)) --blackbox fec_engine \
+	  --findings $(ECO1_EQUIVALENCE)/in/findings.txt -o $(ECO1_EQUIVALENCE)/in/ref.v \
+	  $(ECO1_RTL) $(filter-out $(ECO1_RTL),$(subst rtl/,$(ECO1_SRC)/rtl/,$(ENGINE_RTL))) > $(ECO1_EQUIVALENCE)/ref.log 2>&1 \
+	  || { tail -20 $(ECO1_EQUIVALENCE)/ref.log; exit 1; }
+	cp $(ECO1_EQUIVALENCE_NETLIST) $(ECO1_EQUIVALENCE)/in/net.v
+	cp -r $(ECO1_SYNTH)/stages $(ECO1_EQUIVALENCE)/in/stages
+	$(call eqcheck_job,$(ECO1_EQUIVALENCE),fec_top,$(TOP_EQUIVALENCE_LIBS),clk pclk,off)
+	$(call eqcheck_run,$(ECO1_EQUIVALENCE))

@@ -5,14 +5,15 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS := 3
 HANDOFF_RUN = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init
 
-# signed-off layouts
+# signed-off layouts: the engine and release 1.1's top, which is release 1.0's top with ECO 1
 # A trial points these at copies and empties HANDOFF_STAGES, so that no stage is rebuilt.
-HANDOFF_STAGES ?= $(ENGINE_BUILD)/views.stamp $(TOP_BUILD)/final.stamp
+HANDOFF_STAGES ?= $(ENGINE_BUILD)/views.stamp $(ECO1_BUILD)/layout.stamp
 HANDOFF_ENGINE_DEF ?= $(ENGINE_BUILD)/fec_engine_final.def
 HANDOFF_ENGINE_GDS ?= $(ENGINE_BUILD)/fec_engine_final.gds
 HANDOFF_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
-HANDOFF_TOP_DEF ?= $(TOP_BUILD)/fec_top_final.def
-HANDOFF_TOP_GDS ?= $(TOP_BUILD)/fec_top_final.gds
+HANDOFF_TOP_DEF ?= $(ECO1_BUILD)/fec_top_eco1_final.def
+HANDOFF_TOP_GDS ?= $(ECO1_BUILD)/fec_top_eco1_final.gds
+HANDOFF_TOP_SDC ?= $(ECO1_SDC)
 
 # libraries and abstracts
 HANDOFF_ENGINE_LEFS := $(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS)
@@ -76,7 +77,7 @@ handoff-views: handoff-extract
 	rm -f $(HANDOFF_DIR)/lef/* $(HANDOFF_DIR)/lib/*
 	cp $(HANDOFF_ENGINE_VIEWS)/fec_engine.lef $(HANDOFF_DIR)/lef/
 	cp $(foreach corner,SS TT FF,$(HANDOFF_ENGINE_VIEWS)/fec_engine_$(corner).lib) $(HANDOFF_DIR)/lib/
-	grep -v '^set_driving_cell' $(TOP_SDC) > $(HANDOFF_LOGS)/fec_top_views.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_TOP_SDC) > $(HANDOFF_LOGS)/fec_top_views.sdc
 	@$(call handoff_session,$(HANDOFF_TOP) HANDOFF_LIBS="$(call handoff_top_libs,SS)" SIGNOFF_MODE=func \
 	  HANDOFF_SDC=$(HANDOFF_LOGS)/fec_top_views.sdc HANDOFF_CORNER=SS HANDOFF_LIB=$(HANDOFF_DIR)/lib/fec_top_SS.lib \
 	  HANDOFF_LEF=$(HANDOFF_DIR)/lef/fec_top.lef,views,top_views_SS)
@@ -89,7 +90,7 @@ handoff-sdc: handoff-extract
 	@$(foreach mode,func shift,$(call handoff_session,$(HANDOFF_ENGINE) HANDOFF_LIBS="$(call engine_corner_libs,SS)" \
 	  SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(ENGINE_SDC) HANDOFF_MODE_SDC=$(HANDOFF_DIR)/sdc/fec_engine_$(mode).sdc,constraints,engine_$(mode));)
 	@$(foreach mode,func off shift,$(call handoff_session,$(HANDOFF_TOP) HANDOFF_LIBS="$(call handoff_top_libs,SS)" \
-	  SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(TOP_SDC) HANDOFF_MODE_SDC=$(HANDOFF_DIR)/sdc/fec_top_$(mode).sdc,constraints,top_$(mode));)
+	  SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(HANDOFF_TOP_SDC) HANDOFF_MODE_SDC=$(HANDOFF_DIR)/sdc/fec_top_$(mode).sdc,constraints,top_$(mode));)
 
 handoff-upf: handoff-folder
 	rm -f $(HANDOFF_DIR)/upf/*
@@ -112,7 +113,7 @@ handoff-ports:
 	mkdir -p $(HANDOFF_PORTS) $(HANDOFF_LOGS)
 	python3 flow/handoff/wrapper.py $(HANDOFF_DIR)/netlist/fec_top.v --block fec_top --out $(HANDOFF_PORTS)/wrapper.v
 	@$(foreach corner,SS FF,$(call handoff_session,$(HANDOFF_TOP) HANDOFF_LIBS="$(call handoff_top_libs,$(corner))" \
-	  HANDOFF_TIMED=layout HANDOFF_SPEF=$(HANDOFF_PORTS_SPEF) HANDOFF_SDC=$(TOP_SDC) SIGNOFF_MODE=func \
+	  HANDOFF_TIMED=layout HANDOFF_SPEF=$(HANDOFF_PORTS_SPEF) HANDOFF_SDC=$(HANDOFF_TOP_SDC) SIGNOFF_MODE=func \
 	  HANDOFF_PORT_SLACK=$(HANDOFF_PORTS)/layout_$(corner).tsv,port_slack,ports_layout_$(corner)); \
 	  $(call handoff_session,HANDOFF_TIMED=model HANDOFF_WRAPPER=$(HANDOFF_PORTS)/wrapper.v \
 	  HANDOFF_LIBS="$(filter-out %/fec_engine_$(corner).lib,$(call handoff_top_libs,$(corner))) $(HANDOFF_DIR)/lib/fec_top_$(corner).lib" \
