@@ -266,12 +266,10 @@ def read_pending(path):
 
 
 def slack_row(rows, level):
-    """The row that lists the level's slack: LEVEL:slack, LEVEL:slack:ITEM, or LEVEL_flow_slack."""
+    """The row that lists the level's slack: LEVEL:slack or LEVEL:slack:ITEM."""
     for key, reason in rows:
         parts = key.split(":")
         if len(parts) in (2, 3) and parts[1] == "slack" and fnmatch.fnmatchcase(level, parts[0]):
-            return key, reason
-        if key == f"{level}_flow_slack":
             return key, reason
     return None
 
@@ -297,6 +295,11 @@ def check_slack(checks, level, pending):
                 text += f", {ends} endpoints, TNS {total:.1f} ps"
                 negative.append(text)
             detail.append(text)
+    return accept(negative, detail, level, pending)
+
+
+def accept(negative, detail, level, pending):
+    """Pass without negative slack, else open under the level's slack row, else fail."""
     if not negative:
         return True, detail
     row = slack_row(read_pending(pending), level)
@@ -307,6 +310,73 @@ def check_slack(checks, level, pending):
                              f"  {key} {reason}"]
 
 
+# slack in OpenSTA, one session a mode and corner (flow/checks/slack.tcl)
+
+SLACK_FORMS = {
+    "mode": r"mode \S+ corner \S+",
+    "netlist": r"netlist \S+",
+    "spef": r"spef \S+",
+    "sdc": r"sdc \S+",
+    "cells": r"cells \d+",
+    "unannotated": r"unannotated \d+",
+    "time_unit": r"time_unit [0-9.eE+-]+",
+    "slack": r"slack (setup|hold) (none|-?[0-9.eE+-]+ \d+ -?[0-9.eE+-]+ \S+)",
+}
+
+
+def read_session(checks, mode, corner):
+    """Seconds and {side: (worst ps, failing endpoints, TNS ps, worst endpoint)} of one session."""
+    name = f"{mode}_{corner}"
+    status = read(checks / f"slack_{name}.exit").split()
+    if len(status) != 2 or not all(word.isdigit() for word in status):
+        raise Unreadable(f"slack_{name}.exit holds '{' '.join(status)}'")
+    code, seconds = int(status[0]), int(status[1])
+    if code:
+        log = checks / f"slack_{name}.log"
+        errors = [line for line in read(log).splitlines() if line.startswith("Error")] if log.is_file() else []
+        reason = "timed out" if code == 124 else f"exited with {code}"
+        raise Unreadable(f"the session {reason} after {seconds} s" + (f": {errors[-1]}" if errors else ""))
+    records = read_results(checks / f"slack_{name}.txt", SLACK_FORMS)
+    if first(records, "mode")[1:] != [mode, "corner", corner]:
+        raise Unreadable(f"slack_{name}.txt holds {' '.join(first(records, 'mode'))}")
+    scale = float(first(records, "time_unit")[1]) / 1e-12
+    found = {words[1]: words[2:] for words in records if words[0] == "slack"}
+    figures = {}
+    for side in SIDES:
+        if side not in found:
+            raise Unreadable(f"slack_{name}.txt has no {side} slack")
+        values = found[side]
+        if values[0] == "none":
+            raise Unreadable(f"no {side} path was timed")
+        figures[side] = (float(values[0]) * scale, int(values[1]), float(values[2]) * scale, values[3])
+    return seconds, figures
+
+
+def check_session_slack(checks, level, pending, modes, corners):
+    negative = []
+    detail = []
+    faults = []
+    for corner in corners:
+        for mode in modes:
+            try:
+                seconds, figures = read_session(checks, mode, corner)
+            except (Unreadable, OSError, ValueError, IndexError) as error:
+                faults.append(f"{mode} {corner}: {error}")
+                continue
+            texts = []
+            for side in SIDES:
+                worst, ends, total, endpoint = figures[side]
+                texts.append(f"{side} {worst:.1f} ps")
+                if worst < 0:
+                    negative.append(f"{mode} {corner} {side} {worst:.1f} ps, {count(ends, 'endpoint')}, "
+                                    f"TNS {total:.1f} ps, worst at {endpoint}")
+            detail.append(f"{mode} {corner}: {', '.join(texts)} ({seconds} s)")
+    if faults:
+        return False, [f"cannot judge: {len(faults)} of {len(modes) * len(corners)} sessions gave no figures"] \
+            + faults + detail
+    return accept(negative, detail + negative, level, pending)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -314,6 +384,9 @@ def main():
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--route-report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--slack-modes", nargs="+",
+                        help="judge slack from the OpenSTA sessions of these modes (slack_MODE_CORNER.txt)")
+    parser.add_argument("--slack-corners", nargs="+", default=["SS", "FF"])
     args = parser.parse_args()
 
     items = [
@@ -324,7 +397,9 @@ def main():
         ("supplies", lambda: check_supplies(args.checks)),
         ("nets", lambda: check_nets(args.checks)),
         ("drc", lambda: check_drc(args.checks, args.route_log, args.route_report)),
-        ("slack", lambda: check_slack(args.checks, args.level, args.pending)),
+        ("slack", lambda: check_session_slack(args.checks, args.level, args.pending, args.slack_modes,
+                                              args.slack_corners)
+         if args.slack_modes else check_slack(args.checks, args.level, args.pending)),
     ]
     failed = []
     for name, item in items:

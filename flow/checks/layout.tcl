@@ -12,37 +12,40 @@ proc overlap {a b} {
 }
 
 # timing as the flow's final report sees it
-if {[catch {read_sdc $::env(CHECK_FINAL_SDC)} message]} {
-  record sdc error [string map {\n { }} $message]
-}
-foreach corner [sta::corners] {
-  if {[catch {read_spef -corner [$corner name] $::env(CHECK_SPEF)} message]} {
-    record spef error [$corner name] [string map {\n { }} $message]
+# A level that is timed in OpenSTA one corner a session (slack.tcl) passes no SPEF here.
+if {[info exists ::env(CHECK_SPEF)]} {
+  if {[catch {read_sdc $::env(CHECK_FINAL_SDC)} message]} {
+    record sdc error [string map {\n { }} $message]
   }
-}
-record time_unit [sta::unit_scale time]
+  foreach corner [sta::corners] {
+    if {[catch {read_spef -corner [$corner name] $::env(CHECK_SPEF)} message]} {
+      record spef error [$corner name] [string map {\n { }} $message]
+    }
+  }
+  record time_unit [sta::unit_scale time]
 
-set paths [open $out/paths.txt w]
-foreach corner [sta::corners] {
-  set name [$corner name]
-  foreach {kind delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -corner $name -sort_by_slack \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach end $ends {
-      set total [expr {$total + [get_property $end slack]}]
-    }
-    set worst [lindex [find_timing_paths -path_delay $delay -corner $name -sort_by_slack] 0]
-    if {$worst eq ""} {
-      record slack $name $kind none
-    } else {
-      record slack $name $kind [get_property $worst slack] [llength $ends] $total
-      with_output_to_variable report [list report_checks -path_delay $delay -corner $name -digits 1]
-      puts $paths $report
+  set paths [open $out/paths.txt w]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    foreach {kind delay} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $delay -corner $name -sort_by_slack \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach end $ends {
+        set total [expr {$total + [get_property $end slack]}]
+      }
+      set worst [lindex [find_timing_paths -path_delay $delay -corner $name -sort_by_slack] 0]
+      if {$worst eq ""} {
+        record slack $name $kind none
+      } else {
+        record slack $name $kind [get_property $worst slack] [llength $ends] $total
+        with_output_to_variable report [list report_checks -path_delay $delay -corner $name -digits 1]
+        puts $paths $report
+      }
     }
   }
+  close $paths
 }
-close $paths
 
 # standard cells
 if {[catch {check_placement -verbose -report_file_name $out/placement.txt} message]} {
