@@ -1,5 +1,6 @@
-# Checks of each level's final layout: two router sessions on the final database, then
-# scripts/check_flow.py judges what they wrote. Include after the level makefiles.
+# Checks of each level's final layout: two router sessions on the final database, OpenSTA
+# sessions for the top's slack, then scripts/check_flow.py judges what they wrote. Include
+# after the level makefiles.
 
 CHECK_EXTRACTION_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -34,22 +35,56 @@ engine-flow-check: $(ENGINE_BUILD)/final.stamp
 	  --pending $(ENGINE_CHECK_PENDING) | tee $(ENGINE_CHECKS)/verdict.txt; exit $${PIPESTATUS[0]}
 
 # fec_top
+# The layout session checks the database, and OpenSTA times the netlist on the final report's
+# own extraction. A second final layout of the top is judged by pointing the variables below at
+# its results, SDC and router reports, with a results folder of its own.
+TOP_CHECK_RESULTS ?= $(TOP_RESULTS)
 TOP_CHECKS ?= $(TOP_BUILD)/checks
-TOP_CHECK_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
+TOP_CHECK_LAYOUT ?= $(TOP_CHECK_RESULTS)/6_final.odb
+TOP_CHECK_NETLIST ?= $(TOP_CHECK_RESULTS)/6_final.v
+TOP_CHECK_SPEF ?= $(TOP_CHECK_RESULTS)/6_final_timing.spef
 TOP_CHECK_SDC ?= $(TOP_SDC)
 TOP_CHECK_ROUTE_LOG ?= $(TOP_LOGS)/5_2_route.log
 TOP_CHECK_ROUTE_REPORT ?= $(TOP_REPORTS)/5_route_drc.rpt
 TOP_CHECK_PENDING ?= signoff/pending
 
+TOP_CHECK_SLOW_LIBS := $(TOP_SLOW_LIBS)
+TOP_CHECK_FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(TOP_ENGINE_SLOW_LIB),$(TOP_SLOW_LIBS))) $(TOP_ENGINE_FAST_LIB)
+
+# Slack in OpenSTA, one session a mode and corner as sign-off times the top. The router's timer
+# holds both corners in one session and read the stream ports up to 40 ps worse than sign-off
+# (tools/README.rst). The three modes of a corner run side by side, one thread each, and each
+# session writes its exit status and seconds beside its results, so that the judge tells a
+# crash or a time-out from a figure.
+STA ?= sta
+CHECK_MODES := func off shift
+CHECK_SLACK_TIMEOUT := 1800
+# arguments: 1 level, 2 results folder, 3 corner, 4 libraries, 5 netlist, 6 SPEF, 7 SDC
+slack_sessions = $(foreach mode,$(CHECK_MODES), \
+  ( start=$$(date +%s); \
+    CHECK_LEVEL=$(1) CHECK_OUT=$(2) CHECK_MODE=$(mode) CHECK_CORNER=$(3) CHECK_LIBS="$(strip $(4))" \
+    CHECK_NETLIST=$(5) CHECK_SPEF=$(6) CHECK_SDC=$(7) timeout $(CHECK_SLACK_TIMEOUT) \
+    $(STA) -threads 1 -no_init -no_splash -exit flow/checks/slack.tcl > $(2)/slack_$(mode)_$(3).log 2>&1; \
+    echo $$? $$(( $$(date +%s) - start )) > $(2)/slack_$(mode)_$(3).exit ) &) wait
+
 .PHONY: top-flow-check
 top-flow-check: $(TOP_BUILD)/final.stamp
 	rm -rf $(TOP_CHECKS)
 	$(call check_sessions,fec_top,$(TOP_CHECKS), \
-	  CHECK_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
-	  CHECK_FAST_LIBS="$(subst _SS_,_FF_,$(filter-out $(TOP_ENGINE_SLOW_LIB),$(TOP_SLOW_LIBS))) $(TOP_ENGINE_FAST_LIB)" \
+	  CHECK_SLOW_LIBS="$(TOP_CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(TOP_CHECK_FAST_LIBS)" \
 	  CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" CHECK_LAYOUT=$(TOP_CHECK_LAYOUT) \
-	  CHECK_SDC=$(TOP_CHECK_SDC) CHECK_FINAL_SDC=$(TOP_RESULTS)/6_final.sdc \
-	  CHECK_SPEF=$(TOP_RESULTS)/6_final.spef CHECK_EXTRACTION_RULES=$(CHECK_EXTRACTION_RULES))
+	  CHECK_SDC=$(TOP_CHECK_SDC) CHECK_EXTRACTION_RULES=$(CHECK_EXTRACTION_RULES))
+	$(call slack_sessions,fec_top,$(TOP_CHECKS),SS,$(TOP_CHECK_SLOW_LIBS),$(TOP_CHECK_NETLIST),$(TOP_CHECK_SPEF),$(TOP_CHECK_SDC))
+	$(call slack_sessions,fec_top,$(TOP_CHECKS),FF,$(TOP_CHECK_FAST_LIBS),$(TOP_CHECK_NETLIST),$(TOP_CHECK_SPEF),$(TOP_CHECK_SDC))
 	python3 scripts/check_flow.py --level fec_top --checks $(TOP_CHECKS) \
 	  --route-log $(TOP_CHECK_ROUTE_LOG) --route-report $(TOP_CHECK_ROUTE_REPORT) \
-	  --pending $(TOP_CHECK_PENDING) | tee $(TOP_CHECKS)/verdict.txt; exit $${PIPESTATUS[0]}
+	  --pending $(TOP_CHECK_PENDING) --slack-modes $(CHECK_MODES) --slack-corners SS FF \
+	  | tee $(TOP_CHECKS)/verdict.txt; exit $${PIPESTATUS[0]}
+
+# fec_top ECO 1: the same checks on the ECO's final layout, with its SDC, and the router's log
+# and report of its incremental route
+.PHONY: eco1-flow-check
+eco1-flow-check: $(ECO1_BUILD)/layout.stamp
+	@$(MAKE) --no-print-directory top-flow-check TOP_CHECK_RESULTS=$(ECO1_RESULTS) TOP_CHECK_SDC=$(ECO1_SDC) \
+	  TOP_CHECKS=$(ECO1_BUILD)/checks TOP_CHECK_ROUTE_LOG=$(ECO1_BUILD)/eco.log \
+	  TOP_CHECK_ROUTE_REPORT=$(ECO1_RESULTS)/eco_route_drc.rpt
