@@ -248,6 +248,7 @@ class Level:
     # chain trace, from a scan_out bit back to a scan_in bit
     def trace(self, output):
         flops = []
+        taps = []
         inversions = 0
         gates = 0
         faults = []
@@ -289,6 +290,7 @@ class Level:
                     faults.append(f"passes {name}.{pin}, whose own chain is faulty")
                     break
                 flops.extend(f"{name}/{flop}" for flop in reversed(chain["flops"]))
+                taps.extend((pin, (parity + inversions) % 2) for pin, parity in reversed(chain["taps"]))
                 inversions += chain["inversions"]
                 gates += chain["gates"]
                 net = self.net(source, chain["start"])
@@ -299,12 +301,14 @@ class Level:
 
             kind = self.kinds[instance.cell]
             if kind.scan:
+                parity = inversions % 2
                 try:
                     inversions += kind.scan_output(pin)
                 except Fault as fault:
                     faults.append(f"reaches {name}: {fault}")
                     break
                 flops.append(name)
+                taps.append((pin, parity))
                 net = self.net(source, "SI")
                 if net is None:
                     faults.append(f"reaches {name}, whose SI is unconnected")
@@ -337,7 +341,9 @@ class Level:
                 break
 
         flops.reverse()
-        return {"flops": flops, "inversions": inversions, "gates": gates, "start": start, "faults": faults}
+        taps.reverse()
+        return {"flops": flops, "taps": taps, "inversions": inversions, "gates": gates, "start": start,
+                "faults": faults}
 
 
 # synchronizer first stages, from the RTL
@@ -499,6 +505,32 @@ def pattern_bits(length, seed, chain):
     return half + [1 - bit for bit in half]
 
 
+def write_stimulus(path, by_index, cycles, width):
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            handle.write("".join(str(by_index[index][cycle]) for index in range(width - 1, -1, -1)) + "\n")
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def write_capture_task(path, level):
+    """The bench's task that writes every flop's scan output after the capture edge, a chain a line."""
+    lines = ["task automatic write_capture(int handle);"]
+    for output, chain in sorted(level.chains.items(), key=lambda item: bit_index(item[0])):
+        for flop, (pin, _) in zip(chain["flops"], chain["taps"]):
+            reference = ".".join(escaped(part) for part in flop.split("/"))
+            lines.append(f'  $fwrite(handle, "%b", dut.{reference}.{pin});')
+        lines.append('  $fwrite(handle, "\\n");')
+    lines.append("endtask")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def bit_index(name):
+    return int(re.search(r"\[(\d+)\]$", name).group(1))
+
+
 def write_outputs(args, level, out):
     outputs = port_bits(level.module, SCAN_OUT)
     width = len(outputs)
@@ -510,11 +542,24 @@ def write_outputs(args, level, out):
 
     by_index = {}
     for output in outputs:
-        index = int(re.search(r"\[(\d+)\]$", output).group(1))
+        index = bit_index(output)
         by_index[index] = pattern_bits(pattern, args.seed, index) + [0] * (cycles - pattern)
-    with open(out / "stimulus.txt", "w") as handle:
-        for cycle in range(cycles):
-            handle.write("".join(str(by_index[index][cycle]) for index in range(width - 1, -1, -1)) + "\n")
+
+    # Before a capture, the last flop of every chain is loaded so that scan_out would read 1 there
+    # if nothing held it low. The bit lies past the compared part of the flush.
+    capture = None
+    if args.capture:
+        for chain in level.chains.values():
+            if chain["faults"] or chain["start"] is None or not chain["flops"]:
+                continue
+            by_index[bit_index(chain["start"])][cycles - len(chain["flops"])] = 1 - chain["inversions"] % 2
+        unload_pattern = args.margin + args.margin % 2
+        capture = {"unload_cycles": longest + unload_pattern, "unload_pattern": unload_pattern}
+        unload = {bit_index(output): pattern_bits(unload_pattern, args.seed + 1, bit_index(output))
+                  + [0] * longest for output in outputs}
+        write_stimulus(out / "unload.txt", unload, capture["unload_cycles"], width)
+        write_capture_task(out / "capture.svh", level)
+    write_stimulus(out / "stimulus.txt", by_index, cycles, width)
 
     chains = []
     for output, chain in level.chains.items():
@@ -528,6 +573,7 @@ def write_outputs(args, level, out):
             "inverting": chain["inversions"] % 2 == 1,
             "gates": chain["gates"],
             "last": chain["flops"][-1] if chain["flops"] else None,
+            "parities": "".join(str(parity) for _, parity in chain["taps"]),
             "faults": chain["faults"],
         })
     record = {
@@ -541,6 +587,7 @@ def write_outputs(args, level, out):
         "coverage": level.coverage,
         "first_stages": level.first_stages,
         "faults": level.faults,
+        "capture": capture,
         "chains": sorted(chains, key=lambda item: item["index"]),
     }
     (out / "chains.json").write_text(json.dumps(record, indent=1) + "\n")
@@ -604,15 +651,112 @@ def prepare(args):
         raise CheckError(f"no simulation model for {', '.join(missing[:EXAMPLES])}")
 
     record = write_outputs(args, level, out)
-    observed = out / "observed.txt"
-    if observed.exists():
-        observed.unlink()
+    for name in ("observed.txt", "captured.txt", "unloaded.txt"):
+        if (out / name).exists():
+            (out / name).unlink()
     files = [str(out / "cells.v")] + args.model + args.package + args.block + [args.netlist, args.bench]
-    plusargs = [f"+cycles={record['cycles']}", f"+stimulus={out / 'stimulus.txt'}", f"+observed={observed}"]
+    plusargs = [f"+cycles={record['cycles']}", f"+stimulus={out / 'stimulus.txt'}",
+                f"+observed={out / 'observed.txt'}"]
+    if record["capture"]:
+        plusargs = [f"+incdir+{out}"] + plusargs + [
+            f"+unload_cycles={record['capture']['unload_cycles']}", f"+unload={out / 'unload.txt'}",
+            f"+captured={out / 'captured.txt'}", f"+unloaded={out / 'unloaded.txt'}"]
     (out / "bench.f").write_text("\n".join(files + plusargs) + "\n")
     report_structure(record)
     print(f"stimulus: {record['cycles']} cycles, pattern of {record['pattern']} bits a chain, seed {record['seed']}")
+    if record["capture"]:
+        print(f"capture: one cycle with scan_en at 0, then an unload of {record['capture']['unload_cycles']} cycles")
     return 0
+
+
+def read_observed(path, count, width):
+    if not path.exists():
+        raise CheckError(f"{path} is missing: the simulation did not run")
+    lines = [line.strip() for line in path.read_text().splitlines() if line.strip()]
+    if len(lines) != count:
+        raise CheckError(f"{path.name} has {len(lines)} lines of {count}: the simulation stopped early")
+    for number, line in enumerate(lines):
+        if len(line) != width or not re.fullmatch(r"[01xzXZ]+", line):
+            raise CheckError(f"{path.name} line {number + 1}: cannot read {line!r}")
+    return [line.lower() for line in lines]
+
+
+def check_capture(out, record):
+    """Held low through the capture cycle, then the captured chain on scan_out, first bit first."""
+    width = record["width"]
+    chains = record["chains"]
+    capture = record["capture"]
+    path = out / "captured.txt"
+    if not path.exists():
+        raise CheckError(f"{path} is missing: the simulation did not reach the capture")
+    captured = [line.strip().lower() for line in path.read_text().splitlines()]
+    if len(captured) != 2 + len(chains):
+        raise CheckError(f"captured.txt has {len(captured)} lines of {2 + len(chains)}: the simulation stopped early")
+    for number, line in enumerate(captured):
+        if (number < 2 and len(line) != width) or not re.fullmatch(r"[01xz]*", line):
+            raise CheckError(f"captured.txt line {number + 1}: cannot read {line[:40]!r}")
+    unloaded = read_observed(out / "unloaded.txt", capture["unload_cycles"], width)
+    unload = [line.strip() for line in (out / "unload.txt").read_text().splitlines() if line.strip()]
+    flops = {chain["index"]: captured[2 + number] for number, chain in enumerate(chains)}
+
+    failed = False
+    rows = []
+    for chain in chains:
+        position = width - 1 - chain["index"]
+        length = chain["length"]
+        notes = []
+        held = captured[0][position] + captured[1][position]
+        if held != "00":
+            notes.append(f"scan_out read {held[0]} before and {held[1]} after the capture edge with scan_en at 0")
+        if chain["faults"] or chain["start"] is None or length == 0:
+            result = ", ".join(["FAIL, trace fault"] + notes)
+            rows.append((chain["output"], held, "-", "-", "-", "-", result))
+            failed = True
+            continue
+        values = flops[chain["index"]]
+        if len(values) != length:
+            raise CheckError(f"captured.txt: {chain['output']} has {len(values)} flops, the trace {length}")
+
+        # Unload cycle k reads flop length-1-k, through the inversions between that flop and scan_out.
+        seen = [line[position] for line in unloaded]
+        wrong = []
+        unknown = 0
+        for step in range(length):
+            flop = length - 1 - step
+            if values[flop] not in "01":
+                unknown += 1
+                continue
+            expected = str(int(values[flop]) ^ int(chain["parities"][flop]))
+            if seen[step] != expected:
+                wrong.append((step, expected, seen[step]))
+        first_value = values[length - 1]
+        first = "x" if first_value not in "01" else str(int(first_value) ^ int(chain["parities"][length - 1]))
+        if first == "x":
+            notes.append(f"the last flop captured {first_value}, so the first bit is not known")
+        elif seen[0] != first:
+            notes.append(f"first bit {seen[0]}, expected {first}")
+        if wrong:
+            step, expected, got = wrong[0]
+            notes.append(f"first wrong captured bit at unload cycle {step}, expected {expected}, got {got}")
+
+        # The pattern shifted in during the unload must follow the captured bits.
+        source = int(re.search(r"\[(\d+)\]$", chain["start"]).group(1))
+        driven = [int(line[width - 1 - source]) for line in unload]
+        flip = 1 if chain["inverting"] else 0
+        late = [step for step in range(length, length + capture["unload_pattern"])
+                if seen[step] != str(driven[step - length] ^ flip)]
+        if late:
+            notes.append(f"pattern after the captured bits wrong from unload cycle {late[0]}")
+        result = "FAIL, " + ", ".join(notes) if notes else "pass"
+        rows.append((chain["output"], held, f"{seen[0]}/{first}", length - unknown, unknown,
+                     len(wrong) + len(late), result))
+        failed = failed or bool(notes)
+
+    print("capture with scan_en at 0, then unload")
+    print(f"{'output':<14} {'held':>4} {'first':>5} {'compared':>9} {'unknown':>8} {'wrong':>6}  result")
+    for output, held, first, compared, unknown, wrong, result in rows:
+        print(f"{output:<14} {held:>4} {first:>5} {compared!s:>9} {unknown!s:>8} {wrong!s:>6}  {result}")
+    return failed
 
 
 def check(args):
@@ -667,11 +811,24 @@ def check(args):
     print(f"{'output':<14} {'flops':>6} {'compared':>9} {'wrong':>6}  result")
     for output, length, compared, wrong, result in rows:
         print(f"{output:<14} {length:>6} {compared!s:>9} {wrong!s:>6}  {result}")
+    if record.get("capture"):
+        failed = check_capture(out, record) or failed
+        cycles += 1 + record["capture"]["unload_cycles"]
     verdict = "FAIL" if failed else "PASS"
     lengths = collections.Counter(chain["length"] for chain in record["chains"])
     summary = ", ".join(f"{count} of {length} flops" for length, count in sorted(lengths.items(), reverse=True))
     print(f"SCAN SHIFT {verdict}: {record['level']}, {len(record['chains'])} chains ({summary}), {cycles} cycles")
     return 1 if failed else 0
+
+
+def cell_models(args):
+    """The kit's cell models for every threshold voltage that the netlists use."""
+    used = set()
+    for path in args.netlist:
+        used.update(re.findall(r"\b\w+_ASAP7_75t_(\w+)\b", read_text(path)))
+    models = write_cell_models(args.cell_models, sorted(used), pathlib.Path(args.out))
+    print(f"{len(models)} cell models for {', '.join(sorted(used))} in {args.out}")
+    return 0
 
 
 def break_netlist(args):
@@ -737,10 +894,17 @@ def main():
     setup.add_argument("--rtl", action="append", default=[], help="RTL of the level")
     setup.add_argument("--seed", type=int, default=1)
     setup.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
+    setup.add_argument("--capture", action="store_true",
+                       help="add a capture cycle with scan_en at 0 and an unload (the top's bench)")
     setup.add_argument("--out", required=True)
 
     result = commands.add_parser("check", help="compare the simulated scan outputs with the chains")
     result.add_argument("--out", required=True)
+
+    cells = commands.add_parser("models", help="write the kit's cell models for the cells of some netlists")
+    cells.add_argument("--netlist", action="append", required=True)
+    cells.add_argument("--cell-models", required=True, help="folder of the kit's Verilog cell models")
+    cells.add_argument("--out", required=True)
 
     damage = commands.add_parser("break", help="copy a netlist with a scan fault in it")
     damage.add_argument("--netlist", required=True)
@@ -755,6 +919,8 @@ def main():
             return prepare(args)
         if args.command == "check":
             return check(args)
+        if args.command == "models":
+            return cell_models(args)
         return break_netlist(args)
     except (CheckError, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"SCAN SHIFT ERROR: {error}")

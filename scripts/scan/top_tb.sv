@@ -1,5 +1,5 @@
 // Scan shift bench of the top netlist with the engine netlist in each engine instance, which
-// drives scan_in from a stimulus file and records scan_out
+// drives scan_in from stimulus files and records scan_out through a shift, a capture and an unload
 `timescale 1ns / 1ps
 module scan_shift_top_tb;
   import fec_pkg::*;
@@ -8,6 +8,7 @@ module scan_shift_top_tb;
 
   // clk and pclk share the shift clock
   logic shift_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -44,30 +45,23 @@ module scan_shift_top_tb;
     .apb_pslverr(apb_pslverr),
     .pmu_vdds_req(pmu_vdds_req),
     .pmu_vdds_ack(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
-  // shift
-  logic [SCAN_CHAINS-1:0] stimulus [];
-  int cycles;
-  string stimulus_path;
-  string observed_path;
-  int observed;
+  // every flop's scan output, written by the task that the trace generates
+  `include "capture.svh"
 
-  initial begin
-    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("stimulus=%s", stimulus_path)
-        || !$value$plusargs("observed=%s", observed_path)) begin
-      $fatal(1, "scan shift: +cycles, +stimulus and +observed are needed");
-    end
+  // scan_out is read and scan_in changes a quarter period before each rising edge
+  task automatic shift(string stimulus_path, string observed_path, int cycles);
+    logic [SCAN_CHAINS-1:0] stimulus [];
+    int observed;
     stimulus = new[cycles];
     $readmemb(stimulus_path, stimulus);
     observed = $fopen(observed_path, "w");
     if (observed == 0) $fatal(1, "scan shift: cannot write %s", observed_path);
-
-    // scan_out is read and scan_in changes a quarter period before each rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(SHIFT_PERIOD / 4);
       $fwrite(observed, "%b\n", scan_out);
@@ -78,7 +72,53 @@ module scan_shift_top_tb;
       shift_clk = 1'b0;
     end
     $fclose(observed);
-    $display("scan shift top: %0d cycles", cycles);
+  endtask
+
+  int cycles;
+  int unload_cycles;
+  string stimulus_path;
+  string observed_path;
+  string unload_path;
+  string captured_path;
+  string unloaded_path;
+  int captured;
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("stimulus=%s", stimulus_path)
+        || !$value$plusargs("observed=%s", observed_path) || !$value$plusargs("unload_cycles=%d", unload_cycles)
+        || !$value$plusargs("unload=%s", unload_path) || !$value$plusargs("captured=%s", captured_path)
+        || !$value$plusargs("unloaded=%s", unloaded_path)) begin
+      $fatal(1, "scan shift: the plusargs of the bench.f that the trace writes are needed");
+    end
+
+    // load
+    shift(stimulus_path, observed_path, cycles);
+
+    // capture
+    // scan_en falls three quarters of a period after the last shift edge. scan_out is read with
+    // scan_en low before and after the capture edge, and every flop right after it.
+    captured = $fopen(captured_path, "w");
+    if (captured == 0) $fatal(1, "scan shift: cannot write %s", captured_path);
+    #(SHIFT_PERIOD / 4);
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD / 8);
+    $fwrite(captured, "%b\n", scan_out);
+    #(SHIFT_PERIOD / 8);
+    shift_clk = 1'b1;
+    #(SHIFT_PERIOD / 4);
+    $fwrite(captured, "%b\n", scan_out);
+    write_capture(captured);
+    $fclose(captured);
+    #(SHIFT_PERIOD / 4);
+    shift_clk = 1'b0;
+
+    // unload
+    // scan_en rises a quarter period before the unload's first read, so that read shows the last
+    // flop of each chain before any shift edge.
+    #(SHIFT_PERIOD / 4);
+    scan_en = 1'b1;
+    shift(unload_path, unloaded_path, unload_cycles);
+    $display("scan shift top: %0d cycles, a capture and %0d cycles of unload", cycles, unload_cycles);
     $finish;
   end
 
