@@ -26,7 +26,9 @@ SCAN_PREPARE = python3 scripts/scan_shift.py prepare $(addprefix --liberty ,$(SC
 
 SCAN_ENGINE_ARGS = --top fec_engine --bench scripts/scan/engine_tb.sv \
   $(addprefix --rtl ,$(wildcard rtl/engine/*.sv))
-SCAN_TOP_ARGS = --top fec_top --block $(SCAN_ENGINE_NETLIST) --bench scripts/scan/top_tb.sv \
+# The top's run goes on after the flush with one capture cycle at scan_en 0, in which scan_out
+# must read 0 on every chain, and an unload of the captured chains, first bit included.
+SCAN_TOP_ARGS = --top fec_top --block $(SCAN_ENGINE_NETLIST) --bench scripts/scan/top_tb.sv --capture \
   $(addprefix --rtl ,$(wildcard rtl/top/*.sv))
 
 # One level: trace and stimulus, the simulator's run, then the check, which sets the result.
