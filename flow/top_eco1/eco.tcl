@@ -130,7 +130,9 @@ dict for {name gate} $gates {
   lassign $gate master pins
   set buffer [dict get $port_buffers $name]
   set chain_net [[$buffer findITerm A] getNet]
-  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  # The database keeps the brackets of a flattened name escaped, as the netlist reader does for
+  # every other cell, so that timing and extraction find the gate by its name.
+  set cell [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   regexp {\[(\d+)\]} $name -> index
   set gated [odb::dbNet_create $block "scan_out_gate_${index}_net"]
   [$buffer findITerm A] disconnect
