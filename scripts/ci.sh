@@ -65,6 +65,9 @@ step top-function signoff_partial build/ci/top-function.log signoff/fec_top.toml
 step engine-function signoff_partial build/ci/engine-function.log signoff/fec_engine.toml \
   --only lock,design,bench,coverage --out build/signoff/fec_engine.function
 step reset-random make reset-random
+step eco1-sources make eco1-sources
+ready eco1-function eco1-sources && step eco1-function signoff_partial build/ci/eco1-function.log \
+  signoff/fec_top_eco1.toml --only lock,design,bench --out build/signoff/fec_top_eco1.function
 
 # engine at full size through routing, its checks and the views that the top reads
 step engine-floorplan make engine-floorplan
@@ -89,7 +92,13 @@ ready top-route top-cts && step top-route make top-route
 ready top-final top-route && step top-final make top-final
 ready top-flow-check top-final && step top-flow-check make top-flow-check
 ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
-ready top-scan top-final && step top-scan make scan-shift-top
+
+# ECO 1 on the top's final layout, its checks, and the scan shift of its netlist
+ready eco1-layout top-final eco1-sources && step eco1-layout make eco1-layout
+ready eco1-flow-check eco1-layout && step eco1-flow-check make eco1-flow-check
+ready eco1-eqcheck eco1-layout && step eco1-eqcheck make eco1-eqcheck
+ready eco1-scan eco1-layout && step eco1-scan make scan-shift-top
+ready eco1-gates eco1-layout && step eco1-gates make eco1-gate-run
 
 echo "=== steps"
 printf '%s\n' "${summary[@]}"
