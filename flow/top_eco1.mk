@@ -62,6 +62,10 @@ ECO1_REPORTS := $(TOP_WORK)/reports/asap7/fec_top/$(ECO1_VARIANT)
 ECO1_LOGS := $(TOP_WORK)/logs/asap7/fec_top/$(ECO1_VARIANT)
 ECO1_FILL_CELLS := $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
+# The ECO changes no constraint of the flow's own mode, where scan_en is free and scan_out keeps
+# its 14 cycles, and no clock tree, so the final report reads release 1.0's SDC as the flow wrote
+# it, with the same port reference registers.
+
 # The gates and the scan_en buffer go into the fill within 12 um west of the port buffers.
 ECO1_SETTINGS := ECO_WINDOW_UM=12 ECO_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
 ECO1_LAYOUT_INPUTS := $(wildcard flow/top_eco1/*.tcl flow/top/global_route_layers.tcl)
@@ -74,10 +78,11 @@ $(ECO1_BUILD)/layout.stamp: $(ECO1_BUILD)/synth.stamp $(TOP_BUILD)/final.stamp \
     $(call stage_stale,$(ECO1_LAYOUT_HASH),$(ECO1_BUILD)/layout.stamp,$(ECO1_BUILD)/fec_top_eco1_final.gds)
 	rm -rf $@ $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) $(TOP_WORK)/objects/asap7/fec_top/$(ECO1_VARIANT) $(ECO1_BUILD)/fec_top_eco1_final.*
 	mkdir -p $(ECO1_RESULTS)
-	$(ECO1_SETTINGS) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_NETLIST=$(ECO1_NETLIST) ECO_SDC=$(ECO1_SDC) \
-	  ECO_OUT=$(ECO1_RESULTS) ECO_LIBS="$(TOP_SLOW_LIBS)" FILL_CELLS="$(ECO1_FILL_CELLS)" TOP_SETTINGS_DIR=flow/top \
+	$(ECO1_SETTINGS) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_NETLIST=$(ECO1_NETLIST) \
+	  ECO_OUT=$(ECO1_RESULTS) FILL_CELLS="$(ECO1_FILL_CELLS)" TOP_SETTINGS_DIR=flow/top \
 	  $(TOP_LAYOUT_RUN) flow/top_eco1/eco.tcl > $(ECO1_BUILD)/eco.log 2>&1 || { tail -20 $(ECO1_BUILD)/eco.log; exit 1; }
 	grep -h "eco.tcl: [0-9s]\|DRC violations\|Number of violations" $(ECO1_BUILD)/eco.log | tail -8
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(TOP_LAYOUT) FLOW_VARIANT=$(ECO1_VARIANT) SDC_FILE=$(CURDIR)/$(ECO1_SDC) TOP_SDC=$(CURDIR)/$(ECO1_SDC) do-6_report do-gds \
 	  > $(ECO1_BUILD)/final.log 2>&1 || { tail -20 $(ECO1_BUILD)/final.log; exit 1; }
 	head -6 $(ECO1_REPORTS)/6_top_final_timing.rpt

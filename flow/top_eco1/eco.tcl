@@ -176,12 +176,4 @@ global_route -end_incremental
 detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco.tcl: [llength $touched] nets routed again"
 
-# The final report of the flow reads the ECO's SDC in the flow's mode, as written here.
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 write_db $out/6_1_fill.odb
-write_sdc $out/6_1_fill.sdc
