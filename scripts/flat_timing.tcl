@@ -111,6 +111,37 @@ proc level_of {name} {
   return top
 }
 
+# clock gates held open
+# The kit's clock gate passes the clock whenever ENA or SE is 1. Its Liberty gives the falling arc
+# for that state a when condition and leaves the rising edge to an unconditional arc, which OpenSTA
+# turns off once a condition on another arc between the same pins holds. Shift holds SE at 1
+# through test_mode, so OpenSTA then passes no rising edge and the 2,645 registers behind each
+# engine's gates lose their clock. We put an unknown value on every gate pin that case analysis
+# holds at 1. The gate then passes both edges with the kit's delays, ENA keeps its clock gating
+# check, and the constant still reaches everything else that test_mode drives. This runs after
+# each set_case_analysis so that the value is in place before the first timing update. Set later,
+# it would make OpenSTA calculate every delay again.
+namespace eval flat {
+  variable opened {}
+}
+
+proc flat::open_held_gates {args} {
+  variable opened
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"] {
+    foreach name {ENA SE} {
+      set pin [get_pins [get_full_name $gate]/$name]
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        set_logic_dc $pin
+        lappend opened [get_full_name $pin]
+      }
+    }
+  }
+}
+trace add execution set_case_analysis leave flat::open_held_gates
+
+# OpenSTA warns on every constant propagation that such a pin differs from the 1 on its net.
+suppress_msg 1521
+
 # port reference
 # The top's sign-off times each engine as its view, so the mean arrival behind at_mean_arrival
 # covers the top's own registers only. Read flat, sign-off's procedure would take in the engines'
@@ -383,7 +414,11 @@ set status [catch {
   set summary [open $out/summary.tsv w]
   puts $summary "corner\tmode\tcheck\tpaths\tworst_ps\tfailing_endpoints"
 
-  set negative {}
+  set clocks [open $out/clocks.tsv w]
+  puts $clocks "corner\tmode\tlevel\tregisters\tclocked"
+  close $clocks
+
+  set faults {}
   foreach timing_mode $::env(FLAT_MODES) {
     puts "flat timing $corner $timing_mode ($design)"
 
@@ -480,6 +515,7 @@ set status [catch {
     set ::clock_tree_built 1
     set flat::references {}
     set flat::signoff {}
+    set flat::opened {}
     foreach clock {clk pclk} {
       dict set flat::signoff $clock [signoff_reference $signoff_run $timing_mode $corner $clock]
     }
@@ -509,6 +545,9 @@ set status [catch {
         [dict get $ours registers] [dict get $ours mean] [file tail $signoff_run] [dict get $theirs mean] \
         [expr {[dict get $ours mean] - [dict get $theirs mean]}] [dict get $ours nearest]]
     }
+    if {[llength $flat::opened]} {
+      puts "  [llength $flat::opened] clock gate pins held at 1 by case analysis timed as unknown, first [lindex $flat::opened 0]"
+    }
 
     if {$views} {
       if {$timing_mode eq "func"} {
@@ -522,11 +561,55 @@ set status [catch {
       }
     }
 
+    # clocked registers
+    # Every register (all_registers, which takes in the SRAMs) needs both edges of its clock,
+    # early and late, at its clock pin. One edge is not enough, because a held gate as above
+    # still passes the falling one. In off the engines are unpowered, so only the top's own count.
+    if {!$views} {
+      set counted {}
+      set unclocked {}
+      foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set level [level_of $name]
+        if {$timing_mode eq "off" && $level ne "top"} {
+          continue
+        }
+        dict incr counted $level
+        set clocked [llength [get_property $pin clocks]]
+        foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+          if {![finite_time [get_property $pin $property]]} {
+            set clocked 0
+          }
+        }
+        if {!$clocked} {
+          dict lappend unclocked $level $name
+        }
+      }
+      set handle [open $out/clocks.tsv a]
+      puts [format "  %-10s %9s %8s" level registers clocked]
+      foreach level [lsort [dict keys $counted]] {
+        set registers [dict get $counted $level]
+        set missing [expr {[dict exists $unclocked $level] ? [llength [dict get $unclocked $level]] : 0}]
+        puts [format "  %-10s %9d %8d" $level $registers [expr {$registers - $missing}]]
+        puts $handle [join [list $corner $timing_mode $level $registers [expr {$registers - $missing}]] \t]
+      }
+      close $handle
+      if {$timing_mode eq "off"} {
+        puts "  the engines' registers are unpowered in off and left out"
+      }
+      if {[dict size $unclocked]} {
+        set names [concat {*}[dict values $unclocked]]
+        set levels [lmap {level pins} $unclocked { format "%s %d" $level [llength $pins] }]
+        puts "  [llength $names] registers without a clock arrival in $timing_mode: [join $levels {, }]"
+        puts "  first [join [lrange $names 0 4] {, }]"
+        lappend faults "registers without a clock in $timing_mode"
+      }
+    }
+
     # clock arrival by level
     # Mean of early and late arrival at the rising-edge registers of clk, macros left out.
     if {!$views} {
       set arrivals {}
-      set unreached 0
       foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} {
           continue
@@ -534,12 +617,10 @@ set status [catch {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![finite_time $early] || ![finite_time $late]} {
-          incr unreached
           continue
         }
         dict lappend arrivals [level_of [get_full_name $pin]] [list $early $late]
       }
-      puts "  $unreached registers of clk without a clock arrival in this mode"
       if {![dict size $arrivals]} {
         error "clk reaches no register with an arrival"
       }
@@ -627,7 +708,7 @@ set status [catch {
           puts [format "        not failing in sign-off: %s %.2f ps, sign-off %s ps" $name $slack $theirs]
         }
         if {!$views && [dict size $failing]} {
-          lappend negative "$timing_mode $check"
+          lappend faults "negative slack in $timing_mode $check"
         }
       }
     }
@@ -704,8 +785,8 @@ if {$views} {
   puts "flat timing $corner: views measured"
   exit 0
 }
-if {[llength $negative]} {
-  puts "flat timing $corner: FAIL, negative slack in [join $negative {, }]"
+if {[llength $faults]} {
+  puts "flat timing $corner: FAIL, [join $faults {, }]"
   exit 1
 }
 puts "flat timing $corner: PASS"
