@@ -58,7 +58,7 @@ flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
   grep -E '^flat timing $(1)' $(call flat_views,$(1))/flat_timing.log; \
   [ $$views -eq 0 ] && grep -qx 'flat timing $(1): views measured' $(call flat_views,$(1))/flat_timing.log || \
     { echo "flat timing $(1): the view session failed, exit $$views"; tail -5 $(call flat_views,$(1))/flat_timing.log; }; \
-  $(call flat_session,$(1),$(FLAT_BUILD)/$(1),func off shift,$(2), \
+  $(call flat_session,$(1),$(FLAT_BUILD)/$(1),$(FLAT_MODES),$(2), \
     FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(call flat_spef,$(FLAT_ENGINE),$(FLAT_ENGINE_SPEF),$(1)) \
     FLAT_VIEW_BOUNDARY=$(call flat_views,$(1))/boundary.tsv); \
   code=$$?; \
@@ -69,13 +69,17 @@ flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
 .PHONY: flat-timing vt-share
 
 # Setup at the slow corner, hold at both. The corners run side by side, each into its own folder,
-# and print their lines once both have ended. FLAT_CORNERS=SS or FF runs one.
+# and print their lines once both have ended. FLAT_CORNERS=SS or FF runs one, and FLAT_MODES a
+# part of the flat session's modes.
 FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func off shift
 flat_checks = $(if $(filter SS,$(1)),setup hold,hold)
 
 flat-timing:
 	$(if $(and $(strip $(FLAT_CORNERS)),$(filter-out SS FF,$(FLAT_CORNERS))),$(error FLAT_CORNERS takes SS and FF only))
 	$(if $(strip $(FLAT_CORNERS)),,$(error FLAT_CORNERS names no corner))
+	$(if $(and $(strip $(FLAT_MODES)),$(filter-out func off shift,$(FLAT_MODES))),$(error FLAT_MODES takes func, off and shift only))
+	$(if $(strip $(FLAT_MODES)),,$(error FLAT_MODES names no mode))
 	@mkdir -p $(FLAT_BUILD); \
 	$(foreach corner,$(FLAT_CORNERS),( $(call flat_run,$(corner),$(call flat_checks,$(corner))) ) \
 	  > $(FLAT_BUILD)/$(corner).out 2>&1 & pid_$(corner)=$$!;) \
