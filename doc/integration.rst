@@ -374,8 +374,42 @@ top-r14 and engine-s4 (``runs/own_checks.rst``).
 To shift, the tester sets test_mode and scan_en to 1, holds rst_n and presetn at 1, and drives clk
 and pclk with one 10 ns waveform. VDDS must be on, because the engine chains run through the
 engines. test_mode opens every clamp, forces pmu_vdds_req to 1 and opens every clock gate. The
-scan ports are timed with 2.5 ns outside the block in both directions. Only shift has been
-simulated, and capture with its scan_en change is not yet checked.
+scan ports are timed with 2.5 ns outside the block in both directions. The scan shift run on
+the final netlists simulates shift and, at the top, one capture edge with scan_en at 0 followed by
+the unload of every chain. Capture is not simulated with ATPG patterns, and no sign-off mode times
+capture's change of scan_en.
+
+In release 1.1 every scan_out bit leaves through an AND cell (AND2x2_ASAP7_75t_R) with scan_en,
+placed in front of the port's output buffer at the east edge (ECO 1). scan_out is therefore 0
+whenever scan_en is 0, and a neighbour sees no chain activity in functional operation. When
+scan_en rises, each scan_out bit shows the first bit of its chain, which is the value that the
+chain's last flop captured, and it does so before the first shift edge. The chains keep their
+lengths and polarity. In release 1.0 scan_out follows the last flop of each chain in every mode.
+
+The gates take scan_en from one new buffer next to them, fed by the nearest leaf of the scan_en
+buffer tree that runs along the spine from the west pin, so the path from scan_en to scan_out
+crosses the whole block. The ECO's final layout, timed in OpenSTA with the flow's extraction
+(5% derate, BUFx4 driving scan_en, 10 fF on scan_out), gives:
+
+.. list-table:: scan_en to scan_out, release 1.1
+   :header-rows: 1
+
+   * - Corner
+     - Delay
+     - Port
+   * - SS, latest
+     - 3.37 ns
+     - scan_out[11]
+   * - FF, earliest
+     - 1.42 ns
+     -
+
+About 3.2 ns of the slow figure is spent in the tree before the gates' enable buffer. The tester
+strobes scan_out within its 2.5 ns budget before a shift edge, so the first bit is valid in time
+only if scan_en rises at least 6 ns before the first shift edge (3.37 + 2.5 ns, rounded up). For
+example, a tester that drives scan_en with the same 2.5 ns offset as scan_in, in the shift cycle
+before the first shift edge, leaves 7.5 ns. Note that no sign-off mode times this path, because
+func and off hold scan_en at 0 and shift holds it at 1.
 
 MBIST
 ~~~~~
