@@ -50,9 +50,9 @@ Runs
 
 The seed runs and the first coverage runs came before the last two tests (completion order in the
 stalls run, MBIST behind a load in the mbist run), and the final runs after them. The configurations
-with the added line are copies in build/verif/cfg/, run to show what the line changes. The line itself belongs in signoff/fec_top.toml and signoff/fec_engine.toml, which the
-testbench does not own, and until it is there the mbist_fault run fails in sign-off (see MBIST with a
-stuck cell).
+with the added line are copies in build/verif/cfg/, run to show what the line changes. The line has
+since gone into signoff/fec_top.toml and signoff/fec_engine.toml, and the bench has passed in every
+sign-off run from engine-s4 and top-s4 on (runs/engine_closure.rst, runs/top_signoff.rst).
 
 Mutants
 -------
@@ -516,16 +516,31 @@ ingress_closed, which was only renamed and counted. The bench faults show that e
 should and can fail. They are not faults of the design, and a fault inside the output stage was not
 tried because the bench is written without reading the RTL.
 
+scan_out in functional runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the constraints give scan_out a 14-cycle multicycle path in func and off, which rests
+on the tester reading scan_out only in shift. The bench could not back it, because in the netlist
+scan_out is the last flop of each chain and moves with functional data whenever scan_en is 0 (review
+F5). ECO 1 of release 1.1 gates every scan_out bit with scan_en and drops that multicycle, and its
+patched testbench (eco/03_scan_out_tb.patch) adds the assertion scan_out_low to every run. Every
+scan_out bit must be 0 at every clk edge while scan_en is 0, from the first edge on and in reset too,
+and a change of scan_out to any other value between edges also fails. The RTL ties the chains, so in
+RTL runs the rule holds trivially. It has something to check in gate-level runs, where the stitched
+chains drive the gates.
+
+scan_out_low was seen to fail on a copy of the patched RTL whose scan_out gates always pass and
+whose four top-chain gate inputs carry m_axis_tvalid, in place of a stitched last flop, since the
+RTL's own gate inputs are all 0. The dispatch run printed ``scan_out_low: scan_out changed to
+f000000 while scan_en was low`` (10 failures in 3,152 checks), and workload and power failed too.
+On netlists it fails on release 1.0's final top netlist (``make eco1-gate-run`` with
+ECO1_GATE_TOP_NETLIST pointing there). The ECO's own runs are recorded in runs/eco1.rst.
+
 Open
 ~~~~
 
-* The constraints give scan_out a 14-cycle multicycle path in func and off. The bench cannot back it
-  with an assertion. The RTL ties scan_out, so in RTL runs such a check could never fail, and in the
-  netlist scan_out is the last flop of each chain, which moves with functional data whenever scan_en is
-  0. That exception rests on scan_out being read only in shift, not on its being static.
 * ``make reset-random`` repeats the random two-state start runs in CI and in ``make signoff``, but
   sign-off's own RTL bench runs do not use that start.
-* Gate-level runs of the new runs were not made here.
 
 MBIST with a stuck cell
 -----------------------
@@ -537,12 +552,12 @@ MBIST must then end with done set for all six engines and fail set for engine 4 
 holds its low half at word 9 of bank 0, so a schedule that works row 36 is replayed on engine 4, and
 the result must carry bit 40 of row 36 at 0 through every write, just as the bench's model predicts,
 and must differ from the clean result. The five other engines replay such a schedule with clean
-results. The normal mbist run shows all 48 macros passing. Gate-level simulation repeats both runs on
-the netlists once the configuration names this model, and was not run here.
+results. The normal mbist run shows all 48 macros passing. Sign-off's gate-level simulation repeats
+both runs on the final netlists, where they pass from engine-s4 and top-s4 on.
 
-We saw the run fail without a fault in two ways. Built on the kit's SRAM model, as sign-off builds it
-today (run top.official), it fails at the register and again at the replay on engine 4, whose result
-lacks the stuck bit (byte 5 of the first stripe, where bit 40 lies):
+We saw the run fail without a fault in two ways. Built on the kit's SRAM model, as sign-off built it
+before its configurations named ours (run top.official), it fails at the register and again at the
+replay on engine 4, whose result lacks the stuck bit (byte 5 of the first stripe, where bit 40 lies):
 
 .. code-block:: text
 
@@ -592,12 +607,14 @@ delivery flag (fec_station.sv line 229).
 Open
 ----
 
-* The ``model`` line for fakeram_256x128 in both sign-off configurations. Without it the mbist_fault
-  run fails in the bench check, the mutants check cannot run at either level, and gate-level simulation
-  will fail that run too.
-* Once the line is in, signoff/pending's row fec_engine:mutants has nothing under it and must go.
+Both sign-off configurations (signoff/fec_top.toml, signoff/fec_engine.toml) now carry the ``model``
+line for fakeram_256x128. With it the release runs (engine-s7 and top-s6, and engine-s8 and top-s7
+at the tag) passed bench, mutants and gate-level simulation (runs/release.rst), and signoff/pending
+has no row for mutants. What stays open is below.
+
 * The engine's sts_sched_valid drives nothing at the top.
-* Gate-level simulation of the new runs was not run here (it needs the netlists of a whole run).
+* The seed runs short of the bar (engine ``--seed 2``, top ``--seed 3``) were not repeated with the
+  last two tests.
 * The testbench cannot show from the ports that a reader enters the issue window in each cycle of its
   producer's write-back (review R1). It sweeps gaps of 0 to 12 operations at every fetch alignment
   instead, and the issue model and the RTL assertions cover the rest.
