@@ -6,6 +6,146 @@ top with the six engines from the engine's own netlist and SPEF, and times every
 and hold) and FF (hold). A second session at each corner links the engines as their views and
 writes the boundary figures that the flat session compares with.
 
+Release 1.1 (ECO 1 on the top, eco1-d4 with engine-s9), every register clocked
+-------------------------------------------------------------------------------
+
+In shift, test_mode holds the SE pin of every engine clock gate at 1. The kit's gate (ICGx*) passes
+the clock while ENA or SE is 1, but its Liberty leaves the rising edge to an arc that OpenSTA turns
+off once a condition on another arc between the same pins holds, so with SE at 1 by case analysis
+no rising edge passes. Up to release 1.0 the flat shift session therefore left 2,645 registers of
+each engine (15,870 in all, the SRAMs' clock pins among them) without a clock arrival, untimed and
+uncounted.
+
+``scripts/flat_timing.tcl`` now gives every clock gate pin that case analysis holds at 1 an unknown
+value (``set_logic_dc``) right after each ``set_case_analysis`` of the SDC, before the first timing
+update. The gate then passes both edges with the kit's delays, and the constant still reaches
+everything else that test_mode drives. It also counts, in each mode and for each level, the
+registers (``all_registers``, SRAMs included) whose clock pin has a clock with an early and a late
+arrival on both edges. Any register without one fails the corner, in every mode where its clock
+runs. In off the engines are unpowered and their registers are left out of the count.
+
+We first tried the same opening on the engine's synthesized netlist alone, in shift at SS without
+parasitics: 4,581 of its 7,226 registers had a rising arrival without it and all 7,226 with it.
+
+The run read the sign-off folders of eco1-d4 (fec_top_eco1, with --record) and of the engine's run
+engine-s9 made beside it, with the engine views of the same build (``make flat-timing`` with its
+defaults, both corners side by side, 30 minutes):
+
+.. code-block:: text
+
+   flat timing FF shift (flat)
+     78 clock gate pins held at 1 by case analysis timed as unknown, first u_engine0/g_bank[0].u_bank.u_gate.u_icg/SE
+     level      registers  clocked
+     top            13328    13328
+     u_engine0       7226     7226
+     ... (u_engine1 to u_engine5 the same)
+     hold  all             worst       0.6 ps      0 failing endpoints
+   flat timing FF: PASS
+
+Every register of both levels is clocked in every mode at both corners (``clocks.tsv``). Worst slack
+in ps; no endpoint fails anywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Check
+     - All paths
+     - Into the engines
+     - Out of the engines
+   * - SS
+     - func
+     - setup
+     - +1.2
+     - +54.2
+     - +120.2
+   * - SS
+     - func
+     - hold
+     - +30.0
+     - +142.0
+     - +77.2
+   * - SS
+     - off
+     - setup
+     - +1.2
+     - +54.2
+     - none
+   * - SS
+     - off
+     - hold
+     - +30.0
+     - +142.0
+     - none
+   * - SS
+     - shift
+     - setup
+     - +340.5
+     - +5409.0
+     - +5719.2
+   * - SS
+     - shift
+     - hold
+     - +30.0
+     - +142.0
+     - +77.2
+   * - FF
+     - func
+     - hold
+     - +0.6
+     - +78.2
+     - +17.0
+   * - FF
+     - off
+     - hold
+     - +0.6
+     - +78.2
+     - none
+   * - FF
+     - shift
+     - hold
+     - +0.6
+     - +78.2
+     - +17.0
+
+func and off read as in release 1.0. In shift the newly timed registers lower the worst setup into
+the engines from +5464.1 to +5409.0 ps and out of them from +5950.7 to +5719.2 ps, against the 10 ns
+shift clock, and leave the worst hold where it was. The boundary table at FF reads as before (hold
+into the engines at most 11.7 ps and out of them at most 6.1 ps worse flat than with the views).
+The port reference equals sign-off's (clk 870.50 ps at SS, 565.00 ps at FF).
+
+The worst hold among the newly timed registers alone was not read out: the all-paths figure bounds
+it at +0.6 ps (FF) and +30.0 ps (SS).
+
+Bad inputs
+~~~~~~~~~~
+
+Both ran at FF in shift only (``FLAT_CORNERS=FF FLAT_MODES=shift``) on the same sign-off folders.
+
+* The script with the line that opens the held gates left out (a scratch copy), which is the
+  script's behaviour before this change:
+
+  .. code-block:: text
+
+     u_engine0       7226     4581   (and so for every engine)
+     15870 registers without a clock arrival in shift: u_engine0 2645, u_engine1 2645, ..., u_engine5 2645
+     first u_engine0/g_bank[0].u_bank.u_macro/clk, ...
+     hold  all             worst       0.6 ps      0 failing endpoints
+   flat timing FF: FAIL, registers without a clock in shift
+
+* The committed script with a scratch copy of the ECO's SDC (``FLAT_SDC``) that ends with
+  ``set_disable_timing`` on engine 2's clock gates:
+
+  .. code-block:: text
+
+     u_engine2       7226     4581
+     2645 registers without a clock arrival in shift: u_engine2 2645
+   flat timing FF: FAIL, registers without a clock in shift
+
+Both make runs ended with exit 2, although no endpoint had negative slack, so the count alone fails
+the check.
+
 Release 1.0 (top-s6 with engine-s7), in OpenSTA
 -----------------------------------------------
 
