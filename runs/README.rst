@@ -408,6 +408,56 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - release.rst
+   * - eco1-d1
+     - top, ECO 1
+     - whole sign-off of the ECO's first layout, FAIL at parasitics: 57 of the 58 rerouted nets read as partly extracted (gate names with bare brackets)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
+   * - eco1-d2
+     - top, ECO 1
+     - whole sign-off after the name fix; every check through the constraints passed before the run was stopped by the machine running out of memory beside two flat timing sessions
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
+   * - eco1-d3
+     - top, ECO 1
+     - whole sign-off, cut off by the end of its session before a verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
+   * - engine-s9
+     - engine
+     - whole sign-off beside eco1-d4, for the level check of the top, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - eco1.rst
+   * - eco1-d4
+     - top, ECO 1
+     - whole sign-off with --record of the ECO's layout (final report on release 1.0's flow SDC), SIGNOFF PASS; frozen: 29 cells added, 0 removed, moved or resized, 58 nets rerouted
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - eco1.rst
    * - ir trial
      - top
      - floorplan grid

@@ -199,6 +199,11 @@ had been created with bare brackets, so the timer did not find their pins under 
 The gates are now created with escaped names, as every other cell, and the next run passed
 parasitics.
 
+That run (eco1-d2) passed every check up to the constraints and was then stopped when the machine
+ran out of memory, because two flat timing sessions of about 9 GB each ran beside it. eco1-d3 was
+cut off with its session. eco1-d4 ran alone, with --record, beside the engine's run engine-s9, and
+gave SIGNOFF PASS; its figures are the ones in runs/signoff.csv.
+
 The flow's own final report of the ECO read -5.3 ps of hold at FF in its two-corner session,
 where release 1.0 read +13.6 ps, because the ECO wrote its flow SDC again in a session without
 parasitics, which picked other port reference registers. The flow's mode is the same in both
