@@ -130,5 +130,5 @@ The rows below came from the sign-off runs of the frozen design and from reading
    * - F5
      - medium
      - The top's constraints give ``scan_in`` and ``scan_out`` a 14-cycle multicycle path in the func and off modes, with a written reason but no proof or assertion that the chains stand still there. In the netlist ``scan_out`` is the last flop of each chain, which moves with functional data whenever ``scan_en`` is low.
-     - The testbench asserts in every functional run that ``scan_in`` never changes while ``scan_en`` is low and that ``scan_en`` and ``test_mode`` stay low, which closed the ``scan_in`` half. ECO 1 closes the ``scan_out`` half in release 1.1. Each ``scan_out`` bit passes an AND cell with ``scan_en`` in front of its port buffer, so it is 0 in func and off, no path reaches it there, and its multicycle is gone from those modes. The flow's own mode leaves ``scan_en`` free and keeps the 14 cycles on ``scan_out``, which moves only while ``scan_en`` is high. ``scan_en`` must now rise at least 6 ns before the first shift edge (doc/integration.rst). The record is runs/eco1.rst, and sign-off run eco1-d4 of the ECO's layout passed with these constraints and this netlist.
+     - The testbench asserts in every functional run that ``scan_in`` never changes while ``scan_en`` is low and that ``scan_en`` and ``test_mode`` stay low, which closed the ``scan_in`` half. ECO 1 closes the ``scan_out`` half in release 1.1. Each ``scan_out`` bit passes an AND cell with ``scan_en`` in front of its port buffer, so it is 0 in func and off, no path reaches it there, and its multicycle is gone from those modes. The flow's own mode leaves ``scan_en`` free and keeps the 14 cycles on ``scan_out``, which moves only while ``scan_en`` is high. ``scan_en`` must now rise at least 6 ns before the first shift edge (doc/integration.rst). The record is runs/eco1.rst, and sign-off runs eco1-d4 and eco1-s1 (release 1.1) of the ECO's layout passed with these constraints and this netlist.
      - every bench run (scan_in_static); for ``scan_out``, sign-off's equiv and rtl checks, which compare ``scan_out`` with ``scan_en`` at 0, the equivalence check of the ECO's final netlist against the patched RTL with ``scan_out`` compared (release 1.0's netlist fails it at ``scan_out[0]``), and the bench assertion scan_out_low in every run; scan shift simulation for the shift side

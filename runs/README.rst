@@ -458,6 +458,26 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - eco1.rst
+   * - engine-s10
+     - engine
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of f0e2e53, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - release.rst
+   * - eco1-s1
+     - top, ECO 1
+     - release 1.1, the same make, SIGNOFF PASS; frozen 29 added, 0 removed, moved or resized, 58 nets rerouted; every own check passed, exit 0
+     - +1.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 259,200 die
+     - release.rst
    * - ir trial
      - top
      - floorplan grid

@@ -146,7 +146,7 @@ its report's figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER
      - +0.6
      - +0.6
 
-No endpoint is negative in any mode or corner. The worst hold at FF moved from 0.568 to 0.567 ps
+The release run eco1-s1 read the same figures (runs/release.rst). No endpoint is negative in any mode or corner. The worst hold at FF moved from 0.568 to 0.567 ps
 (sign-off's ``hold_slack_ns``), and every other figure above is the same to 0.1 ps.
 
 In shift the scan_out ports are timed against the 2.5 ns output budget, and their slack is far

@@ -41,6 +41,34 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.1
+-----------
+
+``make handoff`` ran in the release clone of commit f0e2e53, right after the ``make signoff`` that
+signed off engine-s10 and eco1-s1. The top's views now come from ECO 1's final database
+(``HANDOFF_TOP_DEF`` and ``HANDOFF_TOP_GDS`` default to build/fec_top_eco1/fec_top_eco1_final.def and .gds) and its SDC from
+the patched constraints. It found every stage built, wrote the views in 125 s, and the last step
+passed with all 21 views present (532 MB):
+
+.. code-block:: text
+
+   gds/fec_engine.gds             77,644,674  ok
+   spef/fec_engine.spef           98,237,674  ok
+   gds/fec_top.gds               204,253,560  ok
+   lef/fec_top.lef                12,286,314  ok
+   netlist/fec_top.v               8,748,631  ok
+   spef/fec_top.spef             126,495,160  ok
+   lib/fec_top_SS.lib              1,607,494  ok
+   lib/fec_top_FF.lib              1,581,695  ok
+   sdc/fec_top_func.sdc              293,550  ok
+   sdc/fec_top_off.sdc               294,018  ok
+   sdc/fec_top_shift.sdc             291,375  ok
+   all views present
+
+We checked three things by hand on these views: the top's GDS is the ECO's final GDS byte for
+byte (``cmp``), the top's netlist holds the 28 gates ``u_scan_gate.g_bit[N].u_and``, and the func
+SDC keeps only the scan_in multicycle pair (the shift SDC has none). The engine's GDS has release 1.0's size. The port comparison of handoff-t1 was not repeated on these views.
+
 Release 1.0
 -----------
 

@@ -1,5 +1,112 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+Release 1.1 was built and signed off by one ``make signoff`` in a fresh clone of commit f0e2e53,
+with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel11 && cd rel11
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds release 1.0's top on them in a
+make of its own, runs ECO 1 on that top's final database, runs ``signoff run --release`` on
+fec_engine and on fec_top_eco1, and then the project's own checks on the ECO's final netlist. The
+sign-off runs are named engine-s10 and eco1-s1. The record check compared every main figure with
+``runs/signoff.csv``, whose fec_top_eco1 rows come from the run eco1-d4 with --record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+     - Time
+   * - fec_engine
+     - engine-s10
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +32.3 ps
+     - +6.5 ps
+     - 13 minutes
+   * - fec_top_eco1
+     - eco1-s1
+     - SIGNOFF PASS, release: 31 passed; not applicable: antenna, rebuilt, faults
+     - +1.2 ps
+     - +0.6 ps
+     - 43 minutes
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 295 s
+   PASS  slack        54 of 54 items passed, 360 s
+   PASS  drc          3 of 3 items passed, 2569 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... synth_cells=44265 die_area_um2=2.592e+05 core_area_um2=69489 cell_area_um2=10091
+     wire_length_um=1.4128e+06 power_mw=329.11 period_ns=0.709 setup_slack_ns=0.001236
+     hold_slack_ns=0.000567 timed_endpoints=82510 exceptions=18 ...
+   SIGNOFF PASS fec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen figures against release 1.0's routed top: 29 cells added, 0 removed, 0 moved, 0 resized,
+58 nets rerouted; ports, pins, pin order, outline, clock tree and placement 0 changes each. Worst
+slack of eco1-s1 in ps by mode (setup at SS, hold at FF): func +1.2 and +0.6, off +1.2 and +0.6,
+shift +340.5 and +0.6, the figures of release 1.0 (top-s7) and of eco1-d4 (runs/eco1.rst).
+
+The final DEFs are those of the release 1.0 runs, byte for byte (SHA-256 c4a217e1... for the
+engine, 160a9300... for release 1.0's top), and the ECO's final DEF equals that of eco1-d4's build
+(3bb003af...). The layout took 21 minutes: engine, release 1.0's top and the ECO stage.
+
+Own checks
+~~~~~~~~~~
+
+The own checks ran in the same make, after both sign-off runs, on the ECO's final netlist and the
+sign-off folders of engine-s10 and eco1-s1. Every one passed, and the make ended with exit 0 after
+112 minutes (6,731 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in the release 1.1 run
+   * - scan shift (``make scan-shift``)
+     - pass: engine 4 chains, 3,675 cycles; top 28 chains (24 through the clamps) with one capture
+       edge and the unload of every chain, first bit included, 13,405 cycles
+   * - patched testbench on the final netlists with scan_en at 0 (``make eco1-gate-run``)
+     - pass: workload and power, scan_out_low 30,641 and 15,683 checks, 0 failed
+   * - flat timing (``make flat-timing``)
+     - pass at SS and FF in every mode, no failing endpoint: setup +1.2 ps (shift +340.5 ps), hold
+       +30.0 ps at SS and +0.6 ps at FF; every register of both levels clocked in every mode
+       (13,328 at the top and 7,226 in each engine; the engines' left out in off)
+   * - SLVT share (``make vt-share``)
+     - pass: 0% of 329,269 logic cells (top and six engines), 82,794 of them LVT
+   * - four-state runs (``make xprop``)
+     - pass: clamp run (4,915 cycles, 1,768 signals, no unknown), shortest resets of the top and the
+       engine
+   * - random-start resets (``make reset-random``)
+     - pass: six runs
+   * - clamp netlist check and four-state clamp run on the ECO's final netlist
+       (``make power-off-checks``)
+     - pass: 852 clamps on 858 engine output nets, 6 of 6 engines clamped; no unknown in 68,686
+       signals
+   * - layout checks (``make flow-check``)
+     - pass at both levels; the top's slack in OpenSTA, with no pending row: func and off setup
+       +1.2 ps and hold +36.6 ps at SS, setup +165.0 ps and hold +0.6 ps at FF; shift setup +340.5
+       and +541.3 ps
+   * - equivalence (``make eqcheck``)
+     - both final netlists EQUIVALENT to their RTL, the ECO's to the patched RTL with scan_out
+       compared (exit 0)
+
+``make handoff`` ran next in the same clone and wrote release 1.1's views from the ECO's database
+(runs/handoff.rst).
+
 Release 1.0 run
-===============
+---------------
 
 Release 1.0 was built and signed off by one ``make signoff`` in a fresh clone of commit 1a9f2b5,
 with an empty build folder, so every stage ran from the committed files:
@@ -16,7 +123,7 @@ under which nothing may be open, and its record check compares every main figure
 ``runs/signoff.csv``.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +172,7 @@ the top's 61, of which the deck took most. Two flat timing runs shared the machi
 sign-off.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks ran in the same make, after both sign-off runs. All passed but flat timing,
 which stopped on a fault of its own script, so the make ended with exit 2 after 125 minutes.
@@ -97,7 +204,7 @@ which stopped on a fault of its own script, so the make ended with exit 2 after 
      - both final netlists EQUIVALENT to their RTL (exit 0)
 
 Flat timing
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The script at 1a9f2b5 had moved to OpenSTA, the timer that sign-off uses, after its session with
 the engine views was seen to read sign-off's figures there. Its flat session had not run in
@@ -125,7 +232,7 @@ mended script. It was not run again whole, because the layouts, constraints and 
 configuration are those of 1a9f2b5.
 
 Second clean run, at the tag
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A second ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of the tagged commit
 516ca3e, with an empty build folder. It built the same final DEF of both levels (SHA-256
@@ -138,6 +245,6 @@ netlist check with the four-state clamp run, the layout checks of both levels (t
 item through the row fec_top_flow_slack) and the equivalence of both final netlists.
 
 Open
-----
+~~~~
 
 The items that stay open are listed in the README's Release 1.0 section and in signoff/pending.
