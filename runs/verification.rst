@@ -609,7 +609,8 @@ Open
 
 Both sign-off configurations (signoff/fec_top.toml, signoff/fec_engine.toml) now carry the ``model``
 line for fakeram_256x128. With it the release runs (engine-s7 and top-s6, and engine-s8 and top-s7
-at the tag) passed bench, mutants and gate-level simulation (runs/release.rst), and signoff/pending
+at the tag, and engine-s10 and eco1-s1 in release 1.1) passed bench, mutants and gate-level
+simulation (runs/release.rst), and signoff/pending
 has no row for mutants. What stays open is below.
 
 * The engine's sts_sched_valid drives nothing at the top.
