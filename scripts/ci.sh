@@ -1,12 +1,23 @@
 #!/bin/bash
 # Continuous-integration checks; each step counts, and any failure fails the run
+#
+# The steps run in lanes side by side: the testbench runs beside the layout, and each level's
+# early sign-off and final checks beside the next layout step. Each step leaves its result in
+# build/ci/status; a step without a result there counts as failed, and the table at the end
+# lists every step in a fixed order.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-summary=()
+CI=build/ci
+STATUS=$CI/status
+
+# every step, in the order of the table
+STEPS=(lock model eco1-sources
+  top-function engine-function reset-random eco1-function
+  engine-floorplan engine-place engine-early engine-cts engine-route engine-final engine-views
+  engine-flow-check engine-eqcheck engine-scan
+  top-floorplan top-place top-early top-cts top-route top-final top-flow-check top-eqcheck
+  eco1-layout eco1-flow-check eco1-eqcheck eco1-scan eco1-gates)
 
 step() {
   local name=$1
@@ -15,15 +26,13 @@ step() {
   local start=$SECONDS
   local result
   if "$@"; then
-    passed=$((passed + 1))
     result=passed
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     result=FAILED
   fi
   echo "=== $name: $result in $((SECONDS - start)) s"
-  summary+=("$(printf '%-18s %6d s  %s' "$name" $((SECONDS - start)) "$result")")
+  printf '%-18s %6d s  %s\n' "$name" $((SECONDS - start)) "$result" > "$STATUS/$name"
+  [ $result = passed ]
 }
 
 # A step whose input comes from a failed step is not run, and fails too.
@@ -32,11 +41,9 @@ ready() {
   local needed
   shift
   for needed in "$@"; do
-    if [[ " ${failures[*]-} " == *" $needed "* ]]; then
+    if ! grep -q ' passed$' "$STATUS/$needed" 2>/dev/null; then
       echo "=== $name: FAILED, not run because $needed failed"
-      failed=$((failed + 1))
-      failures+=("$name")
-      summary+=("$(printf '%-18s %6s    not run, %s failed' "$name" - "$needed")")
+      printf '%-18s %6s    not run, %s failed\n' "$name" - "$needed" > "$STATUS/$name"
       return 1
     fi
   done
@@ -52,56 +59,106 @@ signoff_partial() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q "SIGNOFF PARTIAL"
 }
 
-mkdir -p build/ci
-start=$SECONDS
-
-# specification and model
-step lock signoff lock
-step model python3 model/compile.py --check
+# A lane's output carries its name at the start of each line.
+lane() {
+  local name=$1
+  shift
+  "$@" 2>&1 | sed -u "s/^/[$name] /"
+}
 
 # testbench, coverage and mutants
-step top-function signoff_partial build/ci/top-function.log signoff/fec_top.toml \
-  --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
-step engine-function signoff_partial build/ci/engine-function.log signoff/fec_engine.toml \
-  --only lock,design,bench,coverage --out build/signoff/fec_engine.function
-step reset-random make reset-random
+bench_lane() {
+  step top-function signoff_partial $CI/top-function.log signoff/fec_top.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/fec_top.function
+  step engine-function signoff_partial $CI/engine-function.log signoff/fec_engine.toml \
+    --only lock,design,bench,coverage --out build/signoff/fec_engine.function
+  step reset-random make reset-random
+  ready eco1-function eco1-sources && step eco1-function signoff_partial $CI/eco1-function.log \
+    signoff/fec_top_eco1.toml --only lock,design,bench --out build/signoff/fec_top_eco1.function
+}
+
+engine_early() {
+  ready engine-early engine-place && step engine-early signoff_partial $CI/engine-early.log \
+    signoff/fec_engine.toml --early build/fec_engine/fec_engine_placed.def --out build/signoff/fec_engine.early
+}
+
+top_early() {
+  ready top-early top-place && step top-early signoff_partial $CI/top-early.log \
+    signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
+}
+
+top_checks() {
+  ready top-flow-check top-final && step top-flow-check make top-flow-check
+  ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
+}
+
+# engine at full size through routing, its checks and the views that the top reads; the top on
+# the engine's views through routing, and its checks; ECO 1 on the top's final layout, its checks,
+# and the scan shift of its netlist
+layout_lane() {
+  step engine-floorplan make engine-floorplan
+  ready engine-place engine-floorplan && step engine-place make engine-place
+  lane engine-early engine_early &
+  ready engine-cts engine-place && step engine-cts make engine-cts
+  ready engine-route engine-cts && step engine-route make engine-route
+  ready engine-final engine-route && step engine-final make engine-final
+  ready engine-views engine-final && step engine-views make engine-views
+  ready engine-flow-check engine-final && step engine-flow-check make engine-flow-check
+  ready engine-eqcheck engine-final && step engine-eqcheck make engine-eqcheck
+  ready engine-scan engine-final && step engine-scan make scan-shift-engine
+
+  ready top-floorplan engine-views && step top-floorplan make top-floorplan
+  ready top-place top-floorplan && step top-place make top-place
+  lane top-early top_early &
+  ready top-cts top-place && step top-cts make top-cts
+  ready top-route top-cts && step top-route make top-route
+  ready top-final top-route && step top-final make top-final
+  lane top-checks top_checks &
+
+  ready eco1-layout top-final eco1-sources && step eco1-layout make eco1-layout
+  lane eco1-flow-check eval 'ready eco1-flow-check eco1-layout && step eco1-flow-check make eco1-flow-check' &
+  ready eco1-eqcheck eco1-layout && step eco1-eqcheck make eco1-eqcheck
+  ready eco1-scan eco1-layout && step eco1-scan make scan-shift-top
+  ready eco1-gates eco1-layout && step eco1-gates make eco1-gate-run
+  wait
+}
+
+rm -rf $STATUS
+mkdir -p $STATUS
+start=$SECONDS
+
+# specification, model, and the ECO's patched sources that both lanes read
+step lock signoff lock
+step model python3 model/compile.py --check
 step eco1-sources make eco1-sources
-ready eco1-function eco1-sources && step eco1-function signoff_partial build/ci/eco1-function.log \
-  signoff/fec_top_eco1.toml --only lock,design,bench --out build/signoff/fec_top_eco1.function
 
-# engine at full size through routing, its checks and the views that the top reads
-step engine-floorplan make engine-floorplan
-ready engine-place engine-floorplan && step engine-place make engine-place
-ready engine-early engine-place && step engine-early signoff_partial build/ci/engine-early.log \
-  signoff/fec_engine.toml --early build/fec_engine/fec_engine_placed.def --out build/signoff/fec_engine.early
-ready engine-cts engine-place && step engine-cts make engine-cts
-ready engine-route engine-cts && step engine-route make engine-route
-ready engine-final engine-route && step engine-final make engine-final
-ready engine-views engine-final && step engine-views make engine-views
-ready engine-flow-check engine-final && step engine-flow-check make engine-flow-check
-ready engine-eqcheck engine-final && step engine-eqcheck make engine-eqcheck
-ready engine-scan engine-final && step engine-scan make scan-shift-engine
-
-# top at full size on the engine's views, through routing, and its checks
-ready top-floorplan engine-views && step top-floorplan make top-floorplan
-ready top-place top-floorplan && step top-place make top-place
-ready top-early top-place && step top-early signoff_partial build/ci/top-early.log \
-  signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
-ready top-cts top-place && step top-cts make top-cts
-ready top-route top-cts && step top-route make top-route
-ready top-final top-route && step top-final make top-final
-ready top-flow-check top-final && step top-flow-check make top-flow-check
-ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
-
-# ECO 1 on the top's final layout, its checks, and the scan shift of its netlist
-ready eco1-layout top-final eco1-sources && step eco1-layout make eco1-layout
-ready eco1-flow-check eco1-layout && step eco1-flow-check make eco1-flow-check
-ready eco1-eqcheck eco1-layout && step eco1-eqcheck make eco1-eqcheck
-ready eco1-scan eco1-layout && step eco1-scan make scan-shift-top
-ready eco1-gates eco1-layout && step eco1-gates make eco1-gate-run
+lane bench bench_lane &
+lane layout layout_lane &
+wait
 
 echo "=== steps"
-printf '%s\n' "${summary[@]}"
+passed=0
+failed=0
+failures=()
+for name in "${STEPS[@]}"; do
+  if [ -f "$STATUS/$name" ]; then
+    cat "$STATUS/$name"
+  else
+    printf '%-18s %6s    no result\n' "$name" -
+  fi
+  if grep -q ' passed$' "$STATUS/$name" 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
+unexpected=$(ls $STATUS | grep -vxF "$(printf '%s\n' "${STEPS[@]}")")
+if [ -n "$unexpected" ]; then
+  echo "steps outside the table: $unexpected"
+  failed=$((failed + 1))
+  failures+=("table")
+fi
 echo "total: $((SECONDS - start)) s"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
