@@ -80,11 +80,3 @@ top-flow-check: $(TOP_BUILD)/final.stamp
 	  --route-log $(TOP_CHECK_ROUTE_LOG) --route-report $(TOP_CHECK_ROUTE_REPORT) \
 	  --pending $(TOP_CHECK_PENDING) --slack-modes $(CHECK_MODES) --slack-corners SS FF \
 	  | tee $(TOP_CHECKS)/verdict.txt; exit $${PIPESTATUS[0]}
-
-# fec_top ECO 1: the same checks on the ECO's final layout, with its SDC, and the router's log
-# and report of its incremental route
-.PHONY: eco1-flow-check
-eco1-flow-check: $(ECO1_BUILD)/layout.stamp
-	@$(MAKE) --no-print-directory top-flow-check TOP_CHECK_RESULTS=$(ECO1_RESULTS) TOP_CHECK_SDC=$(ECO1_SDC) \
-	  TOP_CHECKS=$(ECO1_BUILD)/checks TOP_CHECK_ROUTE_LOG=$(ECO1_BUILD)/eco.log \
-	  TOP_CHECK_ROUTE_REPORT=$(ECO1_RESULTS)/eco_route_drc.rpt

@@ -5,8 +5,9 @@ EQCHECK_WALL ?= 2400
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so each
 # level works in the real path of its folder and keeps its inputs in in/ below it.
-# The chains are stitched in the layout while the RTL ties scan_out, so the port is taken off
-# the reference and off a copy of the netlist. Shift itself is covered by the scan simulation.
+# At the engine the chains are stitched in the layout while the RTL ties scan_out, so the port is
+# taken off the reference and off a copy of the netlist. Shift itself is covered by the scan
+# simulation.
 EQCHECK_DROP_SCAN_OUT := perl -0pe 's/,\s*scan_out(?=\))//; s/\(\s*scan_out,\s*/(/; s/,\s*scan_out,/,/; \
   s/\boutput(\s+\[\d+:\d+\])?\s+scan_out;/wire$$1 scan_out;/'
 
@@ -43,6 +44,8 @@ engine-eqcheck: $(ENGINE_BUILD)/final.stamp
 
 # fec_top: the final netlist against the top RTL, the engines as black boxes compared at
 # their pins. Two clocks need control_rule off, which leaves glitches and crossings unchecked.
+# Every scan_out is gated with scan_en on both sides, so with scan_en held at 0 the ports are
+# compared and not taken off.
 TOP_EQUIVALENCE ?= $(TOP_BUILD)/eqcheck
 TOP_EQUIVALENCE_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_EQUIVALENCE_LIBS := $(filter-out $(TOP_ENGINE_SLOW_LIB),$(TOP_SLOW_LIBS))
@@ -52,28 +55,10 @@ top-eqcheck: $(TOP_BUILD)/final.stamp
 	rm -rf $(TOP_EQUIVALENCE)
 	mkdir -p $(TOP_EQUIVALENCE)/in
 	$(GATESYN) ref --top fec_top $(addprefix --lib ,$(TOP_EQUIVALENCE_LIBS)) --blackbox fec_engine \
-	  --remove-port scan_out --findings $(TOP_EQUIVALENCE)/in/findings.txt -o $(TOP_EQUIVALENCE)/in/ref.v \
+	  --findings $(TOP_EQUIVALENCE)/in/findings.txt -o $(TOP_EQUIVALENCE)/in/ref.v \
 	  $(TOP_RTL) $(filter-out $(TOP_RTL),$(ENGINE_RTL)) > $(TOP_EQUIVALENCE)/ref.log 2>&1 \
 	  || { tail -20 $(TOP_EQUIVALENCE)/ref.log; exit 1; }
-	$(EQCHECK_DROP_SCAN_OUT) $(TOP_EQUIVALENCE_NETLIST) > $(TOP_EQUIVALENCE)/in/net.v
+	cp $(TOP_EQUIVALENCE_NETLIST) $(TOP_EQUIVALENCE)/in/net.v
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIVALENCE)/in/stages
 	$(call eqcheck_job,$(TOP_EQUIVALENCE),fec_top,$(TOP_EQUIVALENCE_LIBS),clk pclk,off)
 	$(call eqcheck_run,$(TOP_EQUIVALENCE))
-
-# fec_top ECO 1: its final netlist against the patched RTL. Every scan_out is gated with scan_en
-# on both sides, so with scan_en held at 0 the ports are compared and not taken off.
-ECO1_EQUIVALENCE ?= $(ECO1_BUILD)/eqcheck
-ECO1_EQUIVALENCE_NETLIST ?= $(ECO1_RESULTS)/6_final.v
-
-.PHONY: eco1-eqcheck
-eco1-eqcheck: $(ECO1_BUILD)/layout.stamp
-	rm -rf $(ECO1_EQUIVALENCE)
-	mkdir -p $(ECO1_EQUIVALENCE)/in
-	$(GATESYN) ref --top fec_top $(addprefix --lib ,$(TOP_EQUIVALENCE_LIBS)) --blackbox fec_engine \
-	  --findings $(ECO1_EQUIVALENCE)/in/findings.txt -o $(ECO1_EQUIVALENCE)/in/ref.v \
-	  $(ECO1_RTL) $(filter-out $(ECO1_RTL),$(subst rtl/,$(ECO1_SRC)/rtl/,$(ENGINE_RTL))) > $(ECO1_EQUIVALENCE)/ref.log 2>&1 \
-	  || { tail -20 $(ECO1_EQUIVALENCE)/ref.log; exit 1; }
-	cp $(ECO1_EQUIVALENCE_NETLIST) $(ECO1_EQUIVALENCE)/in/net.v
-	cp -r $(ECO1_SYNTH)/stages $(ECO1_EQUIVALENCE)/in/stages
-	$(call eqcheck_job,$(ECO1_EQUIVALENCE),fec_top,$(TOP_EQUIVALENCE_LIBS),clk pclk,off)
-	$(call eqcheck_run,$(ECO1_EQUIVALENCE))

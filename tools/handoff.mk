@@ -5,15 +5,15 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS := 3
 HANDOFF_RUN = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init
 
-# signed-off layouts: the engine and release 1.1's top, which is release 1.0's top with ECO 1
+# signed-off layouts of both levels
 # A trial points these at copies and empties HANDOFF_STAGES, so that no stage is rebuilt.
-HANDOFF_STAGES ?= $(ENGINE_BUILD)/views.stamp $(ECO1_BUILD)/layout.stamp
+HANDOFF_STAGES ?= $(ENGINE_BUILD)/views.stamp $(TOP_BUILD)/final.stamp
 HANDOFF_ENGINE_DEF ?= $(ENGINE_BUILD)/fec_engine_final.def
 HANDOFF_ENGINE_GDS ?= $(ENGINE_BUILD)/fec_engine_final.gds
 HANDOFF_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
-HANDOFF_TOP_DEF ?= $(ECO1_BUILD)/fec_top_eco1_final.def
-HANDOFF_TOP_GDS ?= $(ECO1_BUILD)/fec_top_eco1_final.gds
-HANDOFF_TOP_SDC ?= $(ECO1_SDC)
+HANDOFF_TOP_DEF ?= $(TOP_BUILD)/fec_top_final.def
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/fec_top_final.gds
+HANDOFF_TOP_SDC ?= $(TOP_SDC)
 
 # libraries and abstracts
 HANDOFF_ENGINE_LEFS := $(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS)
