@@ -6,22 +6,16 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
-include flow/top_eco1.mk
-
-# The own checks judge release 1.1, which is release 1.0's top with ECO 1.
-SCAN_TOP_NETLIST ?= $(ECO1_RESULTS)/6_final.v
-POWER_OFF_NETLIST ?= $(ECO1_RESULTS)/6_final.v
-FLAT_TOP ?= build/signoff/fec_top_eco1
-FLAT_SDC ?= $(ECO1_SDC)
 
 include tools/xprop.mk
 include tools/reset.mk
 include tools/checks.mk
 include tools/eqcheck.mk
 include tools/scan.mk
-include tools/eco1_gates.mk
+include tools/gate_run.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/clock_stages.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
@@ -50,28 +44,26 @@ early: engine-place top-place
 
 # checks of the final layouts, and their equivalence with the RTL
 .PHONY: flow-check eqcheck
-flow-check: engine-flow-check eco1-flow-check
+flow-check: engine-flow-check top-flow-check
 
-eqcheck: engine-eqcheck eco1-eqcheck
+eqcheck: engine-eqcheck top-eqcheck
 
 ci:
 	bash scripts/ci.sh
 
-# Both levels are built to GDS from the committed files, release 1.0's top first and then its
-# ECO, then the command signs off the engine and the ECO's top, and the project's own checks
-# follow on the ECO's final netlist. Every step runs, and any failure fails the target. The top
-# is built in a make of its own once the engine's views exist, since the top's stages choose
+# Both levels are built to GDS from the committed files, then the command signs off both, and
+# the project's own checks follow on the final netlists. Every step runs, and any failure fails
+# the target. The top is built in a make of its own once the engine's views exist, since the top's stages choose
 # between those views and the provisional ones when make reads them.
 # SIGNOFF_FLAGS passes options to both sign-off runs, for example --release or --record.
-OWN_CHECKS := scan-shift eco1-gate-run flat-timing vt-share xprop reset-random power-off-checks flow-check eqcheck
+OWN_CHECKS := scan-shift gate-run flat-timing vt-share xprop reset-random power-off-checks flow-check eqcheck
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco1-layout
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fec_engine.toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/fec_top_eco1.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fec_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status

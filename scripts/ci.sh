@@ -12,12 +12,12 @@ CI=build/ci
 STATUS=$CI/status
 
 # every step, in the order of the table
-STEPS=(lock model eco1-sources
-  top-function engine-function reset-random eco1-function
+STEPS=(lock model
+  top-function engine-function reset-random
   engine-floorplan engine-place engine-early engine-cts engine-route engine-final engine-views
   engine-flow-check engine-eqcheck engine-scan
   top-floorplan top-place top-early top-cts top-route top-final top-flow-check top-eqcheck
-  eco1-layout eco1-flow-check eco1-eqcheck eco1-scan eco1-gates)
+  top-scan top-gates)
 
 step() {
   local name=$1
@@ -73,8 +73,6 @@ bench_lane() {
   step engine-function signoff_partial $CI/engine-function.log signoff/fec_engine.toml \
     --only lock,design,bench,coverage --out build/signoff/fec_engine.function
   step reset-random make reset-random
-  ready eco1-function eco1-sources && step eco1-function signoff_partial $CI/eco1-function.log \
-    signoff/fec_top_eco1.toml --only lock,design,bench --out build/signoff/fec_top_eco1.function
 }
 
 engine_early() {
@@ -93,8 +91,7 @@ top_checks() {
 }
 
 # engine at full size through routing, its checks and the views that the top reads; the top on
-# the engine's views through routing, and its checks; ECO 1 on the top's final layout, its checks,
-# and the scan shift of its netlist
+# the engine's views through routing, its checks, and the scan shift and testbench on its netlist
 layout_lane() {
   step engine-floorplan make engine-floorplan
   ready engine-place engine-floorplan && step engine-place make engine-place
@@ -114,12 +111,8 @@ layout_lane() {
   ready top-route top-cts && step top-route make top-route
   ready top-final top-route && step top-final make top-final
   lane top-checks top_checks &
-
-  ready eco1-layout top-final eco1-sources && step eco1-layout make eco1-layout
-  lane eco1-flow-check eval 'ready eco1-flow-check eco1-layout && step eco1-flow-check make eco1-flow-check' &
-  ready eco1-eqcheck eco1-layout && step eco1-eqcheck make eco1-eqcheck
-  ready eco1-scan eco1-layout && step eco1-scan make scan-shift-top
-  ready eco1-gates eco1-layout && step eco1-gates make eco1-gate-run
+  ready top-scan top-final && step top-scan make scan-shift-top
+  ready top-gates top-final && step top-gates make gate-run
   wait
 }
 
@@ -127,10 +120,9 @@ rm -rf $STATUS
 mkdir -p $STATUS
 start=$SECONDS
 
-# specification, model, and the ECO's patched sources that both lanes read
+# specification and model
 step lock signoff lock
 step model python3 model/compile.py --check
-step eco1-sources make eco1-sources
 
 lane bench bench_lane &
 lane layout layout_lane &

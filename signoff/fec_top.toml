@@ -99,11 +99,40 @@ from = ["u_apb_bridge.hold_addr*", "u_apb_bridge.hold_write*", "u_apb_bridge.hol
 modes = ["func", "off"]
 reason = "held address, data and response, which change only while the handshake is idle and are taken when the synchronized request or acknowledge arrives"
 
+# The scan outputs are compared: with scan_en low every one is 0 on both sides.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "the layout swaps flops for scan flops and stitches the top's four chains; the RTL ties those scan outputs low"
+reason = "the layout swaps flops for scan flops and stitches the top's four chains from scan_in to their scan_out gates"
 
 [power]
 mode = "func"
+
+# margins at the port registers
+# Release 1.1 closed with setup +1.2 ps at SS and hold +0.6 ps at FF, both on port paths. The
+# faster clock tree of release 1.2 must leave at least 10 ps of setup at SS and 5 ps of hold at FF
+# in every mode.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_off_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_off_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

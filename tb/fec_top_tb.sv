@@ -314,6 +314,8 @@ module fec_top_tb;
   longint scan_in_fails = 0;
   longint test_inputs_checks = 0;
   longint test_inputs_fails = 0;
+  longint scan_out_checks = 0;
+  longint scan_out_fails = 0;
   longint ready_closed_checks = 0;
   longint ready_closed_fails = 0;
 
@@ -374,6 +376,7 @@ module fec_top_tb;
     $display("assertion ingress_closed: %0d checked, %0d failed", ready_closed_checks, ready_closed_fails);
     $display("assertion scan_in_static: %0d checked, %0d failed", scan_in_checks, scan_in_fails);
     $display("assertion test_inputs_low: %0d checked, %0d failed", test_inputs_checks, test_inputs_fails);
+    $display("assertion scan_out_low: %0d checked, %0d failed", scan_out_checks, scan_out_fails);
     report_resets();
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
     $display("summary: test %s seed %0d, %0d result packets, %0d stripes, %0d APB accesses, %0d errors",
@@ -405,6 +408,18 @@ module fec_top_tb;
         fail("scan_in_static: scan_in changed while scan_en was low");
       end
       scan_in_held = scan_in;
+    end
+  end
+
+  // scan_out low while scan_en is low
+  // scan_out is held at 0 whatever the chains hold, so the rule applies from the first clk edge
+  // on, in reset and with the engines off as well. Between edges only failures are counted.
+  logic scan_out_watch = 0;
+
+  always @(scan_out) begin
+    if (scan_out_watch && scan_en === 1'b0 && scan_out !== '0) begin
+      scan_out_fails++;
+      fail($sformatf("scan_out_low: scan_out changed to %h while scan_en was low", scan_out));
     end
   end
 
@@ -489,6 +504,14 @@ module fec_top_tb;
       scan_in_fails++;
       fail("scan_in_static: scan_in changed since the last clk edge");
     end
+    if (scan_en === 1'b0) begin
+      scan_out_checks++;
+      if (scan_out !== '0) begin
+        scan_out_fails++;
+        fail($sformatf("scan_out_low: scan_out %h at a clk edge with scan_en low", scan_out));
+      end
+    end
+    scan_out_watch = 1;
     rst_history = {rst_history[2:0], rst_n};
     if (checks_on && cycle - run_start_cycle > watchdog_limit) begin
       if (egress.pending > 0) begin

@@ -78,8 +78,23 @@ dict for {gate unused} $gates {
   }
 }
 
+# scan_out gates
+# The AND gates in front of the scan outputs, and the nets on both sides of each, are kept until
+# the scan stitch has found them, so that no repair buffers a gate's tie, clamp or port before
+# then. The stitch frees the nets again.
+set scan_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *u_scan_gate* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach pin {A Y} {
+    [[$inst findITerm $pin] getNet] setDoNotTouch 1
+  }
+  incr scan_gates
+}
+
 puts "clamps.tcl: [dict size $clamps] clamp cells on $output_nets engine output nets,\
-  [dict size $gates] clamp gates, [dict size $flops] clamp flops, [dict size $kept] cells between flop and gate"
+  [dict size $gates] clamp gates, [dict size $flops] clamp flops, [dict size $kept] cells between flop and gate,\
+  $scan_gates scan_out gates"
 if {[dict size $gates] != [dict size $flops]} {
   error "clamps.tcl: [dict size $gates] clamp gates but [dict size $flops] clamp flops"
 }

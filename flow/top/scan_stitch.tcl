@@ -26,25 +26,38 @@ proc chain_start {block port} {
   return $net
 }
 
-# Walk back from scan_out through port buffers. The top's own scan outputs end on the tie cell
-# that the RTL's constant left, the engines' on their clamps.
-proc tied_end {block port} {
+# Every scan output leaves through its AND gate with scan_en, behind any port buffers. The gate
+# of one of the top's own chains reads a tie cell, which the RTL's constant left, and that of an
+# engine chain reads the engine's clamp.
+proc scan_gate {block port} {
   set net [[$block findBTerm $port] getNet]
   while {1} {
     set drivers [signal_pins $net 0]
     if {[llength $drivers] != 1} {
-      return {}
+      return NULL
     }
     set inst [[lindex $drivers 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match TIE* $master]} {
-      return [list $net $inst]
+    if {[string match *u_scan_gate* [$inst getName]]} {
+      return $inst
     }
-    if {![string match BUF* $master]} {
-      return {}
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
     }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+proc gate_driver {gate} {
+  set drivers [signal_pins [[$gate findITerm A] getNet] 0]
+  if {[llength $drivers] != 1} {
+    return NULL
+  }
+  return [[lindex $drivers 0] getInst]
+}
+
+proc tied_gate {gate} {
+  set driver [gate_driver $gate]
+  expr {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]}
 }
 
 # The clock port behind a register's clock pin, through buffers, inverters and clock gates
@@ -81,13 +94,20 @@ foreach name $kept_nets {
 }
 
 # the top's chains
-# Only the scan outputs that the RTL ties low belong to the top. The engines' chains pass
+# Only the scan outputs whose gate the RTL ties low belong to the top. The engines' chains pass
 # their clamps and are stitched inside the engines.
 set chains {}
+set engine_chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
-  if {[llength [tied_end $block [$bterm getName]]]} {
+  set gate [scan_gate $block [$bterm getName]]
+  if {$gate eq "NULL"} {
+    error "scan_stitch.tcl: [$bterm getName] is not driven through a scan_en gate"
+  }
+  if {[tied_gate $gate]} {
     lappend chains $index
+  } else {
+    lappend engine_chains $index
   }
 }
 set chains [lsort -integer $chains]
@@ -163,88 +183,72 @@ foreach chain $chains ordered $groups {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  lassign [tied_end $block "scan_out\[$chain\]"] tied tie
-  if {[llength [$tied getBTerms]] != 1} {
-    error "scan_stitch.tcl: the tie of scan_out\[$chain\] drives [llength [$tied getBTerms]] ports"
-  }
-  foreach iterm [signal_pins $tied 1] {
-    $iterm disconnect
-    $iterm connect $previous
-  }
-  foreach bterm [$tied getBTerms] {
-    $bterm disconnect
-    $bterm connect $previous
-  }
-  odb::dbInst_destroy $tie
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+  # The chain's last flop takes the gate's input from the tie, and the unloaded tie goes.
+  set gate [scan_gate $block "scan_out\[$chain\]"]
+  set tie [gate_driver $gate]
+  set tied [[$gate findITerm A] getNet]
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+  if {[llength [signal_pins $tied 1]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
-  }
-
-  # Each scan_out gets a buffer of its own next to the port, so that a chain never ends on a
-  # flop that drives the port and its own logic at once.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set driver [[lindex [signal_pins $port_net 0] 0] getInst]
-  if {[llength [$port_net getITerms]] > 1 || ![string match BUF* [[$driver getMaster] getName]]} {
-    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$chain"]
-    set output [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
-    $port disconnect
-    $port connect $output
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $output
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {[$core xMax] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
   }
   puts "scan_stitch.tcl: chain $chain has $length flops, from [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }
 
 # engine chains
 # An engine's scan output leaves through its clamp, which is dont_touch, so repair can't buffer
-# the long wire from the station to the east edge. A buffer beside the clamp takes the wire over,
-# and a buffer beside the port drives the port.
-set engine_chains 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
-  if {$index in $chains} continue
-  set net [$bterm getNet]
-  set drivers [signal_pins $net 0]
-  if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 1} {
-    error "scan_stitch.tcl: scan_out\[$index\] has [llength $drivers] drivers"
+# the long wire from the station to the east edge. A buffer beside the clamp takes the wire over.
+foreach index $engine_chains {
+  set gate [scan_gate $block "scan_out\[$index\]"]
+  set clamp [gate_driver $gate]
+  if {$clamp eq "NULL" || ![string match *u_clamp_scan* [$clamp getName]]} {
+    error "scan_stitch.tcl: the gate of scan_out\[$index\] reads no clamp"
   }
-  set clamp [[lindex $drivers 0] getInst]
-  if {![string match *u_clamp_scan* [$clamp getName]]} {
-    error "scan_stitch.tcl: scan_out\[$index\] is driven by [$clamp getName], not by a clamp"
+  set wire [[$gate findITerm A] getNet]
+  if {[llength [signal_pins $wire 1]] != 1 || [llength [$wire getBTerms]]} {
+    error "scan_stitch.tcl: the clamp of scan_out\[$index\] has loads beside its gate"
   }
-  if {[llength [$net getITerms]] != 1} {
-    error "scan_stitch.tcl: scan_out\[$index\] has loads beside its port"
-  }
-
-  # The port keeps its net, whose name is the port's, and the clamp gets a new one, so that no
-  # inner net takes a port's name.
-  set master [$db findMaster $port_buffer_master]
-  set clamp_output [lindex $drivers 0]
+  set clamp_output [lindex [signal_pins $wire 0] 0]
   set clamp_net [odb::dbNet_create $block "scan_clamp_${index}_net"]
-  set clamp_buffer [odb::dbInst_create $block $master "scan_clamp_buffer_$index"]
-  set wire [odb::dbNet_create $block "scan_clamp_buffer_${index}_net"]
-  set port_buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set clamp_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_clamp_buffer_$index"]
   $clamp_output disconnect
   $clamp_output connect $clamp_net
   [$clamp_buffer findITerm A] connect $clamp_net
   [$clamp_buffer findITerm Y] connect $wire
-  [$port_buffer findITerm A] connect $wire
-  [$port_buffer findITerm Y] connect $net
   lassign [$clamp getLocation] x y
   $clamp_buffer setLocation $x $y
   $clamp_buffer setPlacementStatus PLACED
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $port_buffer setLocation [expr {[$core xMax] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
-  $port_buffer setPlacementStatus PLACED
-  incr engine_chains
 }
-puts "scan_stitch.tcl: $engine_chains engine chains buffered after their clamps"
+puts "scan_stitch.tcl: [llength $engine_chains] engine chains buffered after their clamps"
+
+# gates and port buffers at the east edge
+# Each gate stands next to its port, so that the long wire from the chain's end carries no
+# functional toggle, and a buffer of its own drives the port. The port keeps its net, whose name
+# is the port's, and the gate gets a new one.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set gate [scan_gate $block [$bterm getName]]
+  set pin_y [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [$pin_y yMin]
+  $gate setLocation [expr {[$core xMax] - [ord::microns_to_dbu 4.0]}] $pin_y
+  $gate setPlacementStatus PLACED
+  set port_net [$bterm getNet]
+  set drivers [signal_pins $port_net 0]
+  if {[[lindex $drivers 0] getInst] ne $gate} continue
+  if {[llength [$port_net getITerms]] > 1} {
+    error "scan_stitch.tcl: scan_out\[$index\] has loads beside its port"
+  }
+  set gate_net [odb::dbNet_create $block "scan_gate_${index}_net"]
+  set port_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$index"]
+  [$gate findITerm Y] disconnect
+  [$gate findITerm Y] connect $gate_net
+  [$port_buffer findITerm A] connect $gate_net
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation [expr {[$core xMax] - [ord::microns_to_dbu 2.0]}] $pin_y
+  $port_buffer setPlacementStatus PLACED
+}
 
 foreach name $kept_insts {
   set inst [$block findInst $name]
@@ -252,9 +256,20 @@ foreach name $kept_insts {
     $inst setDoNotTouch 1
   }
 }
+
+# The nets into and out of the scan_out gates stay free, so that repair can buffer the long
+# wires from the chains' ends and the clamps.
+set free_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+  set gate [scan_gate $block [$bterm getName]]
+  foreach pin {A Y} {
+    lappend free_nets [[[$gate findITerm $pin] getNet] getName]
+  }
+}
 foreach name $kept_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && $name ni $free_nets} {
     $net setDoNotTouch 1
   }
 }
