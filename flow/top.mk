@@ -148,7 +148,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
 
 # clock tree
 TOP_CTS_INPUTS := $(wildcard flow/top/cts.mk flow/top/clock_trunk.tcl flow/top/cts_repair.tcl \
-  flow/top/report_timing.tcl flow/top/clock_balance.tcl tools/top.mk)
+  flow/top/report_timing.tcl flow/top/clock_balance.tcl flow/top/clock_levels.tcl tools/top.mk)
 TOP_CTS_HASH := $(call stage_hash,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH) $(TOP_CTS_ARGS))
 
 .PHONY: top-cts

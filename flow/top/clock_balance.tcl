@@ -25,8 +25,8 @@ proc clock_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-# Each tap's sinks, every eighth register of a quarter and every engine pin
-set taps {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3}
+# Each register tap's sinks, every eighth register, and each engine tap's engine pin
+set taps {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3 clk_port_west clk_port_east}
 set samples {}
 set count 0
 foreach pin [all_registers -clock_pins] {
@@ -43,12 +43,15 @@ foreach pin [all_registers -clock_pins] {
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *] -filter "name == clk"] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   set net [[[$inst findITerm clk] getNet] getName]
-  foreach tap {clk_engines_west clk_engines_east} {
-    if {[string match *$tap $net]} {
-      dict lappend samples $tap $pin
-    }
+  if {![regexp {clk_engine_\d+$} $net]} {
+    error "clock_balance.tcl: [get_full_name $pin] is on $net, not on an engine tap"
   }
+  dict lappend samples $net $pin
 }
+
+# The engines' registers may sit a little after the top's, since the paths out of an engine have
+# more setup to spare than those into it (runs/clock_trunk.rst).
+set engine_offset $::env(TOP_ENGINE_CLOCK_OFFSET)
 
 # The chain stands beside the tap buffer and is legalized with the rest.
 # The delay buffers share the tree's threshold voltage. RVT ones slowed down more than the LVT
@@ -57,22 +60,30 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # One buffer adds about 24 ps at the slow corner.
 set step 24.0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set means {}
   dict for {tap pins} $samples {
     set times [lmap pin $pins { clock_arrival $pin }]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {[string match clk_engines* $tap]} {
-      set mean [expr {$mean + $insertion}]
+    if {[string match clk_engine_* $tap]} {
+      set mean [expr {$mean + $insertion - $engine_offset}]
     }
     dict set means $tap $mean
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  puts "clock_balance.tcl: round $round, mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps"
+  # The target is the latest tree of the first round. Later rounds only mend what the first
+  # left short, so that the rounding of each round cannot push the target up.
+  if {$round == 1} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "clock_balance.tcl: round $round, target [format %.1f $latest] ps,\
+    mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps,\
+    engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps"
   set changed 0
   dict for {tap mean} $means {
-    set buffers [expr {int(($latest - $mean) / $step + 0.5)}]
+    # A whole buffer goes in only where it overshoots by less than a quarter of a step, since
+    # a later round can add one but none can take one out.
+    set buffers [expr {int(floor(($latest - $mean) / $step + 0.25))}]
     if {$buffers < 1} continue
     set driver [[[$block findNet $tap] getFirstOutput] getInst]
     set input [$driver findITerm A]

@@ -1,13 +1,24 @@
 # fec_top clock tree settings
 
 # The trunk and the top levels of the tree are built first, and the flow's tree grows from the
-# four quarter taps, the engines' tap and the APB clock's port.
+# four quarter taps, the two port register taps and the APB clock's port. Each engine pin has a
+# tap buffer of its own.
 export PRE_CTS_TCL = $(TOP_SETTINGS)/clock_trunk.tcl
+
+# trunk stages
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_STAGE_UM = 180
+export TOP_TRUNK_WIDTH = *3
+export TOP_TRUNK_SPACING = *3
+
+# The engines' registers are balanced to sit this many ps after the top's at the slow corner.
+export TOP_ENGINE_CLOCK_OFFSET = 30
+
 # The tree is built of LVT buffers, which take about a fifth off each stage. Every port register
 # adds 10% of its latency to its path's setup and hold, because the port budgets count from a
 # reference register and the two share no credited clock path.
 export TOP_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ARGS = -clk_nets {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3 clk_engines_west clk_engines_east pclk} \
+export CTS_ARGS = -clk_nets {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3 clk_port_west clk_port_east pclk} \
   -buf_list {$(TOP_CLOCK_BUFFERS)} $(TOP_CTS_ARGS)
 
 # The flow's repair after the tree would keep the port delays of the ideal clock, so the hook

@@ -20,3 +20,7 @@ estimate_parasitics -placement
 
 set top_stage 4_top
 source $::env(TOP_REPORT_TCL)
+
+set clock_levels(report) $::env(REPORTS_DIR)/4_clock_levels.rpt
+set clock_levels(engine_views) [dict create slow $::env(TOP_ENGINE_LIB) fast $::env(TOP_ENGINE_FAST_LIB)]
+source $::env(TOP_SETTINGS_DIR)/clock_levels.tcl
