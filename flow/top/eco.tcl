@@ -11,16 +11,18 @@ set ::eco $::env(RESULTS_DIR)/eco
 file mkdir $::eco
 set block [ord::get_db_block]
 
-# Targets in ps. Hold out of the engines keeps 8 ps, because flat timing reads those paths up to
-# 6.4 ps worse at FF than the engine's views do (runs/flat_timing.rst).
-set ::hold_target 1.0
+# Targets in ps, 2 ps of setup and 1 ps of hold above the top's goals of 10 and 5 ps. Hold out of
+# the engines keeps 8 ps, because flat timing reads those paths up to 6.4 ps worse at FF than the
+# engine's views do (runs/flat_timing.rst).
+set ::hold_target 6.0
 set ::engine_hold_target 8.0
-set ::setup_target 1.0
+set ::setup_target 12.0
 
-# One delay buffer of this kind adds about 13 ps at FF and 30 ps at SS on these paths.
-set delay_master BUFx2_ASAP7_75t_R
-set delay_ff 12.0
-set delay_ss 30.0
+# Delay buffers are LVT, whose delay grows less from FF to SS than an RVT one's: about 8 ps at
+# FF and 20 ps at SS in front of a register's D pin.
+set delay_master BUFx2_ASAP7_75t_L
+set delay_ff 8.0
+set delay_ss 20.0
 
 set ::physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -209,11 +211,21 @@ dict for {name entry} [dict get $timing FF] {
   set target [hold_target_of $entry]
   if {$hold >= $target} continue
   set setup [slack_of $timing SS $name 0]
-  set count [expr {int(ceil(($target - $hold) / $delay_ff))}]
-  if {$setup - $count * $delay_ss < $::setup_target} {
-    puts [format "eco.tcl: %s stays short of hold by %.1f ps, with %.1f ps of setup at SS" $name [expr {$target - $hold}] $setup]
-    continue
+  # Where setup has no room for every buffer that hold wants, the count that leaves the two
+  # checks equally far from their targets is taken, and setup never goes below 1 ps.
+  set count 0
+  set best [expr {min($setup - $::setup_target, $hold - $target)}]
+  for {set trial 1} {$trial <= int(ceil(($target - $hold) / $delay_ff))} {incr trial} {
+    set margin [expr {min($setup - $trial * $delay_ss - $::setup_target, $hold + $trial * $delay_ff - $target)}]
+    if {$setup - $trial * $delay_ss < 1.0 || $margin <= $best} break
+    set count $trial
+    set best $margin
   }
+  if {$hold + $count * $delay_ff < $target} {
+    puts [format "eco.tcl: %s stays short of hold by %.1f ps, with %.1f ps of setup at SS, after %d delay buffers" \
+      $name [expr {$target - $hold - $count * $delay_ff}] [expr {$setup - $count * $delay_ss}] $count]
+  }
+  if {!$count} continue
   set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
