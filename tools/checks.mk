@@ -80,3 +80,19 @@ top-flow-check: $(TOP_BUILD)/final.stamp
 	  --route-log $(TOP_CHECK_ROUTE_LOG) --route-report $(TOP_CHECK_ROUTE_REPORT) \
 	  --pending $(TOP_CHECK_PENDING) --slack-modes $(CHECK_MODES) --slack-corners SS FF \
 	  | tee $(TOP_CHECKS)/verdict.txt; exit $${PIPESTATUS[0]}
+
+# Clock latency at each level of the top's tree on the final layout, one corner a session, in
+# OpenSTA on the final report's extraction. TOP_CHECK_RESULTS and TOP_CHECK_SDC point it at
+# another layout.
+TOP_LATENCY ?= $(TOP_BUILD)/clock_latency
+
+.PHONY: top-clock-latency
+top-clock-latency:
+	rm -rf $(TOP_LATENCY) && mkdir -p $(TOP_LATENCY)
+	( CHECK_CORNER=SS CHECK_LIBS="$(strip $(TOP_CHECK_SLOW_LIBS))" CHECK_ENGINE_VIEW=$(TOP_ENGINE_SLOW_LIB) \
+	  CHECK_NETLIST=$(TOP_CHECK_NETLIST) CHECK_SPEF=$(TOP_CHECK_SPEF) CHECK_SDC=$(TOP_CHECK_SDC) CHECK_OUT=$(TOP_LATENCY) \
+	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_latency.tcl > $(TOP_LATENCY)/SS.log 2>&1 & \
+	  CHECK_CORNER=FF CHECK_LIBS="$(strip $(TOP_CHECK_FAST_LIBS))" CHECK_ENGINE_VIEW=$(TOP_ENGINE_FAST_LIB) \
+	  CHECK_NETLIST=$(TOP_CHECK_NETLIST) CHECK_SPEF=$(TOP_CHECK_SPEF) CHECK_SDC=$(TOP_CHECK_SDC) CHECK_OUT=$(TOP_LATENCY) \
+	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_latency.tcl > $(TOP_LATENCY)/FF.log 2>&1 & wait )
+	cat $(TOP_LATENCY)/clock_levels_SS.rpt $(TOP_LATENCY)/clock_levels_FF.rpt
