@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import itertools
 import json
 import pathlib
 import random
@@ -91,6 +92,22 @@ class CellKind:
             raise Fault(f"{self.cell.name}/{pin} does not follow the stored bit")
         return values[0]
 
+    def capture_input(self, pin, target):
+        """The D value after which pin reads target, captured with SE at 0, or None."""
+        state = parse_function(self.cell.next_state)
+        function = parse_function(self.cell.functions[pin])
+        names = self.cell.state_vars
+        for value in (0, 1):
+            stored = evaluate(state, {"SE": 0, "D": value})
+            if stored is None:
+                continue
+            known = {names[0]: stored}
+            if len(names) > 1:
+                known[names[1]] = 1 - stored
+            if evaluate(function, known) == target:
+                return value
+        return None
+
 
 # netlist of one level
 
@@ -126,6 +143,7 @@ class Level:
                     if directions.get(pin) == "output":
                         self.drivers[net].append((index, name))
             self.pins.append(pins)
+        self.indices = {plain(instance.name): number for number, instance in enumerate(module.instances)}
 
     # connectivity
     def find(self, bit):
@@ -177,6 +195,14 @@ class Level:
 
     def net(self, index, pin):
         return self.pins[index].get(pin)
+
+    def index(self, name):
+        return self.indices[name]
+
+    def flop_kind(self, name):
+        scope, _, inner = name.rpartition("/")
+        owner = self.blocks[self.module.instances[self.index(scope)].cell] if scope else self
+        return owner.kinds[owner.module.instances[owner.index(inner)].cell]
 
     # constants of the shift mode
     def value(self, net):
@@ -318,9 +344,12 @@ class Level:
                 faults.append(f"reaches {name} ({instance.cell}) pin {pin}, which is not a scan flop output")
                 break
 
-            # A gate on the path passes it only if its other inputs are constant in shift mode.
+            # A gate on the path passes it only if its other inputs are constant in shift mode. A
+            # buffer or inverter of a held net passes too, so that the trace reaches the gate that holds it.
             values = {item: self.value(self.net(source, item)) for item in kind.inputs}
             free = [item for item in kind.inputs if values[item] is None]
+            if not free and len(kind.inputs) == 1:
+                free = list(kind.inputs)
             if not free:
                 faults.append(f"is held at {evaluate(kind.trees[pin], values)} by {name} ({instance.cell})")
                 break
@@ -330,10 +359,16 @@ class Level:
                 break
             low = evaluate(kind.trees[pin], dict(values, **{free[0]: 0}))
             high = evaluate(kind.trees[pin], dict(values, **{free[0]: 1}))
-            if low is None or high is None or low == high:
+            if low is None or high is None:
                 faults.append(f"reaches {name} ({instance.cell}), which does not pass pin {free[0]} in shift mode")
                 break
-            inversions += low
+
+            # A held gate is a fault, but the trace goes on through it so that the chain behind it is
+            # still shifted and captured, and the simulation shows the fault too.
+            if low == high:
+                faults.append(f"is held at {low} by {name} ({instance.cell}) in shift mode")
+            else:
+                inversions += low
             gates += 1
             net = self.net(source, free[0])
             if net is None:
@@ -344,6 +379,157 @@ class Level:
         taps.reverse()
         return {"flops": flops, "taps": taps, "inversions": inversions, "gates": gates, "start": start,
                 "faults": faults}
+
+
+# state chosen for a capture
+# A small backtrace search, in the manner of PODEM, over the loaded values of scan flops. Macro
+# outputs, blocks, unscanned storage and free ports are unknown, so a value found here holds
+# whatever they do.
+
+CAPTURE_MODE = dict(SHIFT_MODE, scan_en=0)
+BLOCK_CAPTURE_MODE = {"test_mode": 1, "scan_en": 0}
+SEARCH_STEPS = 500
+
+
+class Justifier:
+    def __init__(self, level, constants):
+        self.level = level
+        self.constants = constants
+        self.reachable = {}
+
+    def source(self, net):
+        """What drives a net: ("value", v), ("flop", name, polarity), ("gate", index, pin) or None."""
+        level = self.level
+        if net is None or net == "const:open":
+            return None
+        if net.startswith("const:"):
+            return ("value", int(net[6:]))
+        drivers = level.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        index, pin = drivers[0]
+        if index == "port":
+            value = self.constants.get(re.sub(r"\[\d+\]$", "", pin))
+            return None if value is None else ("value", value)
+        instance = level.module.instances[index]
+        kind = level.kinds.get(instance.cell)
+        if kind is None:
+            return None
+        if kind.scan:
+            try:
+                return ("flop", plain(instance.name), kind.scan_output(pin))
+            except Fault:
+                return None
+        if kind.storage or kind.macro or pin not in kind.trees:
+            return None
+        return ("gate", index, pin)
+
+    def inputs(self, index):
+        kind = self.level.kinds[self.level.module.instances[index].cell]
+        return [(name, self.level.net(index, name)) for name in kind.inputs]
+
+    def controllable(self, net):
+        """True where some scan flop lies in the net's fan-in."""
+        stack = [(net, False)]
+        visiting = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.reachable:
+                continue
+            driver = self.source(current)
+            if driver is None or driver[0] != "gate":
+                self.reachable[current] = driver is not None and driver[0] == "flop"
+                continue
+            items = [item for _, item in self.inputs(driver[1])]
+            if expanded:
+                visiting.discard(current)
+                self.reachable[current] = any(self.reachable.get(item, False) for item in items)
+            elif current not in visiting:
+                visiting.add(current)
+                stack.append((current, True))
+                stack.extend((item, False) for item in items if item not in self.reachable)
+        return self.reachable.get(net, False)
+
+    def evaluate(self, net, loaded):
+        values = {}
+        stack = [(net, False)]
+        visiting = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in values:
+                continue
+            driver = self.source(current)
+            if driver is None:
+                values[current] = None
+            elif driver[0] == "value":
+                values[current] = driver[1]
+            elif driver[0] == "flop":
+                stored = loaded.get(driver[1])
+                values[current] = None if stored is None else stored ^ driver[2]
+            elif expanded:
+                visiting.discard(current)
+                tree = self.level.kinds[self.level.module.instances[driver[1]].cell].trees[driver[2]]
+                values[current] = evaluate(tree, {name: values.get(item) for name, item in self.inputs(driver[1])})
+            elif current in visiting:
+                values[current] = None
+            else:
+                visiting.add(current)
+                stack.append((current, True))
+                stack.extend((item, False) for _, item in self.inputs(driver[1]) if item not in values)
+        return values[net], values
+
+    def objective(self, net, target, values):
+        """Walk back from net towards one unloaded flop whose value may bring net to target."""
+        while True:
+            driver = self.source(net)
+            if driver is None or driver[0] == "value":
+                return None
+            if driver[0] == "flop":
+                return driver[1], target ^ driver[2]
+            index, pin = driver[1], driver[2]
+            tree = self.level.kinds[self.level.module.instances[index].cell].trees[pin]
+            pins = self.inputs(index)
+            known = {name: values.get(item) for name, item in pins}
+            free = [(name, item) for name, item in pins if known[name] is None and self.controllable(item)]
+            choice = None
+            for name, item in free:
+                for value in (0, 1):
+                    if evaluate(tree, dict(known, **{name: value})) == target:
+                        choice = (item, value)
+                        break
+                if choice:
+                    break
+            if choice is None:
+                for values_tried in itertools.product((0, 1), repeat=min(len(free), 8)):
+                    trial = dict(known, **{name: value for (name, _), value in zip(free, values_tried)})
+                    if evaluate(tree, trial) == target:
+                        choice = (free[0][1], values_tried[0])
+                        break
+            if choice is None:
+                return None
+            net, target = choice
+
+    def justify(self, net, target, fixed):
+        """Loaded values, added to fixed, that bring net to target, or None."""
+        loaded = dict(fixed)
+        decisions = []
+        for _ in range(SEARCH_STEPS):
+            value, values = self.evaluate(net, loaded)
+            if value == target:
+                return loaded
+            step = None if value is not None else self.objective(net, target, values)
+            if step is not None:
+                decisions.append([step[0], step[1], False])
+                loaded[step[0]] = step[1]
+                continue
+            while decisions and decisions[-1][2]:
+                del loaded[decisions.pop()[0]]
+            if not decisions:
+                return None
+            decisions[-1][1] ^= 1
+            decisions[-1][2] = True
+            loaded[decisions[-1][0]] = decisions[-1][1]
+        return None
 
 
 # synchronizer first stages, from the RTL
@@ -531,6 +717,80 @@ def bit_index(name):
     return int(re.search(r"\[(\d+)\]$", name).group(1))
 
 
+def state_fill(number, length, seed, index):
+    """scan_in while the state of a capture is shifted in: at 0, then at 1, then random."""
+    if number == 1:
+        return [0] * length
+    if number == 2:
+        return [1] * length
+    generator = random.Random(f"state {seed} {number} {index}")
+    return [generator.randrange(2) for _ in range(length)]
+
+
+def state_name(number):
+    if number == 1:
+        return "scan_in at 0"
+    return "chosen last-flop inputs over scan_in at " + ("1" if number == 2 else "random bits")
+
+
+def mark_last_flops(by_index, level, end):
+    for chain in level.chains.values():
+        if chain["start"] is None or not chain["flops"]:
+            continue
+        by_index[bit_index(chain["start"])][end - len(chain["flops"])] = 1 - chain["inversions"] % 2
+
+
+def chosen_state(level):
+    """Loaded values of scan flops after which the last flop of every chain captures a 1 on scan_out.
+
+    The last flop is first held at the value that reads 1, in case its clock or enable keeps it
+    from capturing, and the search runs again without that where the two cannot go together."""
+    scopes = {}
+    fixed = collections.defaultdict(dict)
+    missed = []
+    for output, chain in sorted(level.chains.items(), key=lambda item: bit_index(item[0])):
+        if chain["start"] is None or not chain["flops"]:
+            missed.append(output)
+            continue
+        pin, parity = chain["taps"][-1]
+        scope, _, inner = chain["flops"][-1].rpartition("/")
+        if scope not in scopes:
+            owner = level.blocks[level.module.instances[level.index(scope)].cell] if scope else level
+            scopes[scope] = (owner, Justifier(owner, BLOCK_CAPTURE_MODE if scope else CAPTURE_MODE))
+        owner, justifier = scopes[scope]
+        index = owner.index(inner)
+        kind = owner.kinds[owner.module.instances[index].cell]
+        target = kind.capture_input(pin, 1 - parity)
+        found = None
+        if target is not None:
+            held = dict(fixed[scope], **{inner: (1 - parity) ^ kind.scan_output(pin)})
+            found = justifier.justify(owner.net(index, "D"), target, held)
+            if found is None:
+                found = justifier.justify(owner.net(index, "D"), target, fixed[scope])
+        if found is None:
+            missed.append(output)
+            continue
+        fixed[scope] = found
+    chosen = {}
+    for scope, values in fixed.items():
+        chosen.update({f"{scope}/{name}" if scope else name: value for name, value in values.items()})
+    return chosen, missed
+
+
+def load_state(by_index, level, chosen, end):
+    """Put the chosen values into the bits that each chain shifts in last before end. The flop
+    next to scan_in takes the very last bit."""
+    for chain in level.chains.values():
+        if chain["start"] is None:
+            continue
+        sequence = by_index[bit_index(chain["start"])]
+        total = chain["inversions"] % 2
+        for position, (flop, (pin, parity)) in enumerate(zip(chain["flops"], chain["taps"])):
+            if flop in chosen:
+                bit = chosen[flop] ^ level.flop_kind(flop).scan_output(pin) ^ parity ^ total
+                sequence[end - 1 - position] = bit
+
+
 def write_outputs(args, level, out):
     outputs = port_bits(level.module, SCAN_OUT)
     width = len(outputs)
@@ -543,21 +803,33 @@ def write_outputs(args, level, out):
     by_index = {}
     for output in outputs:
         index = bit_index(output)
-        by_index[index] = pattern_bits(pattern, args.seed, index) + [0] * (cycles - pattern)
+        by_index[index] = pattern_bits(pattern, args.seed, index) + state_fill(1, cycles - pattern, args.seed, index)
 
-    # Before a capture, the last flop of every chain is loaded so that scan_out would read 1 there
-    # if nothing held it low. The bit lies past the compared part of the flush.
+    # captures
+    # Each capture is taken from its own loaded state, and the unload of one capture loads the
+    # state of the next. Before the first capture the last flop of every chain is loaded so that
+    # scan_out would read 1 there if nothing held it low, in a bit that lies past the compared part
+    # of the shift. Before a later one, the inputs of every last flop are loaded so that it should
+    # capture a 1 on scan_out, over a fill of ones or random bits.
     capture = None
-    if args.capture:
-        for chain in level.chains.values():
-            if chain["faults"] or chain["start"] is None or not chain["flops"]:
-                continue
-            by_index[bit_index(chain["start"])][cycles - len(chain["flops"])] = 1 - chain["inversions"] % 2
+    if args.captures:
+        mark_last_flops(by_index, level, cycles)
+        chosen, missed = chosen_state(level) if args.captures > 1 else ({}, [])
         unload_pattern = args.margin + args.margin % 2
-        capture = {"unload_cycles": longest + unload_pattern, "unload_pattern": unload_pattern}
-        unload = {bit_index(output): pattern_bits(unload_pattern, args.seed + 1, bit_index(output))
-                  + [0] * longest for output in outputs}
-        write_stimulus(out / "unload.txt", unload, capture["unload_cycles"], width)
+        unload_cycles = longest + unload_pattern
+        capture = {"count": args.captures, "unload_cycles": unload_cycles,
+                   "fills": [state_name(number) for number in range(1, args.captures + 1)],
+                   "chosen": len(chosen), "missed": missed}
+        for number in range(1, args.captures + 1):
+            unload = {}
+            for output in outputs:
+                index = bit_index(output)
+                fill = state_fill(number + 1, longest, args.seed, index) if number < args.captures else [0] * longest
+                unload[index] = pattern_bits(unload_pattern, args.seed + number, index) + fill
+            if number < args.captures:
+                mark_last_flops(unload, level, unload_cycles)
+                load_state(unload, level, chosen, unload_cycles)
+            write_stimulus(out / f"unload_{number}.txt", unload, unload_cycles, width)
         write_capture_task(out / "capture.svh", level)
     write_stimulus(out / "stimulus.txt", by_index, cycles, width)
 
@@ -651,21 +923,27 @@ def prepare(args):
         raise CheckError(f"no simulation model for {', '.join(missing[:EXAMPLES])}")
 
     record = write_outputs(args, level, out)
-    for name in ("observed.txt", "captured.txt", "unloaded.txt"):
-        if (out / name).exists():
-            (out / name).unlink()
+    for path in [out / "observed.txt"] + list(out.glob("captured_*.txt")) + list(out.glob("unloaded_*.txt")):
+        path.unlink(missing_ok=True)
     files = [str(out / "cells.v")] + args.model + args.package + args.block + [args.netlist, args.bench]
     plusargs = [f"+cycles={record['cycles']}", f"+stimulus={out / 'stimulus.txt'}",
                 f"+observed={out / 'observed.txt'}"]
     if record["capture"]:
         plusargs = [f"+incdir+{out}"] + plusargs + [
-            f"+unload_cycles={record['capture']['unload_cycles']}", f"+unload={out / 'unload.txt'}",
-            f"+captured={out / 'captured.txt'}", f"+unloaded={out / 'unloaded.txt'}"]
+            f"+captures={record['capture']['count']}", f"+unload_cycles={record['capture']['unload_cycles']}",
+            f"+capture_folder={out}"]
     (out / "bench.f").write_text("\n".join(files + plusargs) + "\n")
     report_structure(record)
     print(f"stimulus: {record['cycles']} cycles, pattern of {record['pattern']} bits a chain, seed {record['seed']}")
     if record["capture"]:
-        print(f"capture: one cycle with scan_en at 0, then an unload of {record['capture']['unload_cycles']} cycles")
+        capture = record["capture"]
+        print(f"captures: {capture['count']}, each one cycle with scan_en at 0 and an unload of "
+              f"{capture['unload_cycles']} cycles, from states loaded with {', then '.join(capture['fills'])}")
+        if capture["count"] > 1:
+            print(f"chosen state: {capture['chosen']} flops set for the last flops of "
+                  f"{len(record['chains']) - len(capture['missed'])} of {len(record['chains'])} chains")
+        if capture["missed"]:
+            print(f"  no state found for {', '.join(capture['missed'])}")
     return 0
 
 
@@ -681,81 +959,112 @@ def read_observed(path, count, width):
     return [line.lower() for line in lines]
 
 
+def read_captured(path, chains, width):
+    if not path.exists():
+        raise CheckError(f"{path} is missing: the simulation did not reach this capture")
+    captured = [line.strip().lower() for line in path.read_text().splitlines()]
+    if len(captured) != 2 + len(chains):
+        raise CheckError(f"{path.name} has {len(captured)} lines of {2 + len(chains)}: the simulation stopped early")
+    for number, line in enumerate(captured):
+        if (number < 2 and len(line) != width) or not re.fullmatch(r"[01xz]*", line):
+            raise CheckError(f"{path.name} line {number + 1}: cannot read {line[:40]!r}")
+    return captured
+
+
 def check_capture(out, record):
-    """Held low through the capture cycle, then the captured chain on scan_out, first bit first."""
+    """Each capture: scan_out held low through the capture cycle, then the captured chain on scan_out,
+    first bit first. Every chain must show a 1 as its first bit in one capture at least."""
     width = record["width"]
     chains = record["chains"]
     capture = record["capture"]
-    path = out / "captured.txt"
-    if not path.exists():
-        raise CheckError(f"{path} is missing: the simulation did not reach the capture")
-    captured = [line.strip().lower() for line in path.read_text().splitlines()]
-    if len(captured) != 2 + len(chains):
-        raise CheckError(f"captured.txt has {len(captured)} lines of {2 + len(chains)}: the simulation stopped early")
-    for number, line in enumerate(captured):
-        if (number < 2 and len(line) != width) or not re.fullmatch(r"[01xz]*", line):
-            raise CheckError(f"captured.txt line {number + 1}: cannot read {line[:40]!r}")
-    unloaded = read_observed(out / "unloaded.txt", capture["unload_cycles"], width)
-    unload = [line.strip() for line in (out / "unload.txt").read_text().splitlines() if line.strip()]
-    flops = {chain["index"]: captured[2 + number] for number, chain in enumerate(chains)}
+    count = capture["count"]
+    results = {chain["index"]: {"held": [], "first": [], "ones": 0, "compared": 0, "unknown": 0, "wrong": 0,
+                                "notes": []} for chain in chains}
+
+    for number in range(1, count + 1):
+        captured = read_captured(out / f"captured_{number}.txt", chains, width)
+        unloaded = read_observed(out / f"unloaded_{number}.txt", capture["unload_cycles"], width)
+        unload = [line.strip() for line in (out / f"unload_{number}.txt").read_text().splitlines() if line.strip()]
+        for line_number, chain in enumerate(chains):
+            result = results[chain["index"]]
+            notes = result["notes"]
+            position = width - 1 - chain["index"]
+            length = chain["length"]
+            held = captured[0][position] + captured[1][position]
+            result["held"].append(held)
+            if held != "00":
+                notes.append(f"capture {number}: scan_out read {held[0]} before and {held[1]} after the capture "
+                             f"edge with scan_en at 0")
+            if chain["start"] is None or length == 0:
+                result["first"].append("-")
+                continue
+            values = captured[2 + line_number]
+            if len(values) != length:
+                raise CheckError(f"captured_{number}.txt: {chain['output']} has {len(values)} flops, "
+                                 f"the trace {length}")
+
+            # Unload cycle k reads flop length-1-k, through the inversions between that flop and scan_out.
+            seen = [line[position] for line in unloaded]
+            wrong = []
+            for step in range(length):
+                flop = length - 1 - step
+                if values[flop] not in "01":
+                    result["unknown"] += 1
+                    continue
+                result["compared"] += 1
+                expected = str(int(values[flop]) ^ int(chain["parities"][flop]))
+                if seen[step] != expected:
+                    wrong.append((step, expected, seen[step]))
+            first_value = values[length - 1]
+            first = "x" if first_value not in "01" else str(int(first_value) ^ int(chain["parities"][length - 1]))
+            result["first"].append(f"{seen[0]}/{first}")
+            if first == "x":
+                notes.append(f"capture {number}: the last flop captured {first_value}, so the first bit is not known")
+            elif seen[0] != first:
+                notes.append(f"capture {number}: first bit {seen[0]}, expected {first}")
+            elif first == "1":
+                result["ones"] += 1
+            if wrong:
+                step, expected, got = wrong[0]
+                notes.append(f"capture {number}: first wrong captured bit at unload cycle {step}, "
+                             f"expected {expected}, got {got}")
+
+            # Every bit shifted in during the unload must follow the captured bits out.
+            source = int(re.search(r"\[(\d+)\]$", chain["start"]).group(1))
+            driven = [int(line[width - 1 - source]) for line in unload]
+            flip = 1 if chain["inverting"] else 0
+            late = [step for step in range(length, capture["unload_cycles"])
+                    if seen[step] != str(driven[step - length] ^ flip)]
+            result["compared"] += capture["unload_cycles"] - length
+            if late:
+                notes.append(f"capture {number}: shifted-in bits wrong from unload cycle {late[0]}")
+            result["wrong"] += len(wrong) + len(late)
 
     failed = False
     rows = []
     for chain in chains:
-        position = width - 1 - chain["index"]
-        length = chain["length"]
-        notes = []
-        held = captured[0][position] + captured[1][position]
-        if held != "00":
-            notes.append(f"scan_out read {held[0]} before and {held[1]} after the capture edge with scan_en at 0")
-        if chain["faults"] or chain["start"] is None or length == 0:
-            result = ", ".join(["FAIL, trace fault"] + notes)
-            rows.append((chain["output"], held, "-", "-", "-", "-", result))
-            failed = True
-            continue
-        values = flops[chain["index"]]
-        if len(values) != length:
-            raise CheckError(f"captured.txt: {chain['output']} has {len(values)} flops, the trace {length}")
-
-        # Unload cycle k reads flop length-1-k, through the inversions between that flop and scan_out.
-        seen = [line[position] for line in unloaded]
-        wrong = []
-        unknown = 0
-        for step in range(length):
-            flop = length - 1 - step
-            if values[flop] not in "01":
-                unknown += 1
-                continue
-            expected = str(int(values[flop]) ^ int(chain["parities"][flop]))
-            if seen[step] != expected:
-                wrong.append((step, expected, seen[step]))
-        first_value = values[length - 1]
-        first = "x" if first_value not in "01" else str(int(first_value) ^ int(chain["parities"][length - 1]))
-        if first == "x":
-            notes.append(f"the last flop captured {first_value}, so the first bit is not known")
-        elif seen[0] != first:
-            notes.append(f"first bit {seen[0]}, expected {first}")
-        if wrong:
-            step, expected, got = wrong[0]
-            notes.append(f"first wrong captured bit at unload cycle {step}, expected {expected}, got {got}")
-
-        # The pattern shifted in during the unload must follow the captured bits.
-        source = int(re.search(r"\[(\d+)\]$", chain["start"]).group(1))
-        driven = [int(line[width - 1 - source]) for line in unload]
-        flip = 1 if chain["inverting"] else 0
-        late = [step for step in range(length, length + capture["unload_pattern"])
-                if seen[step] != str(driven[step - length] ^ flip)]
-        if late:
-            notes.append(f"pattern after the captured bits wrong from unload cycle {late[0]}")
-        result = "FAIL, " + ", ".join(notes) if notes else "pass"
-        rows.append((chain["output"], held, f"{seen[0]}/{first}", length - unknown, unknown,
-                     len(wrong) + len(late), result))
+        result = results[chain["index"]]
+        notes = result["notes"]
+        if chain["start"] is not None and chain["length"] and not result["ones"]:
+            notes.append(f"first bit never a 1 in {count} capture{'s' if count > 1 else ''}")
+        if chain["faults"]:
+            notes.insert(0, "trace fault")
+        if chain["start"] is None or chain["length"] == 0:
+            counts = ["-", "-", "-"]
+        else:
+            counts = [result["compared"], result["unknown"], result["wrong"]]
+        rows.append([chain["output"]] + [item for pair in zip(result["held"], result["first"]) for item in pair]
+                    + counts + ["FAIL, " + ", ".join(notes) if notes else "pass"])
         failed = failed or bool(notes)
 
-    print("capture with scan_en at 0, then unload")
-    print(f"{'output':<14} {'held':>4} {'first':>5} {'compared':>9} {'unknown':>8} {'wrong':>6}  result")
-    for output, held, first, compared, unknown, wrong, result in rows:
-        print(f"{output:<14} {held:>4} {first:>5} {compared!s:>9} {unknown!s:>8} {wrong!s:>6}  {result}")
+    print(f"{count} captures with scan_en at 0, each followed by an unload")
+    for number, fill in enumerate(capture["fills"], 1):
+        print(f"  capture {number} from the state loaded with {fill}")
+    header = ["output"] + [f"{name} {number}" for number in range(1, count + 1) for name in ("held", "first")]
+    header += ["compared", "unknown", "wrong"]
+    print(f"{header[0]:<14} " + " ".join(f"{item:>8}" for item in header[1:]) + "  result")
+    for row in rows:
+        print(f"{row[0]:<14} " + " ".join(f"{item!s:>8}" for item in row[1:-1]) + f"  {row[-1]}")
     return failed
 
 
@@ -813,7 +1122,7 @@ def check(args):
         print(f"{output:<14} {length:>6} {compared!s:>9} {wrong!s:>6}  {result}")
     if record.get("capture"):
         failed = check_capture(out, record) or failed
-        cycles += 1 + record["capture"]["unload_cycles"]
+        cycles += record["capture"]["count"] * (1 + record["capture"]["unload_cycles"])
     verdict = "FAIL" if failed else "PASS"
     lengths = collections.Counter(chain["length"] for chain in record["chains"])
     summary = ", ".join(f"{count} of {length} flops" for length, count in sorted(lengths.items(), reverse=True))
@@ -834,6 +1143,22 @@ def cell_models(args):
 def break_netlist(args):
     """Write a copy of a netlist with one scan fault put in."""
     text = read_text(args.netlist)
+    if args.mode == "gate":
+        if args.chain is None:
+            raise CheckError("the gate mode needs --chain")
+        name = f"u_scan_gate.g_bit[{args.chain}].u_and"
+        gate = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", text, re.S | re.M)
+        if gate is None:
+            raise CheckError(f"{args.netlist}: no instance {name}")
+        pin = re.search(r"\.B\(([^()]*)\)", gate.group(1))
+        if pin is None:
+            raise CheckError(f"{args.netlist}: {name} has no B connection")
+        begin, end = gate.start(1) + pin.start(1), gate.start(1) + pin.end(1)
+        pathlib.Path(args.out).write_text(text[:begin] + "1'b0" + text[end:])
+        print(f"B of {name} (scan_out[{args.chain}]) tied to 0, was {pin.group(1).strip()}")
+        return 0
+    if args.chains is None:
+        raise CheckError(f"the {args.mode} mode needs --chains")
     chains = {}
     for line in pathlib.Path(args.chains).read_text().splitlines():
         if not line.startswith(" "):
@@ -894,8 +1219,9 @@ def main():
     setup.add_argument("--rtl", action="append", default=[], help="RTL of the level")
     setup.add_argument("--seed", type=int, default=1)
     setup.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
-    setup.add_argument("--capture", action="store_true",
-                       help="add a capture cycle with scan_en at 0 and an unload (the top's bench)")
+    setup.add_argument("--captures", type=int, default=0,
+                       help="capture cycles with scan_en at 0, each from its own state and with an unload "
+                            "(the top's bench)")
     setup.add_argument("--out", required=True)
 
     result = commands.add_parser("check", help="compare the simulated scan outputs with the chains")
@@ -908,9 +1234,11 @@ def main():
 
     damage = commands.add_parser("break", help="copy a netlist with a scan fault in it")
     damage.add_argument("--netlist", required=True)
-    damage.add_argument("--chains", required=True, help="chains.txt of the good netlist")
-    damage.add_argument("--mode", choices=("swap", "cut", "clock"), default="swap",
-                        help="swap the SI of two chains, cut one SI, or tie one CLK to 0")
+    damage.add_argument("--chains", help="chains.txt of the good netlist")
+    damage.add_argument("--mode", choices=("swap", "cut", "clock", "gate"), default="swap",
+                        help="swap the SI of two chains, cut one SI, tie one CLK to 0, or tie the scan_en "
+                             "input of one scan_out gate to 0")
+    damage.add_argument("--chain", type=int, help="scan_out bit of the gate mode")
     damage.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -1,5 +1,5 @@
-// Scan shift bench of the top netlist with the engine netlist in each engine instance, which
-// drives scan_in from stimulus files and records scan_out through a shift, a capture and an unload
+// Scan shift bench of the top netlist with the engine netlist in each engine instance. It drives
+// scan_in from stimulus files and records scan_out through a shift, then the captures and unloads
 `timescale 1ns / 1ps
 module scan_shift_top_tb;
   import fec_pkg::*;
@@ -74,29 +74,12 @@ module scan_shift_top_tb;
     $fclose(observed);
   endtask
 
-  int cycles;
-  int unload_cycles;
-  string stimulus_path;
-  string observed_path;
-  string unload_path;
-  string captured_path;
-  string unloaded_path;
-  int captured;
-
-  initial begin
-    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("stimulus=%s", stimulus_path)
-        || !$value$plusargs("observed=%s", observed_path) || !$value$plusargs("unload_cycles=%d", unload_cycles)
-        || !$value$plusargs("unload=%s", unload_path) || !$value$plusargs("captured=%s", captured_path)
-        || !$value$plusargs("unloaded=%s", unloaded_path)) begin
-      $fatal(1, "scan shift: the plusargs of the bench.f that the trace writes are needed");
-    end
-
-    // load
-    shift(stimulus_path, observed_path, cycles);
-
-    // capture
-    // scan_en falls three quarters of a period after the last shift edge. scan_out is read with
-    // scan_en low before and after the capture edge, and every flop right after it.
+  // scan_en falls three quarters of a period after the last shift edge. scan_out is read with
+  // scan_en low before and after the capture edge, and every flop right after it. scan_en rises
+  // again a quarter period before the unload's first read, so that read shows the last flop of
+  // each chain before any shift edge.
+  task automatic capture(string captured_path);
+    int captured;
     captured = $fopen(captured_path, "w");
     if (captured == 0) $fatal(1, "scan shift: cannot write %s", captured_path);
     #(SHIFT_PERIOD / 4);
@@ -111,14 +94,35 @@ module scan_shift_top_tb;
     $fclose(captured);
     #(SHIFT_PERIOD / 4);
     shift_clk = 1'b0;
-
-    // unload
-    // scan_en rises a quarter period before the unload's first read, so that read shows the last
-    // flop of each chain before any shift edge.
     #(SHIFT_PERIOD / 4);
     scan_en = 1'b1;
-    shift(unload_path, unloaded_path, unload_cycles);
-    $display("scan shift top: %0d cycles, a capture and %0d cycles of unload", cycles, unload_cycles);
+  endtask
+
+  int cycles;
+  int captures;
+  int unload_cycles;
+  string stimulus_path;
+  string observed_path;
+  string folder;
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("stimulus=%s", stimulus_path)
+        || !$value$plusargs("observed=%s", observed_path) || !$value$plusargs("captures=%d", captures)
+        || !$value$plusargs("unload_cycles=%d", unload_cycles)
+        || !$value$plusargs("capture_folder=%s", folder)) begin
+      $fatal(1, "scan shift: the plusargs of the bench.f that the trace writes are needed");
+    end
+
+    shift(stimulus_path, observed_path, cycles);
+
+    // Each unload shifts in the state of the next capture.
+    for (int number = 1; number <= captures; number++) begin
+      capture($sformatf("%s/captured_%0d.txt", folder, number));
+      shift($sformatf("%s/unload_%0d.txt", folder, number), $sformatf("%s/unloaded_%0d.txt", folder, number),
+            unload_cycles);
+    end
+    $display("scan shift top: %0d cycles, then %0d captures of %0d cycles of unload each", cycles, captures,
+             unload_cycles);
     $finish;
   end
 
