@@ -2,7 +2,7 @@
 # Include after tools/tools.mk, or run alone with make -f tools/scan.mk.
 
 POPPY ?= poppy
-SCAN_BUILD := build/scan_shift
+SCAN_BUILD ?= build/scan_shift
 SCAN_TIMEOUT := 900
 SCAN_THREADS := 2
 
@@ -26,9 +26,11 @@ SCAN_PREPARE = python3 scripts/scan_shift.py prepare $(addprefix --liberty ,$(SC
 
 SCAN_ENGINE_ARGS = --top fec_engine --bench scripts/scan/engine_tb.sv \
   $(addprefix --rtl ,$(wildcard rtl/engine/*.sv))
-# The top's run goes on after the flush with one capture cycle at scan_en 0, in which scan_out
-# must read 0 on every chain, and an unload of the captured chains, first bit included.
-SCAN_TOP_ARGS = --top fec_top --block $(SCAN_ENGINE_NETLIST) --bench scripts/scan/top_tb.sv --capture \
+# The top's run goes on after the flush with two capture cycles at scan_en 0, in which scan_out
+# must read 0 on every chain, each followed by an unload, first bit included. The second capture
+# comes from a state chosen so that every chain's last flop captures a 1, which shows each gate
+# open again after scan_en rises.
+SCAN_TOP_ARGS = --top fec_top --block $(SCAN_ENGINE_NETLIST) --bench scripts/scan/top_tb.sv --captures 2 \
   $(addprefix --rtl ,$(wildcard rtl/top/*.sv))
 
 # One level: trace and stimulus, the simulator's run, then the check, which sets the result.
@@ -42,7 +44,7 @@ scan_level = rm -rf $(SCAN_BUILD)/$(1) && mkdir -p $(SCAN_BUILD)/$(1) && \
   python3 scripts/scan_shift.py check --out $(SCAN_BUILD)/$(1) > $(SCAN_BUILD)/$(1)/report.txt; status=$$?; \
   cat $(SCAN_BUILD)/$(1)/report.txt; exit $$status
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-break
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-break scan-shift-top-break
 
 scan-shift: scan-shift-engine scan-shift-top
 
@@ -67,4 +69,28 @@ scan-shift-break: scan-shift-engine
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "scan shift: the $$mode copy gave exit $$status, not a fault"; exit 1; fi; \
 	  echo "scan shift: the $$mode copy failed, as it must"; \
+	done
+
+# Copies of the top netlist with the scan_en input of one scan_out gate tied to 0, on an engine
+# chain whose last flop captures 0 from the first state and on one of the top's own chains. The
+# target passes only when the check fails (exit 1) on that chain alone and its unload never shows
+# a 1 as the first bit.
+SCAN_GATE_BREAKS := 5 25
+
+scan-shift-top-break: scan-shift-top
+	@mkdir -p $(SCAN_BUILD)/broken
+	@for chain in $(SCAN_GATE_BREAKS); do \
+	  log=$(SCAN_BUILD)/broken/top_gate$$chain.log; \
+	  python3 scripts/scan_shift.py break --netlist $(SCAN_TOP_NETLIST) --mode gate --chain $$chain \
+	    --out $(SCAN_BUILD)/broken/fec_top_gate$$chain.v || exit 2; \
+	  ( $(call scan_level,top_gate$$chain,$(SCAN_BUILD)/broken/fec_top_gate$$chain.v,scan_shift_top_tb,$(SCAN_TOP_ARGS)) ) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E 'FAULT|FAIL' $$log; \
+	  if [ $$status -ne 1 ]; then tail -20 $$log; echo "scan shift: the gate $$chain copy gave exit $$status, not a fault"; exit 1; fi; \
+	  if grep -E '^scan_out\[[0-9]+\] .*FAIL' $$log | grep -v "^scan_out\[$$chain\] "; then \
+	    echo "scan shift: the gate $$chain copy failed on other chains too"; exit 1; fi; \
+	  if ! grep -q "^scan_out\[$$chain\] .*never a 1" $$log; then \
+	    echo "scan shift: the unload of the gate $$chain copy did not miss its first-bit 1"; exit 1; fi; \
+	  echo "scan shift: the copy with the gate of scan_out[$$chain] held closed failed, as it must"; \
 	done
