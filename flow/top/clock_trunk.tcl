@@ -31,9 +31,9 @@ set ::top_clock(row) $strip_row
 # route on M6 and M7 and the leaves on M2 to M5, so the tree is estimated with M5.
 set_wire_rc -clock -layer M5
 
-# The upper levels route on wide wires with wide spacing, which cuts their resistance and their
-# coupling to the stream buses below. Stage length, buffer and rule come from the measured delay
-# per micrometre of each option (runs/clock_trunk.rst).
+# The upper levels route with extra spacing, which cuts their coupling to the stream buses.
+# Stage length, buffer and rule come from the measured delay per micrometre of each option
+# (runs/clock_trunk.rst).
 create_ndr -name clock_trunk -width $::env(TOP_TRUNK_WIDTH) -spacing $::env(TOP_TRUNK_SPACING)
 
 # The flow sources this file inside a procedure, so the buffer procedure keeps its settings in

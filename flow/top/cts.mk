@@ -6,10 +6,14 @@
 export PRE_CTS_TCL = $(TOP_SETTINGS)/clock_trunk.tcl
 
 # trunk stages
-export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export TOP_TRUNK_STAGE_UM = 180
-export TOP_TRUNK_WIDTH = *3
-export TOP_TRUNK_SPACING = *3
+# BUFx12f at 160 um stages was the fastest option per micrometre once routed and extracted
+# (runs/clock_trunk.rst). M6 and M7 take only their own width and two far wider ones, and the
+# extraction reads every width as the layer's own, so the trunk keeps the layer's width and takes
+# four times its spacing, away from the stream buses.
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_STAGE_UM = 160
+export TOP_TRUNK_WIDTH = *1
+export TOP_TRUNK_SPACING = *4
 
 # The engines' registers are balanced to sit this many ps after the top's at the slow corner.
 export TOP_ENGINE_CLOCK_OFFSET = 30
