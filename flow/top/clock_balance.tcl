@@ -60,54 +60,66 @@ set engine_offset $::env(TOP_ENGINE_CLOCK_OFFSET)
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # One buffer adds about 24 ps at the slow corner.
 set step 24.0
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set means {}
-  dict for {tap pins} $samples {
-    set times [lmap pin $pins { clock_arrival $pin }]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {[string match clk_engine_* $tap]} {
-      set mean [expr {$mean + $insertion - $engine_offset}]
+# The placement estimate read the taps' trees unevenly against the routed layout (run top-r16:
+# the east port registers 17 ps after the west ones once routed, against 6 ps at clock tree
+# time), so one more round balances again on the parasitics of a global route, which read within
+# a few percent of the routed delay where the wires keep the layer's own width.
+foreach estimate {placement global_routing} {
+  if {$estimate eq "global_routing"} {
+    source $::env(TOP_SETTINGS_DIR)/global_route_layers.tcl
+    global_route -allow_congestion
+  }
+  set rounds [expr {$estimate eq "placement" ? 4 : 1}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -$estimate
+    set means {}
+    dict for {tap pins} $samples {
+      set times [lmap pin $pins { clock_arrival $pin }]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {[string match clk_engine_* $tap]} {
+        set mean [expr {$mean + $insertion - $engine_offset}]
+      }
+      dict set means $tap $mean
     }
-    dict set means $tap $mean
-  }
-  # The target is the latest tree of the first round. Later rounds only mend what the first
-  # left short, so that the rounding of each round cannot push the target up.
-  if {$round == 1} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
-  puts "clock_balance.tcl: round $round, target [format %.1f $latest] ps,\
-    mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps,\
-    engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps"
-  set changed 0
-  dict for {tap mean} $means {
-    # A whole buffer goes in only where it overshoots by less than a quarter of a step, since
-    # a later round can add one but none can take one out.
-    set buffers [expr {int(floor(($latest - $mean) / $step + 0.25))}]
-    if {$buffers < 1} continue
-    set driver [[[$block findNet $tap] getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    set feed [$input getNet]
-    $driver setDoNotTouch 0
-    $input disconnect
-    lassign [$driver getLocation] x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set name ${tap}_delay_${round}_$index
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      $buffer setLocation [expr {$x - ($index + 1) * round(0.54 * $dbu)}] $y
-      $buffer setOrient [$driver getOrient]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
-      set feed [odb::dbNet_create $block ${name}_net]
-      $feed setSigType CLOCK
-      [$buffer findITerm Y] connect $feed
-      $buffer setDoNotTouch 1
+    # The target is the latest tree of the first round. Later rounds only mend what the first
+    # left short, so that the rounding of each round cannot push the target up.
+    if {$round == 1} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
     }
-    $input connect $feed
-    $driver setDoNotTouch 1
-    incr changed
+    puts "clock_balance.tcl: $estimate round $round, target [format %.1f $latest] ps,\
+      mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps,\
+      engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps"
+    set changed 0
+    dict for {tap mean} $means {
+      # A whole buffer goes in only where it overshoots by less than a quarter of a step, since
+      # a later round can add one but none can take one out.
+      set buffers [expr {int(floor(($latest - $mean) / $step + 0.25))}]
+      if {$buffers < 1} continue
+      set driver [[[$block findNet $tap] getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      set feed [$input getNet]
+      $driver setDoNotTouch 0
+      $input disconnect
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set name ${tap}_delay_[string index $estimate 0]${round}_$index
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        $buffer setLocation [expr {$x - ($index + 1) * round(0.54 * $dbu)}] $y
+        $buffer setOrient [$driver getOrient]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${name}_net]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        $buffer setDoNotTouch 1
+      }
+      $input connect $feed
+      $driver setDoNotTouch 1
+      incr changed
+    }
+    if {!$changed} break
   }
-  if {!$changed} break
+  detailed_placement
 }
 global_connect
 detailed_placement
