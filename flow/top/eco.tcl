@@ -21,8 +21,8 @@ set ::setup_target 12.0
 # Delay buffers are LVT, whose delay grows less from FF to SS than an RVT one's: about 8 ps at
 # FF and 20 ps at SS in front of a register's D pin.
 set delay_master BUFx2_ASAP7_75t_L
-set delay_ff 8.0
-set delay_ss 20.0
+set ::delay_ff 8.0
+set ::delay_ss 20.0
 
 set ::physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -89,114 +89,90 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# rounds of twin swaps
+# faster cells
+# Hold is mended last, by delay buffers at the D pin, and each picosecond of hold bought so costs
+# about 2.5 ps of setup at SS. An endpoint whose setup cannot pay for the buffers that its hold
+# wants first gets faster cells on its setup path: the LVT twin of an RVT cell, which keeps the
+# footprint, or else the next size up of a weak cell. Both gain about three times as much setup
+# at SS as they lose hold at FF. A move stays only if its endpoint's setup improved.
+proc next_size {master} {
+  if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([RL])$} $master -> family size fast vt]} {
+    return ""
+  }
+  set value [expr {[string map {p .} [regsub {^p} $size {0.}]]}]
+  set best ""
+  set best_value 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${family}x(p?\\d+(?:p\\d+)?)f?_ASAP7_75t_L\$" $name -> other]} continue
+      set other_value [expr {[string map {p .} [regsub {^p} $other {0.}]]}]
+      if {$other_value > $value && $other_value < $best_value} {
+        set best $name
+        set best_value $other_value
+      }
+    }
+  }
+  return $best
+}
+
+proc setup_need {timing name} {
+  set setup [slack_of $timing SS $name 0]
+  set hold [slack_of $timing FF $name 1]
+  set entry [dict get $timing FF $name]
+  set want [expr {max(0.0, [hold_target_of $entry] - $hold)}]
+  expr {$::setup_target + $want * $::delay_ss / $::delay_ff - $setup}
+}
+
 set tried {}
 set swaps 0
-for {set round 1} {$round <= 6} {incr round} {
-  set pending {}
-  dict for {name entry} [dict get $timing SS] {
-    if {[lindex $entry 0] < $::setup_target} {
-      lappend pending $name setup _ASAP7_75t_R _ASAP7_75t_L
-    }
-  }
-  dict for {name entry} [dict get $timing FF] {
-    if {[lindex $entry 1] < [hold_target_of $entry]} {
-      lappend pending $name hold _ASAP7_75t_L _ASAP7_75t_R
-    }
-  }
-  if {![llength $pending]} break
-
-  # Cells on the path of another endpoint that is close to its target at the other corner are
-  # left alone, because the tready cone shares its first cells between setup-critical and
-  # hold-critical registers, and a swap there only moves the miss from one to the other.
-  set near_hold {}
-  set near_setup {}
-  dict for {name entry} [dict get $timing SS] {
-    if {[lindex $entry 0] < $::setup_target + 3.0} {
-      foreach {cell master delay} [lrange $entry 2 end] { dict lappend near_setup $cell $name }
-    }
-  }
-  dict for {name entry} [dict get $timing FF] {
-    if {[lindex $entry 1] < [hold_target_of $entry] + 3.0 && [dict exists $timing FF_hold $name]} {
-      foreach {cell master delay} [dict get $timing FF_hold $name] { dict lappend near_hold $cell $name }
-    }
-  }
+set resized 0
+for {set round 1} {$round <= 5} {incr round} {
   set moves {}
-  foreach {name check from to} $pending {
-    if {![dict exists $timing SS $name]} continue
-    if {$check eq "setup"} {
-      set path [lrange [dict get $timing SS $name] 2 end]
-    } else {
-      set path [dict get $timing FF_hold $name]
-    }
+  dict for {name entry} [dict get $timing SS] {
+    if {![dict exists $timing FF $name] || [setup_need $timing $name] <= 0} continue
     set candidates {}
-    foreach {cell master delay} $path {
-      if {$check eq "setup"} {
-        set near $near_hold
+    foreach {cell master delay} [lrange $entry 2 end] {
+      if {[dict exists $tried $cell] || [dict exists $moves $cell]} continue
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      if {[string match *_ASAP7_75t_R $master]} {
+        set to [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
       } else {
-        set near $near_setup
+        set to [next_size $master]
       }
-      set shared [expr {[dict exists $near $cell] && [lsearch -exact -not [dict get $near $cell] $name] >= 0}]
-      if {[string match *$from $master] && !$shared && ![dict exists $tried $cell] && ![dict exists $moves $cell]} {
-        lappend candidates [list $cell $master $delay]
+      if {$to ne "" && [[ord::get_db] findMaster $to] ne "NULL"} {
+        lappend candidates [list $cell $master $delay $to]
       }
     }
-    # Setup takes the slowest cell first, hold the fastest, to stay close to the target.
-    set order [expr {$check eq "setup" ? "-decreasing" : "-increasing"}]
-    set candidate [lindex [lsort -real $order -index 2 $candidates] 0]
+    set candidate [lindex [lsort -real -decreasing -index 2 $candidates] 0]
     if {$candidate eq ""} {
-      puts "eco.tcl: round $round, $name short of $check, no cell left to swap"
+      puts "eco.tcl: round $round, $name short of setup for its hold, no cell left to speed up"
       continue
     }
-    lassign $candidate cell master
-    set twin [[ord::get_db] findMaster [string map [list $from $to] $master]]
-    set inst [$block findInst $cell]
-    if {$twin eq "NULL" || $inst eq "NULL"} {
-      dict set tried $cell 1
-      continue
-    }
-    $inst swapMaster $twin
-    dict set moves $cell [list $master $name $check]
+    lassign $candidate cell master delay to
+    [$block findInst $cell] swapMaster [[ord::get_db] findMaster $to]
+    dict set moves $cell [list $master $name $to]
     dict set tried $cell 1
   }
   if {![dict size $moves]} break
   set before $timing
   set timing [eco_timing round$round $spef]
-  # A swap stays only if no endpoint whose path runs through the cell falls below its target at
-  # the other corner, or further below it than it was.
   set reverted 0
   dict for {cell move} $moves {
-    lassign $move master name check
-    set kept 1
-    dict for {end entry} [dict get $timing SS] {
-      if {$check eq "setup"} {
-        set through [expr {[dict exists $timing FF_hold $end] && [lsearch -exact [dict get $timing FF_hold $end] $cell] >= 0}]
-      } else {
-        set through [expr {[lsearch -exact [lrange $entry 2 end] $cell] >= 0}]
-      }
-      if {!$through} continue
-      if {$check eq "setup"} {
-        set now [slack_of $timing FF $end 1]
-        set was [slack_of $before FF $end 1]
-        set target [hold_target_of $entry]
-      } else {
-        set now [slack_of $timing SS $end 0]
-        set was [slack_of $before SS $end 0]
-        set target $::setup_target
-      }
-      if {$now < $target && $now < $was} {
-        set kept 0
-        break
-      }
-    }
-    if {$kept} {
-      incr swaps
-      puts "eco.tcl: round $round, $cell to [[[$block findInst $cell] getMaster] getName] for $check at $name"
-    } else {
+    lassign $move master name to
+    if {[slack_of $timing SS $name 0] <= [slack_of $before SS $name 0]} {
       [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
       incr reverted
-      puts "eco.tcl: round $round, $cell back to $master, for the other check at $end"
+      puts "eco.tcl: round $round, $cell back to $master, no setup gained at $name"
+      continue
     }
+    if {[string map {_ASAP7_75t_R _ASAP7_75t_L} $master] eq $to} {
+      incr swaps
+    } else {
+      incr resized
+    }
+    puts "eco.tcl: round $round, $cell from $master to $to for setup at $name"
   }
   if {$reverted} {
     set timing [eco_timing round${round}_kept $spef]
@@ -213,17 +189,40 @@ dict for {name entry} [dict get $timing FF] {
   set setup [slack_of $timing SS $name 0]
   # Where setup has no room for every buffer that hold wants, the count that leaves the two
   # checks equally far from their targets is taken, and setup never goes below 1 ps.
+  # The margins are taken against the goals, without the targets' extra picoseconds.
   set count 0
-  set best [expr {min($setup - $::setup_target, $hold - $target)}]
-  for {set trial 1} {$trial <= int(ceil(($target - $hold) / $delay_ff))} {incr trial} {
-    set margin [expr {min($setup - $trial * $delay_ss - $::setup_target, $hold + $trial * $delay_ff - $target)}]
-    if {$setup - $trial * $delay_ss < 1.0 || $margin <= $best} break
+  set best [expr {min($setup - $::setup_target + 2.0, $hold - $target + 1.0)}]
+  for {set trial 1} {$trial <= int(ceil(($target - $hold) / $::delay_ff))} {incr trial} {
+    set margin [expr {min($setup - $trial * $::delay_ss - $::setup_target + 2.0, $hold + $trial * $::delay_ff - $target + 1.0)}]
+    if {$setup - $trial * $::delay_ss < 1.0 || $margin <= $best} break
     set count $trial
     set best $margin
   }
-  if {$hold + $count * $delay_ff < $target} {
+  # A deficit smaller than one buffer takes the RVT twin of the last LVT cell on the hold path
+  # instead, about 3 ps at FF for 9 ps at SS, where no endpoint whose setup path runs through
+  # that cell would fall below its target.
+  if {!$count && $setup - 3.0 * ($target - $hold) >= $::setup_target} {
+    foreach {cell master delay} [lreverse [dict get $timing FF_hold $name]] {
+      lassign [list $delay $master $cell] cell master delay
+      if {![string match *_ASAP7_75t_L $master]} continue
+      set room 1e9
+      dict for {other other_entry} [dict get $timing SS] {
+        if {[lsearch -exact [lrange $other_entry 2 end] $cell] >= 0} {
+          set room [expr {min($room, [lindex $other_entry 0])}]
+        }
+      }
+      set inst [$block findInst $cell]
+      if {$room < $::setup_target + 9.0 || $inst eq "NULL" || [$inst isDoNotTouch]} continue
+      $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+      incr swaps
+      puts [format "eco.tcl: %s hold %.1f ps, %s to its RVT twin" $name $hold $cell]
+      break
+    }
+    continue
+  }
+  if {$hold + $count * $::delay_ff < $target} {
     puts [format "eco.tcl: %s stays short of hold by %.1f ps, with %.1f ps of setup at SS, after %d delay buffers" \
-      $name [expr {$target - $hold - $count * $delay_ff}] [expr {$setup - $count * $delay_ss}] $count]
+      $name [expr {$target - $hold - $count * $::delay_ff}] [expr {$setup - $count * $::delay_ss}] $count]
   }
   if {!$count} continue
   set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
@@ -233,14 +232,16 @@ dict for {name entry} [dict get $timing FF] {
   }
   puts [format "eco.tcl: %s hold %.1f ps, %d delay buffers" $name $hold $count]
 }
-puts "eco.tcl: $swaps twin swaps kept, $inserted delay buffers"
+puts "eco.tcl: $swaps twin swaps and $resized larger cells kept, $inserted delay buffers"
 
-# New cells are legalized around the locked rest, and their nets routed again.
-if {$inserted} {
+# New and resized cells are legalized around the locked rest, and their nets routed again.
+if {$inserted || $resized} {
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} {
+    set name [$inst getName]
+    set width [[$inst getMaster] getWidth]
+    if {[dict exists $masters $name] && [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] == $width} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
