@@ -234,28 +234,77 @@ dict for {name entry} [dict get $timing FF] {
 }
 puts "eco.tcl: $swaps twin swaps and $resized larger cells kept, $inserted delay buffers"
 
-# New and resized cells are legalized around the locked rest, and their nets routed again.
-if {$inserted || $resized} {
+# New and resized cells are legalized, and the nets of every cell that moved are routed again.
+# A larger cell may find no room with every other cell locked (run top-r18), so the cells within
+# a few micrometres of each changed cell stay free to make room.
+proc eco_legalize {changed window} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+  }
   set locked {}
-  set changed {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set width [[$inst getMaster] getWidth]
-    if {[dict exists $masters $name] && [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] == $width} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    # clock cells stay where they are
+    set near [expr {[string match clk* [$inst getName]] ? -1 : 0}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$near == 0 && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set near 1
+        break
       }
-    } else {
-      lappend changed $inst
+    }
+    if {$near <= 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {$failed} {
+    puts "eco.tcl: legalization failed, $message"
+  }
+  return [expr {!$failed}]
+}
+
+if {$inserted || $resized} {
+  set changed {}
+  set places {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set places $name [$inst getLocation]
+    set width [[$inst getMaster] getWidth]
+    if {![dict exists $masters $name] || [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] != $width} {
+      lappend changed $inst
+    }
+  }
+  if {![eco_legalize $changed [ord::microns_to_dbu 5.0]]} {
+    # The larger cells go back to their own size, and only the delay buffers are placed.
+    set kept {}
+    foreach inst $changed {
+      set name [$inst getName]
+      if {[dict exists $masters $name]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        incr resized -1
+      } else {
+        lappend kept $inst
+      }
+    }
+    puts "eco.tcl: larger cells taken back, $resized kept"
+    if {![eco_legalize $kept [ord::microns_to_dbu 5.0]]} {
+      error "eco.tcl: the delay buffers find no place"
+    }
+    set changed $kept
+  }
   set nets {}
-  foreach inst $changed {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $changed $inst] < 0 && [dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -263,6 +312,7 @@ if {$inserted || $resized} {
       }
     }
   }
+  puts "eco.tcl: [llength $changed] new or larger cells, [dict size $nets] nets routed again"
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
