@@ -18,11 +18,11 @@ set ::hold_target 6.0
 set ::engine_hold_target 8.0
 set ::setup_target 12.0
 
-# Delay buffers are LVT, whose delay grows less from FF to SS than an RVT one's: about 8 ps at
-# FF and 20 ps at SS in front of a register's D pin.
+# Delay buffers are LVT, whose delay grows less from FF to SS than an RVT one's: 9.4 ps at FF and
+# 21.8 ps at SS in front of a register's D pin (run top-r19).
 set delay_master BUFx2_ASAP7_75t_L
-set ::delay_ff 8.0
-set ::delay_ss 20.0
+set ::delay_ff 9.0
+set ::delay_ss 22.0
 
 set ::physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -201,7 +201,7 @@ dict for {name entry} [dict get $timing FF] {
   # A deficit smaller than one buffer takes the RVT twin of the last LVT cell on the hold path
   # instead, about 3 ps at FF for 9 ps at SS, where no endpoint whose setup path runs through
   # that cell would fall below its target.
-  if {!$count && $setup - 3.0 * ($target - $hold) >= $::setup_target} {
+  if {($count == 0 || $target - $hold <= 3.0) && $setup - 3.0 * ($target - $hold) >= $::setup_target} {
     foreach {cell master delay} [lreverse [dict get $timing FF_hold $name]] {
       lassign [list $delay $master $cell] cell master delay
       if {![string match *_ASAP7_75t_L $master]} continue
@@ -216,9 +216,10 @@ dict for {name entry} [dict get $timing FF] {
       $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
       incr swaps
       puts [format "eco.tcl: %s hold %.1f ps, %s to its RVT twin" $name $hold $cell]
+      set count -1
       break
     }
-    continue
+    if {$count <= 0} continue
   }
   if {$hold + $count * $::delay_ff < $target} {
     puts [format "eco.tcl: %s stays short of hold by %.1f ps, with %.1f ps of setup at SS, after %d delay buffers" \
@@ -325,4 +326,45 @@ if {$inserted || $resized} {
   global_route -end_incremental
 }
 
-eco_timing after [eco_extract after]
+# twin swaps after the new wiring
+# Legalizing the new cells moves their neighbours, and the rerouted nets change a few paths by
+# several picoseconds (run top-r19: an ingress register from +14.6 to +5.3 ps of setup). The last
+# rounds time the routed result again and swap RVT cells on paths short of setup for their LVT
+# twins, which need no new wiring. A swap stays only if no endpoint whose hold path runs through
+# the cell falls below its hold target.
+set spef [eco_extract after]
+set timing [eco_timing after $spef]
+for {set round 1} {$round <= 3} {incr round} {
+  set moves {}
+  dict for {name entry} [dict get $timing SS] {
+    if {[lindex $entry 0] >= $::setup_target} continue
+    foreach {cell master delay} [lrange $entry 2 end] {
+      if {![string match *_ASAP7_75t_R $master] || [dict exists $moves $cell]} continue
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]]
+      dict set moves $cell $master
+      break
+    }
+  }
+  if {![dict size $moves]} break
+  set timing [eco_timing final$round $spef]
+  set reverted 0
+  dict for {cell master} $moves {
+    dict for {end entry} [dict get $timing FF] {
+      if {![dict exists $timing FF_hold $end]} continue
+      if {[lsearch -exact [dict get $timing FF_hold $end] $cell] < 0} continue
+      if {[lindex $entry 1] < [hold_target_of $entry]} {
+        [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+        incr reverted
+        puts "eco.tcl: final round $round, $cell back to $master for hold at $end"
+        break
+      }
+    }
+  }
+  incr swaps [expr {[dict size $moves] - $reverted}]
+  if {$reverted} {
+    set timing [eco_timing final${round}_kept $spef]
+  }
+}
+puts "eco.tcl: after the routing, $swaps twin swaps in all"
