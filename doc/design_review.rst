@@ -132,3 +132,29 @@ The rows below came from the sign-off runs of the frozen design and from reading
      - The top's constraints give ``scan_in`` and ``scan_out`` a 14-cycle multicycle path in the func and off modes, with a written reason but no proof or assertion that the chains stand still there. In the netlist ``scan_out`` is the last flop of each chain, which moves with functional data whenever ``scan_en`` is low.
      - The testbench asserts in every functional run that ``scan_in`` never changes while ``scan_en`` is low and that ``scan_en`` and ``test_mode`` stay low, which closed the ``scan_in`` half. ECO 1 closes the ``scan_out`` half in release 1.1. Each ``scan_out`` bit passes an AND cell with ``scan_en`` in front of its port buffer, so it is 0 in func and off, no path reaches it there, and its multicycle is gone from those modes. The flow's own mode leaves ``scan_en`` free and keeps the 14 cycles on ``scan_out``, which moves only while ``scan_en`` is high. ``scan_en`` must now rise at least 6 ns before the first shift edge (doc/integration.rst). The record is runs/eco1.rst, and sign-off runs eco1-d4 and eco1-s1 (release 1.1) of the ECO's layout passed with these constraints and this netlist.
      - every bench run (scan_in_static); for ``scan_out``, sign-off's equiv and rtl checks, which compare ``scan_out`` with ``scan_en`` at 0, the equivalence check of the ECO's final netlist against the patched RTL with ``scan_out`` compared (release 1.0's netlist fails it at ``scan_out[0]``), and the bench assertion scan_out_low in every run; scan shift simulation for the shift side
+
+Review of the faster clock at the top
+-------------------------------------
+
+The plan's faster clock at the top was read by a reviewer who had no part in it, who worked
+cases through it. The two rows below are the result, kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high (as raised), rejected
+     - Port paths would lose only 5% of the latency on each side, if the budgets counted from an ideal mean arrival. Cutting 870 ps to 770 ps would then gain 5 ps, and setup would reach +6.2 ps and hold at FF about +3.9 ps, both short of the goals.
+     - Not taken as stated. The budgets count from a reference register's clock pin, and sign-off derates that register's clock path as well as the port register's, so each side loses 10% of the latency. The slack goals, not the latency figure, are the acceptance test, so a smaller gain than planned shows as a failed goal.
+     - ``scripts/port_derate.py`` on sign-off's reports: 86.2 ps on the worst ingress setup path at SS and 56.8 ps on the worst egress hold path at FF in release 1.1 (eco1-s1), 10% of 870 and 565 ps; the figures of the new layout in runs/clock_trunk.rst; the slack goals in signoff/fec_top.toml
+   * - C2
+     - medium
+     - A spread target that allowed any spread inside the 30 ps window would let a port register arrive early and lose that much of its input budget. A spread of 15 ps on one side, against about 6.5 ps, takes back 8.5 ps and can leave setup negative on a build that meets every clock figure.
+     - The spread of the port registers around their mean must be no wider than release 1.1's by the same measure, and the slack goals are the acceptance test. The port registers of each end now hang on one small tap tree of their own, balanced with the rest on global-route parasitics.
+     - ``make top-clock-latency`` on release 1.1 and on the new layout, and sign-off's port skew figure (runs/clock_trunk.rst)

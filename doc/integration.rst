@@ -7,10 +7,10 @@ array above it. The six engines are hardened partitions inside it on the switche
 are not seen from outside. The ports and registers themselves are specified in interface.rst.
 These notes give what the chip around the block must provide and match.
 
-The figures below come from the engine's sign-off run engine-s6 and the top's run top-s5 (layout
-top-r14), whose verdicts the README gives. The release runs engine-s7 and top-s6 rebuilt the same
-layouts from a clean checkout and read the same figures, and ``runs/timing_results.rst`` and
-``runs/ir_results.rst`` hold their full tables.
+The clock figures below come from the top's sign-off run top-s9 of release 1.2's layout
+top-r20, whose verdict the README gives. The other figures come from the engine's run engine-s6
+and the top's run top-s5 (layout top-r14), whose tables are in ``runs/timing_results.rst`` and
+``runs/ir_results.rst``; the README's targets table gives release 1.2's own.
 
 Pins and layers
 ---------------
@@ -136,11 +136,14 @@ neighbour's capture edge. Every budget applies at the slow corner with the setup
      - 2.5 ns, shift only
 
 The budgets do not count from the clk or pclk pin. They count from the mean arrival of the clock
-at the block's own registers, which is sign-off's reference for the port budgets. The clock tree is balanced from the middle of the spine to
-both ends, so that arrival lies several hundred picoseconds after the clk pin, and a neighbour
-must clock the registers that face these ports with the same latency.
+at the block's own registers, which is sign-off's reference for the port budgets. The clock
+tree is balanced from the middle of the spine to both ends, so that arrival lies several hundred
+picoseconds after the clk pin, and a neighbour must clock the registers that face these ports with
+the same latency. Release 1.2's faster tree moved it about 160 ps earlier at SS and 93 ps at FF
+than in releases 1.0 and 1.1 (870.5, 676.9 and 565.0 ps), so a neighbour tuned to those releases
+must be retuned.
 
-.. list-table:: Mean clock arrival at the block's registers, run top-s5
+.. list-table:: Mean clock arrival at the block's registers, release 1.2 (run top-s9)
    :header-rows: 1
 
    * - Clock
@@ -148,23 +151,23 @@ must clock the registers that face these ports with the same latency.
      - TT
      - FF
    * - clk
-     - 870.5 ps
-     - 676.9 ps
-     - 565.0 ps
+     - 710.0 ps
+     - 558.4 ps
+     - 471.8 ps
    * - pclk
-     - 46.1 ps
-     - 34.0 ps
-     - 27.6 ps
+     - 44.9 ps
+     - 32.9 ps
+     - 26.6 ps
 
-For example, at SS the reference edge reaches the registers 870 ps after the edge at the
+For example, at SS the reference edge reaches the registers 710 ps after the edge at the
 clk pin. A neighbour register that sends ingress data should be clocked at that same moment, and
 its clock-to-output and wire must then bring the beat to s_axis_tdata within 280 ps. The block
 takes the remaining 429 ps, less the uncertainty. A neighbour register clocked in phase with the
-clk pin would instead launch 870 ps early, which eats into hold at the block, and egress data,
-which leaves the block up to 389 ps after the reference edge, would reach it 870 ps late.
+clk pin would instead launch 710 ps early, which eats into hold at the block, and egress data,
+which leaves the block up to 389 ps after the reference edge, would reach it 710 ps late.
 
-In top-s5 the farthest port register lay 27.5 ps from the mean, against sign-off's window of
-35.45 ps (5% of the period). The flow's own final timing
+In top-s9 the farthest port register lay 8.5 ps from the mean at SS (12.9 ps in release 1.1),
+against sign-off's window of 35.45 ps (5% of the period). The flow's own final timing
 report (``6_top_final_timing.rpt`` in the top flow's reports) prints the same reference in its
 first lines, as the port register count, the mean arrival and the spread of each end, so a new
 layout can be read before it is signed off. Those flow figures are for layout work only, and the
@@ -375,12 +378,14 @@ To shift, the tester sets test_mode and scan_en to 1, holds rst_n and presetn at
 and pclk with one 10 ns waveform. VDDS must be on, because the engine chains run through the
 engines. test_mode opens every clamp, forces pmu_vdds_req to 1 and opens every clock gate. The
 scan ports are timed with 2.5 ns outside the block in both directions. The scan shift run on
-the final netlists simulates shift and, at the top, one capture edge with scan_en at 0 followed by
-the unload of every chain. Capture is not simulated with ATPG patterns, and no sign-off mode times
+the final netlists simulates shift and, at the top, two capture edges with scan_en at 0, each
+followed by the unload of every chain; the second capture starts from a state chosen so that
+every chain's last flop captures 1. Capture is not simulated with ATPG patterns, and no sign-off mode times
 capture's change of scan_en.
 
-In release 1.1 every scan_out bit leaves through an AND cell (AND2x2_ASAP7_75t_R) with scan_en,
-placed in front of the port's output buffer at the east edge (ECO 1). scan_out is therefore 0
+Since release 1.1 every scan_out bit leaves through an AND cell (AND2x2_ASAP7_75t_R) with
+scan_en, placed in front of the port's output buffer at the east edge (ECO 1 in release 1.1, the
+RTL's own gate from release 1.2 on). scan_out is therefore 0
 whenever scan_en is 0, and a neighbour sees no chain activity in functional operation. When
 scan_en rises, each scan_out bit shows the first bit of its chain, which is the value that the
 chain's last flop captured, and it does so before the first shift edge. The chains keep their
@@ -446,16 +451,16 @@ time. The interface specification gives what each does to traffic in flight.
 Known limits
 ------------
 
-* The stream ports close with a few picoseconds to spare (top-s6: setup +1.2 ps at SS, hold
-  +0.6 ps at FF). Every port register adds 10% of its clock latency to each side of its path, so
-  a neighbour that matches the latency above but not its spread must leave that margin itself.
+* The stream ports close with +11.9 ps of setup at SS and +5.9 ps of hold at FF (top-s9). Every
+  port register adds 10% of its clock latency to each side of its path, so a neighbour that
+  matches the latency above but not its spread must leave that margin itself.
 * Flat timing of the release layouts passes at SS and FF in every mode, but in shift it leaves
   the engine registers behind the engines' clock gates untimed (``runs/flat_timing.rst``).
 * The SRAM has a typical-only timing view and no power model of its own, so every path through
   an SRAM and every IR figure is an estimate.
 * IR drop is solved statically. Electromigration, decap and the drop while VDDS switches on are
   not analysed.
-* Scan capture and ATPG patterns are not covered, only shift through every chain.
+* ATPG patterns are not covered, only shift through every chain and two capture edges.
 * ``signoff/pending`` lists every open item with its figure.
 
 Hand-off views

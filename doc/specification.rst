@@ -221,7 +221,13 @@ The outline is about 1,440 by 180 um (8:1), with neighbours on both long edges a
 
 Inside an engine the eight SRAMs (16.72 by 84 um, pins on the west edge on M4) stand in a row along the north edge in mirrored pairs, so that each pair's pins face one shared channel. Read data leaves the lower 37 um of that edge, nearest the datapath. The crossbar and the units fill the band south of the SRAMs, sliced by byte lane. Issue and fetch sit in its centre, and the loader and drain sit at the south edge beside the ports.
 
-The core clock enters on the west edge and runs unloaded to the middle of the spine. From there a balanced tree feeds the stations, the port registers at both ends and the six engine clock pins, with each engine's own insertion delay counted in. An unbalanced trunk along 1.4 mm would put the west and east port registers 400 to 550 ps apart, far outside sign-off's 30 ps window for port registers.
+The core clock enters on the west edge and runs unloaded to the middle of the spine, in repeater stages of at most 160 um (BUFx12f, on M6 and M7 at the layer's own width with four times its spacing). An unbalanced trunk along 1.4 mm would put the west and east port registers 400 to 550 ps apart, far outside sign-off's 30 ps window for port registers. From the root at the middle, each half has three branches:
+
+* a chain to the middle of the half, which feeds the tap of each quarter of the spine; the tree builder makes a tree below each quarter tap for the stations' registers;
+* a branch from the half's buffer to the region at that end of the spine, whose own tap tree clocks the stream port registers and the rest of the west or east logic, so that the port registers of each end share one small tree;
+* a chain out to the far engine's clock pin, with a tap buffer beside each nearer engine's pin.
+
+Delay buffers in front of the taps balance the trees. The engines count with their own insertion delay (270 ps at SS, the mean of the view's clock tree paths), and their registers are aimed 30 ps after the top's at SS, since the paths out of an engine have more setup to spare than those into it have hold. Every sink is at least 1,440 um of wire from the clk pin, as far as the east port registers are, so the tree cannot be shorter than that, and the mean arrival at the top's registers is about 710 ps at SS and 470 ps at FF (the integration notes give the figures of the released layout). Each port path loses 10% of that latency to sign-off's derate, because the port budgets count from a reference register that shares no credited clock path with the port register.
 
 Sizes and margins
 -----------------
