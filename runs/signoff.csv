@@ -24,39 +24,18 @@ fec_top,bench_mixed_stripes_per_kcycle,170
 fec_top,bench_row_units,4
 fec_top,bench_sustained_end_ns,19300
 fec_top,bench_sustained_start_ns,11240
-fec_top,cell_area_um2,10088.9
+fec_top,cell_area_um2,10489
 fec_top,core_area_um2,69489.1
 fec_top,die_area_um2,259200
-fec_top,excepted_endpoints,496
-fec_top,exceptions,20
-fec_top,hold_slack_ns,0.000568
+fec_top,excepted_endpoints,432
+fec_top,exceptions,18
+fec_top,hold_slack_ns,0.005858
 fec_top,max_delays_ns,15.709
 fec_top,multicycles,27
 fec_top,period_ns,0.709
-fec_top,power_mw,329.113
-fec_top,setup_slack_ns,0.001236
+fec_top,power_mw,329.222
+fec_top,setup_slack_ns,0.011939
 fec_top,sustained_ops_per_unit_kcycle,186.75
-fec_top,synth_cells,44478
-fec_top,timed_endpoints,82542
-fec_top,wire_length_um,1.4128e+06
-fec_top_eco1,bench_cycles,30587
-fec_top_eco1,bench_engine_ops_per_kcycle,747
-fec_top_eco1,bench_mixed_stripes_per_kcycle,170
-fec_top_eco1,bench_row_units,4
-fec_top_eco1,bench_sustained_end_ns,19300
-fec_top_eco1,bench_sustained_start_ns,11240
-fec_top_eco1,cell_area_um2,10091.5
-fec_top_eco1,core_area_um2,69489.1
-fec_top_eco1,die_area_um2,259200
-fec_top_eco1,excepted_endpoints,432
-fec_top_eco1,exceptions,18
-fec_top_eco1,hold_slack_ns,0.000567
-fec_top_eco1,max_delays_ns,15.709
-fec_top_eco1,multicycles,27
-fec_top_eco1,period_ns,0.709
-fec_top_eco1,power_mw,329.112
-fec_top_eco1,setup_slack_ns,0.001236
-fec_top_eco1,sustained_ops_per_unit_kcycle,186.75
-fec_top_eco1,synth_cells,44265
-fec_top_eco1,timed_endpoints,82510
-fec_top_eco1,wire_length_um,1.41283e+06
+fec_top,synth_cells,44265
+fec_top,timed_endpoints,82510
+fec_top,wire_length_um,1.4626e+06
