@@ -478,6 +478,96 @@ on its typical-only view and are estimates.
      - 0
      - 259,200 die
      - release.rst
+   * - top-t13
+     - top
+     - global route; first faster clock, balance aimed at each round's latest tree (flow timer)
+     - -4.0
+     - 
+     - -9.2
+     - 9 gcells congested
+     - 
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-t14
+     - top
+     - global route; fixed balance target, one chain to the engines (flow timer)
+     - -5.6
+     - 
+     - +4.6
+     - 3 gcells congested
+     - 
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r15
+     - top
+     - routed, stopped in the routed ECO: hold at FF -13.8 ps on the tready registers before it (OpenSTA)
+     - +13.3
+     - 
+     - -13.8
+     - 2 gcells congested
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r16, top-s8
+     - top
+     - routed, whole sign-off with --record: SIGNOFF FAIL on slack and goals; latency 764 ps at SS, port skew 21.6 ps
+     - +12.6
+     - 0
+     - -8.2
+     - 
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r17
+     - top
+     - routed; trunk of the routed study, routed hold margin 30 ps (OpenSTA, flow check PASS)
+     - +7.6
+     - 0
+     - +12.1
+     - 4 gcells congested
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r18
+     - top
+     - stopped in the routed ECO: a larger cell found no room (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r19
+     - top
+     - routed; ECO legalization with free neighbours (ECO's OpenSTA)
+     - +5.3
+     - 
+     - +7.4
+     - 
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - top-r20
+     - top
+     - routed, GDS; ECO times the routed result again (OpenSTA, flow check PASS): latency 710 ps at SS
+     - +12.1
+     - 0
+     - +5.7
+     - 10 tracks over the adjusted capacity on 10 gcell edges, 0 edges short of tracks
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - engine-s11
+     - engine
+     - whole sign-off with --record on the testbench with ECO 1 folded in, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - clock_trunk.rst
    * - ir trial
      - top
      - floorplan grid
