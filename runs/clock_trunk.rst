@@ -146,8 +146,8 @@ the padding is placed. Three changes did it:
 
 * The routed hold repair holds both corners in one session and read these paths about 29 ps
   better at FF than OpenSTA one corner at a time (top-r16 ended at -8.4 ps on entry_valid[0]).
-  It now aims 30 ps above zero (``TOP_ROUTED_HOLD_MARGIN``), which adds about 7,900 hold cells
-  over the whole top.
+  It now aims 30 ps above zero (``TOP_ROUTED_HOLD_MARGIN``), and adds or resizes about 7,900
+  cells over the whole top for it.
 * The routed ECO (``flow/top/eco.tcl``) first makes the setup paths faster where setup cannot
   pay for the hold that an endpoint still wants: the LVT twin of an RVT cell, or else the next
   size up of a weak cell. Both gain about three times as much setup at SS as they lose hold at
@@ -242,6 +242,68 @@ y 41.6 to 42.8 um), eleven in release 1.1 and nine in top-r20, and top-r20 has o
 west end of station 5 (x 1,194 um). No gcell of the spine's length, where the streams cross the
 stations, is congested in either. Both overflow against the capacity as adjusted for global
 routing, with no edge short of tracks, and detailed routing ends with no violation in either.
+
+Before and after
+----------------
+
+Sign-off runs eco1-s1 (release 1.1) and top-s9 (top-r20, --record), the latency figures from
+``make top-clock-latency`` on the same layouts, in ps unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - top-r20
+   * - mean arrival at the registers, SS / TT / FF
+     - 870.5 / 676.9 / 565.0
+     - 710.0 / 558.4 / 471.8
+   * - port registers from their own mean, SS / FF
+     - 14.0 / 10.5
+     - 7.3 / 4.0
+   * - port skew (sign-off), SS
+     - 12.9
+     - 8.5
+   * - setup at SS, func and off / shift
+     - +1.2 / +340.5
+     - +11.9 / +363.6
+   * - setup at TT and FF, func and off
+     - +103.7, +165.0
+     - +117.6, +170.6
+   * - hold at SS / TT / FF, every mode
+     - +36.6 / +17.7 / +0.6
+     - +43.8 / +20.0 / +5.9
+   * - derate on the worst ingress setup path at SS
+     - 86.2
+     - 71.2
+   * - derate on the worst egress hold path at FF
+     - 56.8
+     - 47.0
+   * - clock network power at the workload's activity (TT)
+     - 13.04 mW
+     - 12.97 mW
+   * - total power (TT)
+     - 329.11 mW
+     - 329.22 mW
+   * - placed cells of the top
+     - 68,977
+     - 73,727
+   * - cell area of the top
+     - 10,091 um2
+     - 10,489 um2
+   * - global-route overflow against adjusted capacity
+     - 13 tracks
+     - 10 tracks
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+
+The clock power figure is sign-off's clock group in OpenSTA at TT with the workload's activity,
+taken the same way on both layouts. ``scripts/port_derate.py`` finds no egress path in top-s9's
+setup report, whose listed paths at SS all end elsewhere, so the worst egress setup path is not
+read there. The 4,750 more cells come from the routed hold repair, which added or resized about
+7,900 cells in the route stage, less the delay buffers that left the quarter taps. The engine's layout is release
+1.1's, its final DEF byte for byte (SHA-256 c4a217e1...).
 
 Runs
 ----
