@@ -291,6 +291,42 @@ engine. The simulator warns 61 times that a clock buffer in the top netlist has 
 net (``clk_east_0 names an instance and a net``), which does not change the run. The top took
 16 seconds, 4 of them in the simulator.
 
+Two captures at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1's run, chains 1, 5, 9 and 17 captured a 0 in their last flop, so their first
+unloaded bit could not tell an open scan_out gate from a closed one. Those chains all end on
+``g_unit[2].u_unit.read_q[75]``, the OR over the eight banks of a read bit gated by each bank's
+select, and the SRAM models read mostly ones, so no fill of zeros, ones or random bits sets it.
+The top's run now captures twice with scan_en at 0, each capture followed by a full unload. The
+first capture is release 1.1's. The unload after it shifts in the state for the second: all
+ones, except for the scan flops that a search chose by working back from each chain's last
+flop, with macro and engine outputs and free ports taken as unknown (97 flops on release 1.1's
+netlist, 98 on top-r20's). The expected values still come only from the simulation's dump of
+every flop after each capture edge, and every bit shifted in during each unload is compared.
+The check fails when a first bit differs from the captured value, or when a chain never shows a
+1 as its first bit. On top-r20 the run passes on all 28 chains, and chain 25, one of the
+top's own, would have been a fifth weak chain, since it reads 0 after the first capture:
+
+.. code-block:: text
+
+   scan_out[5]          00      0/0       00      1/1     8978        0        0  pass
+   scan_out[25]         00      0/0       00      1/1     8978        0        0  pass
+   SCAN SHIFT PASS: fec_top, 28 chains (2 of 4425 flops, 1 of 4424 flops, 12 of 1805 flops, 12 of 1804 flops, 1 of 54 flops), 17895 cycles
+
+``make scan-shift-top-break`` ties the scan_en input of the gate of chain 5, then of chain 25,
+to 0 in copies of the final netlist, and passes only when the check fails with exit 1 on that
+chain alone and its unload never shows a 1 as the first bit. On top-r20 both copies fail so:
+
+.. code-block:: text
+
+   scan_out[25]         00      0/0       00      0/1     8978        0     4784  FAIL, trace fault, ... first bit never a 1 in 2 captures
+   scan shift: the copy with the gate of scan_out[25] held closed failed, as it must
+
+The held gate is also found by the static trace and by the flush, so these copies do not isolate
+the first-bit rule. Running release 1.1's netlist with one capture alone showed that rule failing
+by itself, on chains 1, 5, 9 and 17. Capture is still one edge per state, with no ATPG patterns.
+
 Bad inputs
 ~~~~~~~~~~
 
