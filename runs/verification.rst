@@ -523,7 +523,8 @@ In release 1.0 the constraints give scan_out a 14-cycle multicycle path in func 
 on the tester reading scan_out only in shift. The bench could not back it, because in the netlist
 scan_out is the last flop of each chain and moves with functional data whenever scan_en is 0 (review
 F5). ECO 1 of release 1.1 gates every scan_out bit with scan_en and drops that multicycle, and its
-patched testbench (eco/03_scan_out_tb.patch) adds the assertion scan_out_low to every run. Every
+testbench patch added the assertion scan_out_low to every run; from release 1.2 on the RTL,
+testbench and constraints carry the change themselves. Every
 scan_out bit must be 0 at every clk edge while scan_en is 0, from the first edge on and in reset too,
 and a change of scan_out to any other value between edges also fails. The RTL ties the chains, so in
 RTL runs the rule holds trivially. It has something to check in gate-level runs, where the stitched
@@ -533,8 +534,10 @@ scan_out_low was seen to fail on a copy of the patched RTL whose scan_out gates 
 whose four top-chain gate inputs carry m_axis_tvalid, in place of a stitched last flop, since the
 RTL's own gate inputs are all 0. The dispatch run printed ``scan_out_low: scan_out changed to
 f000000 while scan_en was low`` (10 failures in 3,152 checks), and workload and power failed too.
-On netlists it fails on release 1.0's final top netlist (``make eco1-gate-run`` with
-ECO1_GATE_TOP_NETLIST pointing there). The ECO's own runs are recorded in runs/eco1.rst.
+On netlists it fails on release 1.0's final top netlist (``make gate-run`` with
+GATE_TOP_NETLIST pointing there, run again on release 1.2's sources: 10 failures in 7 checks and
+BENCH FAIL at 0.354 ns), and on top-r20's final netlist it holds in 30,641 checks of the workload
+run and 15,683 of the power run. The ECO's own runs are recorded in runs/eco1.rst.
 
 Open
 ~~~~
@@ -609,8 +612,8 @@ Open
 
 Both sign-off configurations (signoff/fec_top.toml, signoff/fec_engine.toml) now carry the ``model``
 line for fakeram_256x128. With it the release runs (engine-s7 and top-s6, and engine-s8 and top-s7
-at the tag, and engine-s10 and eco1-s1 in release 1.1) passed bench, mutants and gate-level
-simulation (runs/release.rst), and signoff/pending
+at the tag, engine-s10 and eco1-s1 in release 1.1, and engine-s11 and top-s9 on release 1.2's
+layouts) passed bench, mutants and gate-level simulation (runs/release.rst), and signoff/pending
 has no row for mutants. What stays open is below.
 
 * The engine's sts_sched_valid drives nothing at the top.
