@@ -568,6 +568,36 @@ on its typical-only view and are estimates.
      - 0
      - 28,477 die
      - clock_trunk.rst
+   * - top-s9
+     - top
+     - whole sign-off with --record of top-r20, SIGNOFF PASS, goals 9 of 9
+     - +11.9
+     - 0
+     - +5.9
+     - 10 tracks
+     - 0
+     - 259,200 die
+     - clock_trunk.rst
+   * - engine-s12
+     - engine
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of e108159, SIGNOFF PASS, record 21 of 21
+     - +32.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 28,477 die
+     - release.rst
+   * - top-s10
+     - top
+     - release 1.2, the same make, SIGNOFF PASS, goals 9 of 9, record 23 of 23; final DEF byte for byte top-r20's
+     - +11.9
+     - 0
+     - +5.9
+     - 10 tracks
+     - 0
+     - 259,200 die
+     - release.rst
    * - ir trial
      - top
      - floorplan grid
