@@ -1,6 +1,86 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+Release 1.2 was built and signed off by one ``make signoff`` in a fresh clone of commit e108159,
+with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel12 && cd rel12
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds the top on them in a make of its
+own, runs ``signoff run --release`` on fec_engine and on fec_top, and then the project's own checks
+on the final netlists. The sign-off runs are named engine-s12 and top-s10. The record check
+compared every main figure with ``runs/signoff.csv``, whose rows come from engine-s11 and top-s9
+with --record on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+   * - fec_engine
+     - engine-s12
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +32.3 ps
+     - +6.5 ps
+   * - fec_top
+     - top-s10
+     - SIGNOFF PASS, release: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - +11.9 ps
+     - +5.9 ps
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed, 2541 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The goals are the three setup and three hold goals of signoff/fec_top.toml (at least +10 ps at SS
+and +5 ps at FF in func, off and shift), the sustained rate and the outline. The top's figures
+are top-s9's: mean clock arrival 710.0 ps at SS, port skew 8.5 ps, clock power 12.97 mW. The
+final DEFs are byte for byte those of the layouts signed off before: the engine's is release
+1.1's (SHA-256 c4a217e1...), and the top's is top-r20's (5ebdaeb8...).
+
+The own checks ran in the same make, after both sign-off runs, on the final netlists and the
+sign-off folders of engine-s12 and top-s10. Every one passed, and the make ended with exit 0
+after 111 minutes (6,648 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - engine 4 chains, top 28 chains, two captures at the top: SCAN SHIFT PASS at both levels
+   * - ``make gate-run``
+     - workload and power on the final netlists: BENCH PASS, scan_out_low checked throughout
+   * - ``make flat-timing``
+     - SS and FF PASS in every mode: setup +11.9 ps, hold +30.0 ps at SS and +5.9 ps at FF
+   * - ``make vt-share``
+     - VT SHARE PASS, no SLVT cell
+   * - ``make xprop``, ``make power-off-checks``
+     - CLAMP CHECK PASS (6 of 6 engines), UNKNOWN CHECK PASS
+   * - ``make reset-random``
+     - reset_core and reset_both from three random starts each: pass
+   * - ``make flow-check``
+     - FLOW CHECK PASS at both levels; the top's OpenSTA sessions read setup +12.1 ps at SS and
+       hold +5.7 ps at FF in func, off and shift
+   * - ``make eqcheck``
+     - EQUIVALENT (exit 0) at both levels, the top with scan_out compared
+
+The scan break copies (``make scan-shift-top-break``) are not part of the target and were run on
+top-r20's netlist before (runs/own_checks.rst).
+
 Release 1.1 run
 ---------------
 
