@@ -41,6 +41,34 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.2
+-----------
+
+``make handoff`` ran in the release clone of commit e108159, right after the ``make signoff``
+that signed off engine-s12 and top-s10. The top's views come from the top's own final database
+again (build/fec_top/fec_top_final.def and .gds) and its SDC from constraints/fec_top.sdc. It
+found every stage built, wrote the views in about three minutes, and the last step passed with
+all 21 views present (543 MB):
+
+.. code-block:: text
+
+   gds/fec_top.gds               209,529,132  ok
+   lef/fec_top.lef                12,286,314  ok
+   netlist/fec_top.v               9,125,571  ok
+   spef/fec_top.spef             131,413,330  ok
+   lib/fec_top_SS.lib              1,617,264  ok
+   lib/fec_top_FF.lib              1,603,592  ok
+   sdc/fec_top_func.sdc              324,106  ok
+   sdc/fec_top_off.sdc               324,574  ok
+   sdc/fec_top_shift.sdc             321,931  ok
+   all views present
+
+We checked three things by hand on these views: the top's GDS is the final GDS of top-s10 byte for
+byte (``cmp``), the top's netlist holds the 28 gates ``u_scan_gate.g_bit[N].u_and``, and the func
+SDC keeps only the scan_in multicycle pair (the shift SDC has none). The SDC's port budgets count
+from a register near release 1.2's mean clock arrival, 710 ps at SS (doc/integration.rst). The
+port comparison of handoff-t1 was not repeated on these views.
+
 Release 1.1
 -----------
 
