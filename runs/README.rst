@@ -5,6 +5,14 @@ Each row is a run that decided something; its record is named in the last column
 worst at the slow corner (setup) and at either corner (hold), in ps. Figures through an SRAM rest
 on its typical-only view and are estimates.
 
+Overflow counts the tracks over the adjusted capacity in the router's global route, at its first
+route and, where given, after the stage's repairs, whose result detailed routing starts from.
+Note: the rows engine-s5 to engine-s12 gave 0 here until this correction, which is not the global
+route's figure. Those runs judge the engine layout of release 1.0, whose global route (the same
+in the release 1.1 and 1.2 builds) ends with 133 tracks over at its first route and 572 on 556
+gcell edges after its repairs, none short of tracks; detailed routing then ends with no
+violation.
+
 .. list-table::
    :header-rows: 1
 
@@ -344,7 +352,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - top_closure.rst
@@ -354,7 +362,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - top_closure.rst
@@ -374,7 +382,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - release.rst
@@ -394,7 +402,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - release.rst
@@ -444,7 +452,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - eco1.rst
@@ -464,7 +472,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - release.rst
@@ -554,7 +562,7 @@ on its typical-only view and are estimates.
      - +12.1
      - 0
      - +5.7
-     - 10 tracks over the adjusted capacity on 10 gcell edges, 0 edges short of tracks
+     - 10 tracks over the adjusted capacity on 10 gcell edges, 0 edges short of tracks; 19 after the repairs (top_congestion.rst)
      - 0
      - 259,200 die
      - clock_trunk.rst
@@ -564,7 +572,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - clock_trunk.rst
@@ -574,7 +582,7 @@ on its typical-only view and are estimates.
      - +11.9
      - 0
      - +5.9
-     - 10 tracks
+     - 10 tracks, 19 after the repairs
      - 0
      - 259,200 die
      - clock_trunk.rst
@@ -584,7 +592,7 @@ on its typical-only view and are estimates.
      - +32.3
      - 0
      - +6.5
-     - 0
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
      - 0
      - 28,477 die
      - release.rst
@@ -594,10 +602,50 @@ on its typical-only view and are estimates.
      - +11.9
      - 0
      - +5.9
-     - 10 tracks
+     - 10 tracks, 19 after the repairs
      - 0
      - 259,200 die
      - release.rst
+   * - top-x1a
+     - top
+     - global route trial: port buffers beside the end regions join them
+     - +3.7
+     - 
+     - -70.5
+     - 7 tracks; 8 after the repairs
+     - 
+     - 259,200 die
+     - top_congestion.rst
+   * - top-x1b
+     - top
+     - global route trial: and unnamed cells join the one region that their fan-out reaches
+     - -10.0
+     - 
+     - -62.9
+     - 0; 6 after the repairs
+     - 
+     - 259,200 die
+     - top_congestion.rst
+   * - top-x1c
+     - top
+     - routed trial, stopped in the routed ECO: no room for hold buffers in the west region, hold -53.1 ps at FF
+     - +5.7
+     - 
+     - -84.8
+     - 0; 1 after the repairs
+     - 
+     - 259,200 die
+     - top_congestion.rst
+   * - top-x1d, top-x1d-s
+     - top
+     - routed trial, GDS, only output buffers in the regions; sign-off's slack check alone (--only slack) passes below the goals; latency 746 ps at SS
+     - +2.3
+     - 
+     - +3.6
+     - 1 track; 1 after the repairs
+     - 0
+     - 259,200 die
+     - top_congestion.rst
    * - ir trial
      - top
      - floorplan grid

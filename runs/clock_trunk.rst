@@ -243,6 +243,10 @@ west end of station 5 (x 1,194 um). No gcell of the spine's length, where the st
 stations, is congested in either. Both overflow against the capacity as adjusted for global
 routing, with no edge short of tracks, and detailed routing ends with no violation in either.
 
+These are the first global route's figures. After the stage's repairs, where detailed routing
+starts, release 1.1 has 5 edges over and top-r20 has 19 (runs/top_congestion.rst, which finds the
+causes and tries placement changes against them).
+
 Before and after
 ----------------
 
@@ -291,9 +295,9 @@ Sign-off runs eco1-s1 (release 1.1) and top-s9 (top-r20, --record), the latency 
    * - cell area of the top
      - 10,091 um2
      - 10,489 um2
-   * - global-route overflow against adjusted capacity
-     - 13 tracks
-     - 10 tracks
+   * - global-route overflow against adjusted capacity, first route / after the repairs
+     - 13 / 5 tracks
+     - 10 / 19 tracks
    * - router violations, DRC
      - 0, 0
      - 0, 0
