@@ -81,6 +81,17 @@ after 111 minutes (6,648 s).
 The scan break copies (``make scan-shift-top-break``) are not part of the target and were run on
 top-r20's netlist before (runs/own_checks.rst).
 
+CI on the landing of release 1.2, the 25 steps of ``scripts/ci.sh`` without the ECO's, passed in
+1,789 s (29.8 minutes), within the 30 minutes that CI aims at.
+
+The engine's timing views that the top reads are written one corner to a session
+(flow/engine/views.tcl), so the fast view keeps the fast corner's delays: in the release build,
+out_valid's first clock-to-output entry reads 228.7 ps in fec_engine_FF.lib against 426.7 ps in
+fec_engine_SS.lib, and max_clock_tree_path 168.4 ps against 292.7 ps. The hand-off views of both
+levels are written the same way (tools/handoff.mk): in the release build's hand-off folder,
+m_axis_tvalid's first clock-to-output entry reads 569.0 ps in fec_top_FF.lib against 913.1 ps in
+fec_top_SS.lib. Sign-off times the top with the engine's views.
+
 Release 1.1 run
 ---------------
 
