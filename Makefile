@@ -56,7 +56,8 @@ ci:
 # the target. The top is built in a make of its own once the engine's views exist, since the top's stages choose
 # between those views and the provisional ones when make reads them.
 # SIGNOFF_FLAGS passes options to both sign-off runs, for example --release or --record.
-OWN_CHECKS := scan-shift gate-run flat-timing vt-share xprop reset-random power-off-checks flow-check eqcheck
+OWN_CHECKS := scan-shift gate-run flat-timing vt-share xprop reset-random power-off-checks flow-check eqcheck \
+  top-scan-en-delay
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -384,37 +384,47 @@ every chain's last flop captures 1. Capture is not simulated with ATPG patterns,
 capture's change of scan_en.
 
 Since release 1.1 every scan_out bit leaves through an AND cell (AND2x2_ASAP7_75t_R) with
-scan_en, placed in front of the port's output buffer at the east edge (ECO 1 in release 1.1, the
-RTL's own gate from release 1.2 on). scan_out is therefore 0
+scan_en. In release 1.1 ECO 1 placed each gate in front of its port's output buffer at the east
+edge. In release 1.2 the gates are the RTL's own (``u_scan_gate``), and placement put them in the
+spine at x = 260 um, so each gated bit crosses the rest of the block to its pin. scan_out is
+therefore 0
 whenever scan_en is 0, and a neighbour sees no chain activity in functional operation. When
 scan_en rises, each scan_out bit shows the first bit of its chain, which is the value that the
 chain's last flop captured, and it does so before the first shift edge. The chains keep their
 lengths and polarity. In release 1.0 scan_out follows the last flop of each chain in every mode.
 
-The gates take scan_en from one new buffer next to them, fed by the nearest leaf of the scan_en
-buffer tree that runs along the spine from the west pin, so the path from scan_en to scan_out
-crosses the whole block. The ECO's final layout, timed in OpenSTA with the flow's extraction
-(5% derate, BUFx4 driving scan_en, 10 fF on scan_out), gives:
+The path from scan_en to scan_out runs from the west pin through the scan_en buffer tree along
+the spine to the gates, and in release 1.2 from the gates on to the east pins. ``make
+top-scan-en-delay`` times it on the top's final layout in OpenSTA with the final report's
+extraction (5% derate, BUFx4 driving scan_en, 10 fF on scan_out), one corner a session, and fails
+when the latest delay and the 2.5 ns output budget exceed the 8 ns asked below. On the final
+layouts of both releases it gives:
 
-.. list-table:: scan_en to scan_out, release 1.1
+.. list-table:: scan_en to scan_out
    :header-rows: 1
 
-   * - Corner
-     - Delay
-     - Port
-   * - SS, latest
-     - 3.37 ns
-     - scan_out[11]
-   * - FF, earliest
-     - 1.42 ns
-     -
+   * - Release
+     - SS, latest
+     - FF, latest
+     - FF, earliest
+   * - 1.1 (ECO 1's layout)
+     - 3.37 ns, scan_out[11]
+     - 1.71 ns, scan_out[26]
+     - 1.42 ns, scan_out[0]
+   * - 1.2 (top-r20)
+     - 5.00 ns, scan_out[2]
+     - 2.64 ns, scan_out[2]
+     - 1.09 ns, scan_out[22]
 
-About 3.2 ns of the slow figure is spent in the tree before the gates' enable buffer. The tester
-strobes scan_out within its 2.5 ns budget before a shift edge, so the first bit is valid in time
-only if scan_en rises at least 6 ns before the first shift edge (3.37 + 2.5 ns, rounded up). For
-example, a tester that drives scan_en with the same 2.5 ns offset as scan_in, in the shift cycle
-before the first shift edge, leaves 7.5 ns. Note that no sign-off mode times this path, because
-func and off hold scan_en at 0 and shift holds it at 1.
+In release 1.2 about 1.3 ns of the slow figure lies after the gate of scan_out[2], on its way
+from x = 260 um to the east edge. The tester strobes scan_out within its 2.5 ns budget before a
+shift edge, so the first bit is valid in time only if scan_en rises at least 8 ns before the
+first shift edge (5.00 + 2.5 ns, rounded up). Release 1.2 as first published asked for 6 ns, a
+figure taken from release 1.1's layout (3.37 + 2.5 ns); release 1.2's layout does not meet it.
+A tester that drives scan_en with the same 2.5 ns offset as scan_in, in the shift cycle before
+the first shift edge, leaves 7.5 ns, which is not enough: it must raise scan_en a cycle earlier.
+Note that no sign-off mode times this path, because func and off hold scan_en at 0 and shift
+holds it at 1.
 
 MBIST
 ~~~~~

@@ -626,6 +626,43 @@ at the top, 2.4% in all, and 1.25 times 2.4% is 3%), which sign-off judges at ea
 README's IR row gives sign-off's figures for each rail at both levels, their sum and that sum
 times 1.25.
 
+scan_en to scan_out
+-------------------
+
+No sign-off mode times the path from scan_en to scan_out, since each holds scan_en constant, but
+the interface asks the tester to raise scan_en early enough for the first bit of each chain to
+reach scan_out before the first shift edge. ``make top-scan-en-delay`` (flow/checks/scan_en_delay.tcl)
+times it on the top's final netlist and the final report's extraction in OpenSTA, in one session
+at SS and one at FF, with no mode's constraints: the 5% derate of the constraints, a BUFx4
+driving scan_en and 10 fF on each scan_out. It writes the latest and earliest delay of each of the
+28 bits, and fails when a bit has no path from scan_en or when the latest delay plus the 2.5 ns
+output budget of scan_out exceeds the scan_en setup that the interface asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Latest at SS
+     - Setup asked
+     - Result
+   * - release 1.1, ECO 1's final layout
+     - 3.365 ns, scan_out[11]; 1.42 ns earliest at FF
+     - 6 ns
+     - PASS (5.87 ns needed); the figure of runs/eco1.rst, to 0.01 ns
+   * - release 1.2, top-r20
+     - 5.004 ns, scan_out[2]; 1.09 ns earliest at FF
+     - 6 ns, as release 1.2 first stated
+     - FAIL (7.50 ns needed), exit 2
+   * - release 1.2, top-r20
+     - the same
+     - 8 ns, as the interface now states
+     - PASS
+
+A first version of the script asked OpenSTA for a path property that it does not have; both
+sessions stopped with an error, and the target failed, as a session that cannot run must. In
+release 1.2 the scan_out gates stand at x = 260 um, so 1.35 ns of the slow path to scan_out[2]
+lies after its gate.
+
 Runs on the final layouts
 -------------------------
 
