@@ -646,6 +646,26 @@ violation.
      - 0
      - 259,200 die
      - top_congestion.rst
+   * - engine-s13
+     - engine
+     - whole sign-off of release 1.2's layouts after the records' corrections (sources, layouts and constraints unchanged), SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
+     - 0
+     - 28,477 die
+     - top_congestion.rst
+   * - top-s11
+     - top
+     - the same for the top, SIGNOFF PASS
+     - +11.9
+     - 0
+     - +5.9
+     - 10 tracks, 19 after the repairs
+     - 0
+     - 259,200 die
+     - top_congestion.rst
    * - ir trial
      - top
      - floorplan grid
