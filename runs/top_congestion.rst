@@ -146,3 +146,7 @@ closes from both sides, so release 1.2 keeps top-r20, with the overflow of the t
 Adopting the trial needs a new round of the clock work on its placement (the trunk's load in the
 strip, the port trees' target), and the last edge needs room in the west region, which the
 floorplan that release 1.2 keeps does not give.
+
+After this record, whole sign-off runs of release 1.2's layouts, with the sources, constraints
+and layouts unchanged, gave SIGNOFF PASS again: engine-s13 (setup +32.3 ps, hold +6.5 ps) and
+top-s11 (setup +11.9 ps at SS, hold +5.9 ps at FF), the figures of engine-s12 and top-s10.
