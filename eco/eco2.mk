@@ -27,7 +27,7 @@ ECO2_FILL_CELLS := $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECA
 # above the goal of 10 ps.
 ECO2_SETTINGS := ECO_REPEATER=BUFx4f_ASAP7_75t_R ECO_DRIVER=BUFx6f_ASAP7_75t_R ECO_PITCH_UM=100 \
   ECO_MAX_MOVE_UM=20 ECO_WINDOW_UM=6 ECO_SWAPS="_074154_ INVx2_ASAP7_75t_R"
-ECO2_LAYOUT_INPUTS := $(wildcard eco/eco2.mk eco/eco2.tcl eco/frozen_except.py signoff/fec_top_eco2.toml flow/top/global_route_layers.tcl)
+ECO2_LAYOUT_INPUTS := $(wildcard eco/eco2.mk eco/eco2.tcl eco/route_checks.tcl eco/frozen_except.py signoff/fec_top_eco2.toml flow/top/global_route_layers.tcl)
 ECO2_LAYOUT_HASH := $(call stage_hash,$(ECO2_LAYOUT_INPUTS) $(TOP_ENGINE_GDS),$(TOP_FINAL_HASH) $(ECO2_SETTINGS) $(ECO2_FILL_CELLS))
 
 .PHONY: eco2-layout

@@ -420,26 +420,9 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $out/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-set violations 0
-if {[file exists $out/eco2_route_drc.rpt]} {
-  set handle [open $out/eco2_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-if {$violations} {
-  error "eco2.tcl: $violations router violations, in $out/eco2_route_drc.rpt"
-}
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "eco2.tcl: [llength $unrouted] nets unrouted: [lrange $unrouted 0 9]"
-}
+source [file join [file dirname [info script]] route_checks.tcl]
+route_checks $block $out/eco2_route_drc.rpt
+
 # twin swaps that the timing of the changed layout asks for (eco/eco2.mk gives each its reason)
 # A cell is swapped only for the other threshold voltage's twin of the same size, footprint and
 # pins, so its wires stay as they are; the swap comes after routing, so that the router does not

@@ -39,3 +39,24 @@ fec_top,sustained_ops_per_unit_kcycle,186.75
 fec_top,synth_cells,44265
 fec_top,timed_endpoints,82510
 fec_top,wire_length_um,1.4626e+06
+fec_top_eco2,bench_cycles,30587
+fec_top_eco2,bench_engine_ops_per_kcycle,747
+fec_top_eco2,bench_mixed_stripes_per_kcycle,170
+fec_top_eco2,bench_row_units,4
+fec_top_eco2,bench_sustained_end_ns,19300
+fec_top_eco2,bench_sustained_start_ns,11240
+fec_top_eco2,cell_area_um2,10467
+fec_top_eco2,core_area_um2,69489.1
+fec_top_eco2,die_area_um2,259200
+fec_top_eco2,excepted_endpoints,432
+fec_top_eco2,exceptions,18
+fec_top_eco2,hold_slack_ns,0.005936
+fec_top_eco2,max_delays_ns,15.709
+fec_top_eco2,multicycles,27
+fec_top_eco2,period_ns,0.709
+fec_top_eco2,power_mw,329.22
+fec_top_eco2,setup_slack_ns,0.012187
+fec_top_eco2,sustained_ops_per_unit_kcycle,186.75
+fec_top_eco2,synth_cells,44265
+fec_top_eco2,timed_endpoints,82510
+fec_top_eco2,wire_length_um,1.45026e+06
