@@ -158,3 +158,24 @@ cases through it. The two rows below are the result, kept in the same form.
      - A spread target that allowed any spread inside the 30 ps window would let a port register arrive early and lose that much of its input budget. A spread of 15 ps on one side, against about 6.5 ps, takes back 8.5 ps and can leave setup negative on a build that meets every clock figure.
      - The spread of the port registers around their mean must be no wider than release 1.1's by the same measure, and the slack goals are the acceptance test. The port registers of each end now hang on one small tap tree of their own, balanced with the rest on global-route parasitics.
      - ``make top-clock-latency`` on release 1.1 and on the new layout, and sign-off's port skew figure (runs/clock_trunk.rst)
+
+Findings after release 1.2
+--------------------------
+
+The row below came from timing the path from scan_en to scan_out on release 1.2's final layout,
+which no sign-off mode does. It is kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Release 1.2 placed its ``scan_out`` gates (``u_scan_gate``) beside their stations in the spine, so ``scan_en`` to ``scan_out`` takes 5.00 ns at SS on its layout (``scan_out[2]``, 3.56 ns of it in the ``scan_en`` tree shared with every scan flop and 1.35 ns after the gate). With the 2.5 ns output budget of ``scan_out`` that makes 7.5 ns, against the 6 ns ``scan_en`` setup that release 1.2's interface first asked. No sign-off mode times the path, because func and off hold ``scan_en`` at 0 and shift holds it at 1.
+     - ECO 2 on release 1.2's routed top, which is release 1.3 (runs/eco2.rst). The 24 gates that stood in the spine move beside their ``scan_out`` port buffers at the east end, and each chain's repeater string now runs from its last flop to the gate with its polarity kept. ``scan_en`` reaches all 28 gates over a separate branch from the west pin (15 BUFx4f repeaters at a 100 um pitch along the strip above the placement regions and a BUFx6f driving the gates), and the 202 cells of the old tree that served only the gates are removed. One LVT inverter on an ``m_axis_tready`` hold path is replaced by the same inverter in RVT. The clock tree, the pins, the outline and all other cells are release 1.2's. For a chip built from release 1.2 the documents ask for 8 ns of ``scan_en`` setup.
+     - ``make top-scan-en-delay`` at 6 ns, run as part of ``make signoff``, which passes on ECO 2's layout (1.23 ns at SS) and fails on release 1.2's layout. Whole sign-off of ECO 2's layout in run eco2-s1 (runs/README.rst).

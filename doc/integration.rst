@@ -384,21 +384,28 @@ every chain's last flop captures 1. Capture is not simulated with ATPG patterns,
 capture's change of scan_en.
 
 Since release 1.1 every scan_out bit leaves through an AND cell (AND2x2_ASAP7_75t_R) with
-scan_en. In release 1.1 ECO 1 placed each gate in front of its port's output buffer at the east
-edge. In release 1.2 the gates are the RTL's own (``u_scan_gate``), and placement put them in the
-spine at x = 260 um, so each gated bit crosses the rest of the block to its pin. scan_out is
-therefore 0
-whenever scan_en is 0, and a neighbour sees no chain activity in functional operation. When
-scan_en rises, each scan_out bit shows the first bit of its chain, which is the value that the
-chain's last flop captured, and it does so before the first shift edge. The chains keep their
-lengths and polarity. In release 1.0 scan_out follows the last flop of each chain in every mode.
+scan_en. scan_out is therefore 0 whenever scan_en is 0, and a neighbour sees no chain activity in
+functional operation. When scan_en rises, each scan_out bit shows the first bit of its chain,
+which is the value that the chain's last flop captured, and it does so before the first shift
+edge. The chains keep their lengths and polarity. In release 1.0 scan_out follows the last flop
+of each chain in every mode.
 
-The path from scan_en to scan_out runs from the west pin through the scan_en buffer tree along
-the spine to the gates, and in release 1.2 from the gates on to the east pins. ``make
-top-scan-en-delay`` times it on the top's final layout in OpenSTA with the final report's
-extraction (5% derate, BUFx4 driving scan_en, 10 fF on scan_out), one corner a session, and fails
-when the latest delay and the 2.5 ns output budget exceed the 8 ns asked below. On the final
-layouts of both releases it gives:
+In release 1.1 ECO 1 placed each gate in front of its port's output buffer at the east edge. In
+release 1.2 the gates are the RTL's own (``u_scan_gate``), and placement put them beside their
+stations in the spine (x = 260, 493, 727, 960 and 1,193 um), so every gated bit except 20 to 23
+crosses the rest of the block to its pin. Release 1.3 is ECO 2 on release 1.2's routed top. It
+moves those 24 gates beside their port buffers at the east end, and each chain's repeater string
+now runs from the chain's last flop to its gate. scan_en reaches all 28 gates over a separate
+branch from the west pin (15 BUFx4f repeaters at a 100 um pitch along the strip above the
+placement regions, and a BUFx6f driving the gates), and the 202 cells of the old scan_en tree
+that served only the gates are removed. The record is runs/eco2.rst.
+
+The path from scan_en to scan_out runs from the west pin to the gates and from the gates to the
+east pins. ``make top-scan-en-delay`` times it on the top's final layout in OpenSTA with the
+final report's extraction (5% derate, BUFx4 driving scan_en, 10 fF on scan_out), one corner a
+session. It fails when a bit has no path, or when the latest delay plus the 2.5 ns output budget
+of scan_out exceeds the scan_en setup that the interface asks (6 ns for release 1.3). By default
+it judges ECO 2's layout. On the final layouts of the three releases it gives:
 
 .. list-table:: scan_en to scan_out
    :header-rows: 1
@@ -415,16 +422,29 @@ layouts of both releases it gives:
      - 5.00 ns, scan_out[2]
      - 2.64 ns, scan_out[2]
      - 1.09 ns, scan_out[22]
+   * - 1.3 (ECO 2's layout, eco2-b)
+     - 1.23 ns, scan_out[23]
+     - 0.71 ns, scan_out[26]
+     - 0.57 ns, scan_out[0]
 
-In release 1.2 about 1.3 ns of the slow figure lies after the gate of scan_out[2], on its way
-from x = 260 um to the east edge. The tester strobes scan_out within its 2.5 ns budget before a
-shift edge, so the first bit is valid in time only if scan_en rises at least 8 ns before the
-first shift edge (5.00 + 2.5 ns, rounded up). Release 1.2 as first published asked for 6 ns, a
-figure taken from release 1.1's layout (3.37 + 2.5 ns); release 1.2's layout does not meet it.
-A tester that drives scan_en with the same 2.5 ns offset as scan_in, in the shift cycle before
-the first shift edge, leaves 7.5 ns, which is not enough: it must raise scan_en a cycle earlier.
-Note that no sign-off mode times this path, because func and off hold scan_en at 0 and shift
-holds it at 1.
+Release 1.3 is fast again because scan_en no longer waits on the tree that serves every scan
+flop, and nothing long is left after the gates. Of the 1.23 ns at SS, 1.09 ns is the branch from
+the west pin to the gate of scan_out[23], 0.05 ns the gate and 0.09 ns the wire on to the pin.
+The tester strobes scan_out within its 2.5 ns budget before a shift edge, so with scan_en at
+least 6 ns before the first shift edge the first bit is valid with 2.27 ns to spare (1.23 +
+2.5 = 3.73 ns).
+
+In release 1.2 the 5.00 ns of scan_out[2] split into 3.56 ns in the scan_en tree up to the gate,
+0.10 ns in the gate and 1.35 ns from x = 260 um to the east edge. A chip built from release 1.2
+(commit e108159) therefore needs scan_en at least 8 ns before the first shift edge (5.00 +
+2.5 ns, rounded up). Release 1.2 as first published asked for 6 ns, a figure taken from release
+1.1's layout (3.37 + 2.5 ns), which release 1.2's layout does not meet. The check judges
+release 1.2's layout with ``TOP_SCAN_EN_RESULTS=build/fec_top/flow/results/asap7/fec_top/base``,
+where it fails at 6 ns (7.50 ns) and passes with ``TOP_SCAN_EN_SETUP_PS=8000``. A tester that
+drives scan_en with the same 2.5 ns offset as scan_in, in the shift cycle before the first shift
+edge, leaves 7.5 ns. That is enough for release 1.3, but for release 1.2 scan_en must rise a
+cycle earlier. Note that no sign-off mode times this path, because func and off hold scan_en at
+0 and shift holds it at 1.
 
 MBIST
 ~~~~~

@@ -443,7 +443,7 @@ Scan and test
 
 Every flip-flop is on one of 28 scan chains, shifted at 100 MHz on clk with scan_en and test_mode at 1. Chains 4e to 4e+3 run through engine e, and chains 24 to 27 through the top's own flops. In test mode the clamps are open and pmu_vdds_req is 1, so engine chains pass through the top and the supply stays on during shift. Clock gates pass the clock while test_mode is 1.
 
-Each scan_out bit is the last flop of its chain ANDed with scan_en. scan_out therefore reads 0 whenever scan_en is 0, which includes functional operation, reset and powered-down engines. When scan_en rises, scan_out shows the first bit of each chain (the value that its last flop captured) before the first shift edge. scan_en must rise at least 8 ns before that edge. It reaches the gates through its buffer tree along the spine, and the gated bits run on to their pins at the east edge; in release 1.2's layout the path from scan_en to scan_out takes up to 5.00 ns at SS, to which the 2.5 ns output budget of scan_out adds (7.50 ns). These figures come from release 1.2's final layout, timed in OpenSTA (``make top-scan-en-delay``), and the integration notes give the detail. Release 1.1's layout needed 5.87 ns, and release 1.2 as first published asked for 6 ns, which its layout does not meet.
+Each scan_out bit is the last flop of its chain ANDed with scan_en. scan_out therefore reads 0 whenever scan_en is 0, which includes functional operation, reset and powered-down engines. When scan_en rises, scan_out shows the first bit of each chain (the value that its last flop captured) before the first shift edge. scan_en must rise at least 6 ns before that edge. In release 1.3 the gates stand beside the scan_out port buffers at the east edge and scan_en reaches them over a separate branch from the west pin. The path from scan_en to scan_out then takes up to 1.23 ns at SS, and the 2.5 ns output budget of scan_out brings this to 3.73 ns. The figure comes from ECO 2's final layout, timed in OpenSTA (``make top-scan-en-delay``), and the integration notes give the detail. Release 1.1 asked for the same 6 ns, against 5.87 ns on its layout. A chip built from release 1.2 (commit e108159) has its gates in the spine and needs scan_en at least 8 ns before the first shift edge, because its path takes up to 5.00 ns at SS (7.50 ns with the budget).
 
 The gate came with ECO 1 in release 1.1. In release 1.0, scan_out carries the last flop of each chain in every mode and moves with functional data.
 

@@ -666,6 +666,36 @@ violation.
      - 0
      - 259,200 die
      - top_congestion.rst
+   * - eco2-a
+     - top, ECO 2
+     - ECO 2 on top-r20 without the twin swap, routed and finished; sign-off's slack check alone (eco2-a-s) passes, hold below the goal of +5 ps
+     - +12.4
+     - 0
+     - +4.9
+     - none added by the incremental route
+     - 0
+     - 259,200 die
+     - eco2.rst
+   * - eco2-b
+     - top, ECO 2
+     - eco2-a with ``_074154_`` swapped to RVT after routing; the layout of release 1.3
+     - +12.1 (OpenSTA)
+     - 0
+     - +6.0 (OpenSTA)
+     - none added by the incremental route; 1 edge in a full first route (top-r20: 2)
+     - 0
+     - 259,200 die
+     - eco2.rst
+   * - eco2-s1
+     - top, ECO 2
+     - whole sign-off of eco2-b: all passes but record, which needs the layout's first row; frozen: 16 cells added, 202 removed, 24 moved, 1 resized, 300 nets rerouted
+     - +12.2
+     - 0
+     - +5.9
+     - as eco2-b
+     - 0
+     - 259,200 die
+     - eco2.rst
    * - ir trial
      - top
      - floorplan grid
