@@ -274,10 +274,20 @@ Own checks on ECO 2's netlist and layout, run one by one on eco2-b before the re
      - SCAN EN DELAY PASS at 6 ns at SS and FF
    * - ``make eco2-early``
      - SIGNOFF PARTIAL, nothing failed (140 s)
+   * - ``make flat-timing`` on eco2-s2's layout
+     - SS and FF PASS in every mode: setup +12.2 ps, hold +30.0 ps at SS and +5.9 ps at FF; setup
+       into and out of the engines +95.3 and +58.1 ps at SS, hold +33.1 and +51.0 ps at FF
+   * - ``make vt-share``
+     - VT SHARE PASS, no SLVT cell
+   * - ``make handoff``
+     - all 21 views present; the top's GDS is ECO 2's final GDS byte for byte, and its netlist
+       holds the 28 gates and the 16 branch cells
 
 The route checks of the stage (``eco/route_checks.tcl``) were seen to fail on bad inputs: a router
 report with one short (1 router violation), no report, and the ECO's database with the wires of
 ``scan_en_branch_3_net`` removed (1 net without wires).
 
-Not run: the ECO changes no RTL, so the testbench's functional runs, coverage and mutants are
-release 1.2's, and sign-off's whole run repeats them on the same sources.
+The four-state runs and the random-start resets (``make xprop``, ``make reset-random``) run on the
+RTL, which the ECO does not change; the release run repeats them. ``make scan-shift-top-break`` on ECO
+2's netlist fails, as it must, on the copies with the gate of scan_out[5] or scan_out[25] held
+closed.
