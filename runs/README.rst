@@ -696,6 +696,16 @@ violation.
      - 0
      - 259,200 die
      - eco2.rst
+   * - eco2-s2
+     - top, ECO 2
+     - whole sign-off of eco2-b with --record, SIGNOFF PASS; writes fec_top_eco2's rows of runs/signoff.csv
+     - +12.2
+     - 0
+     - +5.9
+     - as eco2-b
+     - 0
+     - 259,200 die
+     - eco2.rst
    * - ir trial
      - top
      - floorplan grid

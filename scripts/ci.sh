@@ -85,11 +85,14 @@ top_early() {
     signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
 }
 
-# ECO 2's layout: sign-off's constraints, taps and change figures, the layout checks and the
-# equivalence of its netlist
-eco2_signoff() {
+# ECO 2's layout: sign-off's constraints and taps, and its change against release 1.2, each in a
+# lane of its own beside the layout checks
+eco2_early() {
   ready eco2-early eco2-layout && step eco2-early signoff_partial $CI/eco2-early.log \
     signoff/fec_top_eco2.toml --early build/fec_top_eco2/fec_top_eco2_final.def --out build/signoff/fec_top_eco2.early
+}
+
+eco2_frozen() {
   ready eco2-frozen eco2-layout && step eco2-frozen signoff_partial $CI/eco2-frozen.log \
     signoff/fec_top_eco2.toml --only frozen --out build/signoff/fec_top_eco2.frozen
 }
@@ -121,7 +124,8 @@ layout_lane() {
   ready top-route top-cts && step top-route make top-route
   ready top-final top-route && step top-final make top-final
   ready eco2-layout top-final && step eco2-layout make eco2-layout
-  lane eco2-signoff eco2_signoff &
+  lane eco2-early eco2_early &
+  lane eco2-frozen eco2_frozen &
   lane eco2-checks eco2_checks &
   ready eco2-scan eco2-layout && step eco2-scan make scan-shift-top
   ready eco2-gates eco2-layout && step eco2-gates make gate-run
