@@ -706,6 +706,26 @@ violation.
      - 0
      - 259,200 die
      - eco2.rst
+   * - engine-s14
+     - engine
+     - release 1.3 run, whole sign-off with --release in a fresh clone of 203160c, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 133 tracks at the first global route, 572 after its repairs (see the note)
+     - 0
+     - 28,477 die
+     - release.rst
+   * - eco2-s3
+     - top, ECO 2
+     - release 1.3 run, whole sign-off with --release of the ECO's layout, SIGNOFF PASS; frozen and record pass
+     - +12.2
+     - 0
+     - +5.9
+     - as eco2-b
+     - 0
+     - 259,200 die
+     - release.rst
    * - ir trial
      - top
      - floorplan grid

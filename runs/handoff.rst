@@ -41,6 +41,34 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.3
+-----------
+
+``make handoff`` ran in the release clone of commit 203160c, right after the ``make signoff``
+that signed off engine-s14 and eco2-s3. The top's views now come from ECO 2's final database
+(``HANDOFF_TOP_DEF`` and ``HANDOFF_TOP_GDS`` default to build/fec_top_eco2/fec_top_eco2_final.def
+and .gds in the Makefile) and its SDC from constraints/fec_top.sdc, which the ECO does not change.
+It found every stage built, wrote the views in 167 s, and the last step passed with all 21 views
+present (542 MB):
+
+.. code-block:: text
+
+   gds/fec_top.gds               209,179,730  ok
+   lef/fec_top.lef                12,286,314  ok
+   netlist/fec_top.v               9,111,156  ok
+   spef/fec_top.spef             130,844,017  ok
+   lib/fec_top_SS.lib              1,618,106  ok
+   lib/fec_top_FF.lib              1,603,830  ok
+   sdc/fec_top_func.sdc              305,802  ok
+   sdc/fec_top_off.sdc               306,270  ok
+   sdc/fec_top_shift.sdc             303,627  ok
+   all views present
+
+We checked three things by hand on these views: the top's GDS is ECO 2's final GDS byte for byte
+(``cmp``), and the top's netlist holds the 28 gates ``u_scan_gate.g_bit[N].u_and`` and the 16
+cells of the scan_en branch (``scan_en_branch_N``). The engine's views are release 1.2's. The port
+comparison of handoff-t1 was not repeated on these views.
+
 Release 1.2
 -----------
 

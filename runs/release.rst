@@ -1,6 +1,91 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+Release 1.3 was built and signed off by one ``make signoff`` in a fresh clone of commit 203160c,
+with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel13 && cd rel13
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds release 1.2's top on them in a
+make of its own, makes ECO 2 on that top's final database, runs ``signoff run --release`` on
+fec_engine and on fec_top_eco2, and then the project's own checks on the engine's and the ECO's
+final netlists. The sign-off runs are named engine-s14 and eco2-s3. The record check compared
+every main figure with ``runs/signoff.csv``, whose fec_top_eco2 rows come from eco2-s2 with
+--record on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+   * - fec_engine
+     - engine-s14
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +32.3 ps
+     - +6.5 ps
+   * - fec_top_eco2
+     - eco2-s3
+     - SIGNOFF PASS, release: 31 passed; not applicable: antenna, rebuilt, faults
+     - +12.2 ps
+     - +5.9 ps
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 323 s
+   PASS  slack        54 of 54 items passed, 385 s
+   PASS  drc          3 of 3 items passed, 2744 s
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fec_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The goals are the ECO's change counts (16 cells added, 202 removed, 24 moved, 1 resized, 300 nets
+rerouted, all met exactly), the exceptions (18), the three setup and three hold goals, the
+sustained rate and the outline. The final DEFs are byte for byte those of the layouts signed off
+before: the engine's is release 1.1's (SHA-256 c4a217e1...), release 1.2's top, the ECO's start,
+is top-r20's (5ebdaeb8...), and ECO 2's is eco2-b's (0cec04e7...).
+
+The own checks ran in the same make, after both sign-off runs, on the engine's and ECO 2's final
+netlists and the sign-off folders of engine-s14 and eco2-s3. Every one passed, and the make ended
+with exit 0 after 126 minutes (7,563 s), part of it beside a local ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - engine 4 chains, top 28 chains on ECO 2's netlist, two captures at the top: SCAN SHIFT PASS
+       at both levels
+   * - ``make gate-run``
+     - workload and power on ECO 2's netlist: BENCH PASS, scan_out_low checked 30,641 and 15,683
+       times, never failed
+   * - ``make flat-timing``
+     - SS and FF PASS in every mode: setup +12.2 ps, hold +30.0 ps at SS and +5.9 ps at FF
+   * - ``make vt-share``
+     - VT SHARE PASS, no SLVT cell
+   * - ``make xprop``, ``make power-off-checks``
+     - CLAMP CHECK PASS (6 of 6 engines), UNKNOWN CHECK PASS
+   * - ``make reset-random``
+     - reset_core and reset_both from three random starts each: pass
+   * - ``make flow-check``
+     - FLOW CHECK PASS for the engine and for ECO 2's layout; the top's OpenSTA sessions read setup
+       +12.1 ps at SS and hold +6.0 ps at FF in func, off and shift
+   * - ``make eqcheck``
+     - EQUIVALENT (exit 0) for the engine and for ECO 2's netlist, the top with scan_out compared
+   * - ``make top-scan-en-delay``
+     - SCAN EN DELAY PASS on ECO 2's layout at 6 ns: 1,229.6 ps at SS (scan_out[23]), 712.9 ps at
+       FF (scan_out[26])
+
+``make handoff`` then ran in the same clone and wrote all 21 views in 167 s (runs/handoff.rst).
 Release 1.2 run
 ---------------
 
