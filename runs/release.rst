@@ -86,6 +86,11 @@ with exit 0 after 126 minutes (7,563 s), part of it beside a local ``make ci``.
        FF (scan_out[26])
 
 ``make handoff`` then ran in the same clone and wrote all 21 views in 167 s (runs/handoff.rst).
+
+A local ``make ci`` in a fresh clone of commit 2491719 (the release commit with ECO 2's early
+sign-off and frozen check in lanes of their own), run alone on the machine, passed all 28 steps in
+2,300 s (38.3 minutes), over the 30 minutes that CI aims at. The top's route stage took 1,392 s
+and ECO 2's stage and checks 291 s after the top's final layout (README, Continuous integration).
 Release 1.2 run
 ---------------
 
