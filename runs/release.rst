@@ -90,7 +90,10 @@ with exit 0 after 126 minutes (7,563 s), part of it beside a local ``make ci``.
 A local ``make ci`` in a fresh clone of commit 2491719 (the release commit with ECO 2's early
 sign-off and frozen check in lanes of their own), run alone on the machine, passed all 28 steps in
 2,300 s (38.3 minutes), over the 30 minutes that CI aims at. The top's route stage took 1,392 s
-and ECO 2's stage and checks 291 s after the top's final layout (README, Continuous integration).
+and ECO 2's stage and checks 291 s after the top's final layout (README, Continuous integration). A second one in a fresh clone of commit fe233a2, on a newly
+started machine, passed all 28 steps in 2,209 s (36.8 minutes), the top's route stage 1,513 s of it,
+and built the final DEFs of top-r20 and eco2-b byte for byte (5ebdaeb8... and 0cec04e7...).
+
 Release 1.2 run
 ---------------
 
