@@ -27,6 +27,7 @@ include tools/gate_run.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/clock_stages.mk
+include flow/hold.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 

@@ -1,0 +1,370 @@
+Hold recovery at the top
+========================
+
+Release 1.3's top is release 1.2's flow (layout top-r20) with ECO 2 (eco2-b). It meets every
+target, but much of its area is hold padding. Release 1.4 rebuilds the top from its flow with a
+hold margin for each path class, measured against sign-off, and keeps the function, the
+interface, the engine and the slack goals. This record gives the count on release 1.3 first, the
+cause and the plan, then the runs.
+
+Counting hold cells
+-------------------
+
+``make top-hold-census`` counts the hold cells of a top layout. The repairs name the buffers they
+insert for hold ``hold<N>``, and the routed ECO names its delay buffers ``eco_hold*``. A cell
+belongs to the first stage database that holds it (``3_place``, ``4_cts`` for the repair after the
+clock tree, ``5_1_grt`` for the repair after global routing, ``5_2_route`` for the routed hold
+repair), and the ``eco_hold`` cells to the routed ECO. Its path class is that of the endpoint it
+serves. We walk the final netlist forward from the cell through combinational cells to registers,
+engine pins and output ports, take the endpoint with the worst hold at FF in sign-off's timing,
+and classify that endpoint's worst hold path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst hold path
+   * - scan and test
+     - ends at a scan input (SI) or scan_out, or starts at scan_in, scan_en or test_mode
+   * - stream ports
+     - starts at a stream input (s_axis_*, m_axis_tready) or ends at a stream output
+   * - dispatcher into engines
+     - ends at an engine's input pin
+   * - engines into top
+     - starts at an engine
+   * - top internal
+     - everything else, the APB ports among them
+
+Sign-off's timing here is OpenSTA on the final netlist with sign-off's own parasitics
+(``parasitics/SS.spef`` and ``FF.spef`` of its run), the engines as their views and the top's SDC,
+one mode and corner a session (``flow/checks/hold_signoff.tcl``). Area is the Liberty area, and
+power is the cell's line in sign-off's instance table (``power/instances.tsv``, TT with the
+workload). ``scripts/hold_census.py`` stops on a table that it cannot read or parse, a hold cell
+missing from the netlist or the power table, and a cell master without Liberty. Each table also
+gives, for every endpoint, the delay of the hold cells on its worst path, so that the hold it
+would have without padding ("unpadded") can be estimated as the slack less that delay. The
+estimate leaves out the wires that the hold cells add and the load they take off, so it reads a
+few picoseconds low.
+
+Release 1.3
+-----------
+
+The count ran on release 1.3's layouts as make rebuilds them (top-r20's final DEF 5ebdaeb8...,
+eco2-b's 0cec04e7..., both byte for byte), with a sign-off run of eco2-b's layout for the
+parasitics, power and clocks (``signoff run signoff/fec_top_eco2.toml --only
+parasitics,slack,power,clocks``, run eco2-h1: setup +12.2 ps, hold +5.9 ps, as eco2-s3).
+
+.. list-table:: Hold cells of release 1.3 by stage and class
+   :header-rows: 1
+
+   * - Stage
+     - Stream ports
+     - Dispatcher into engines
+     - Engines into top
+     - Top internal
+     - Scan and test
+     - All
+     - Area (um2)
+   * - After the clock tree (margin 25 ps)
+     - 1,103
+     - 3
+     - 3
+     - 50
+     - 6,086
+     - 7,245
+     - 517.1
+   * - After global routing (25 ps)
+     - 521
+     - 0
+     - 171
+     - 59
+     - 264
+     - 1,015
+     - 81.9
+   * - Routed hold repair (30 ps)
+     - 1
+     - 156
+     - 0
+     - 84
+     - 4,110
+     - 4,351
+     - 254.6
+   * - Routed ECO
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Every stage
+     - 1,625
+     - 159
+     - 174
+     - 193
+     - 10,460
+     - 12,611
+     - 853.6
+
+The 12,611 hold cells are 17% of the top's 73,905 cells without fill and taps and 8.2% of its
+cell area (sign-off's cell_area_um2, 10,467 um2). Most are HB1xp67 (5,811), BUFx2 (3,647 RVT and
+339 LVT) and HB2xp67 (2,093). At TT with the workload they take 0.361 mW of the top's own
+42.60 mW (0.85%, leakage 0.0014 mW): 0.229 mW in the scan class and 0.109 mW at the stream ports.
+The block's 329.22 mW is dominated by the engines, so power is a bound here, not the aim.
+
+Where the padding goes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Per class, sign-off's worst hold at FF over func, off and shift, the delay of the hold cells on
+each end's worst hold path, and the worst setup at SS (``classes.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends
+     - Padded ends
+     - Padding (ps, sum)
+     - Worst hold
+     - Worst unpadded
+     - Unpadded under 5 ps
+     - Worst setup at SS
+   * - Stream ports
+     - 781
+     - 581
+     - 36,155
+     - +6.0
+     - -55.4
+     - 522
+     - +12.1
+   * - Dispatcher into engines
+     - 798
+     - 84
+     - 2,975
+     - +39.7
+     - +4.7
+     - 1
+     - +98.9
+   * - Engines into top
+     - 611
+     - 85
+     - 2,403
+     - +52.6
+     - +32.7
+     - 0
+     - +126.4
+   * - Top internal
+     - 12,225
+     - 139
+     - 2,731
+     - +30.2
+     - +11.6
+     - 0
+     - +47.9
+   * - Scan and test
+     - 13,380
+     - 10,107
+     - 191,518
+     - +28.7
+     - -21.0
+     - 120
+     - +235.2
+
+Only the stream inputs need padding whatever the margin, because their budgets leave the ingress
+registers up to 55 ps short of hold at FF. The scan class holds 83% of the hold cells, but only
+188 of its 13,380 ends would be under 8 ps unpadded. The repairs padded the rest because they aim
+25 and 30 ps above zero over the whole top, while a scan input behind its neighbour's flop sits
+15 to 25 ps above zero. The padding that a sign-off margin m would need, from the unpadded
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - m (ps)
+     - Stream ends, padding (ps)
+     - Scan ends, padding (ps)
+     - Top internal ends
+   * - 0
+     - 522, 19,055
+     - 75, 431
+     - 0
+   * - 8
+     - 522, 23,231
+     - 188, 1,353
+     - 0
+   * - 12
+     - 522, 25,319
+     - 421, 2,475
+     - 1
+   * - 20
+     - 522, 29,495
+     - 4,328, 16,547
+     - 18
+   * - 25
+     - 522, 32,105
+     - 9,134, 51,155
+     - 44
+   * - 30
+     - 522, 34,715
+     - 9,954, 99,770
+     - 94
+
+At about 12 ps of padding per cell, a margin of 8 ps asks for about 110 scan cells against
+10,460.
+
+The repairs' readings against sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each repair times both corners in one session with the flow's SDC (no mode set, scan_en and
+test_mode free). ``flow/checks/hold_reading.tcl`` reads the same final layout (eco2-b) as each
+repair would: with the placement estimate and the clock wires of the tree's stage (after the
+clock tree), with a global route and its estimate (after global routing), and with the final
+report's OpenROAD extraction (routed repair). Reading less sign-off's figure at FF, over the 20
+worst ends of each class in sign-off's timing (``gaps.txt``; a positive gap is a reading better
+than sign-off's):
+
+.. list-table:: Gap at FF, mean and range (ps)
+   :header-rows: 1
+
+   * - Class
+     - Placement estimate
+     - Global route
+     - Extracted, both corners
+   * - Stream ports
+     - -13.4 (-20.2 to -4.7)
+     - -20.0 (-28.2 to -6.0)
+     - -3.1 (-8.2 to -2.7)
+   * - Dispatcher into engines
+     - +10.0 (+1.6 to +22.5)
+     - +18.3 (+8.7 to +30.4)
+     - +0.1 (0.0 to +0.1)
+   * - Engines into top
+     - -6.3 (-15.8 to +2.3)
+     - -19.2 (-24.4 to -12.6)
+     - 0.0 (-0.1 to 0.0)
+   * - Top internal
+     - +1.9 (-3.4 to +6.1)
+     - +5.0 (-4.4 to +16.7)
+     - -0.2 (-1.4 to 0.0)
+   * - Scan and test
+     - +1.0 (-1.0 to +6.2)
+     - +1.8 (-2.2 to +7.2)
+     - 0.0 (0.0 to 0.0)
+
+At SS the signs are the same and the gaps larger (dispatcher into engines +30 and +37 ps, stream
+ports -23 and -28 ps). Where they come from:
+
+* The estimates give each tap's tree its own error. The engine taps come out earlier against the
+  top's registers than routed, so paths into the engines read better and paths out of them worse.
+* The stream ports count their budgets from the reference register. With both corners loaded, the
+  repair's timer reads that reference's arrival mixed across the corners (``signoff help closing``),
+  and the estimates put the port registers' trees later than the mean. Both make the ingress read
+  short, so the repairs over-pad it, each picosecond at about 2.5 ps of setup at SS (H3).
+* Scan and internal paths are short and local, and the estimate's error on them is a few ps.
+* On the extracted layout only the stream ports differ, by the same reference effect.
+
+The routed ECO times one corner a session in OpenSTA on the same extraction and agrees with
+sign-off to 0.1 ps (runs/top_closure.rst).
+
+The engine views' error against flat timing at the boundary, from runs/flat_timing.rst (release
+1.1's layout, eco1-d4): flat reads hold up to 11.7 ps worse than the views on paths into the
+engines and 6.4 ps worse on paths out of them at FF.
+
+Plan
+----
+
+Margins
+~~~~~~~
+
+Each repair keeps both corners loaded, so that setup at SS stays guarded, and gives each class a
+margin of its own: the hold that sign-off must read at its ends plus the largest gap of the class
+in the repair's reading, where the reading is better than sign-off's. The ends must read 6 ps at
+sign-off (goal 5 ps, and 1 ps for the reroute after the repair), 18 ps into the engines (plus
+11.7 ps of view error) and 13 ps out of them (plus 6.4 ps). Scan and top-internal ends share
+their registers' clock pins and take one base margin. The margins are set as extra hold
+uncertainty on each class's capturing clock pins in the repair's session only
+(``flow/top/hold_margins.tcl``), and taken back before the stage writes its SDC.
+
+.. list-table:: Hold margins (ps)
+   :header-rows: 1
+
+   * - Class
+     - After the clock tree
+     - After global routing
+     - Routed repair
+     - Reason
+   * - Scan and top internal (base)
+     - 13 (was 25)
+     - 13 (was 25)
+     - 7 (was 30)
+     - 6 ps plus the scan gap of +6.2 and +7.2 ps; the internal gap at global route (+16.7 ps at
+       one end, +5 ps mean) is left to the routed repair, which reads as sign-off does
+   * - Dispatcher into engines
+     - 40
+     - 48
+     - 18
+     - 18 ps plus +22.5 and +30.4 ps
+   * - Engines into top
+     - 15
+     - 1
+     - 13
+     - 13 ps plus +2.3 and -12.6 ps
+   * - Stream inputs
+     - 1
+     - 0
+     - none
+     - 6 ps plus -4.7 and -6.0 ps; the routed repair leaves them to the routed ECO, which times
+       the corners one at a time and trades setup against hold on exactly these paths (H3)
+   * - Stream outputs
+     - none
+     - none
+     - none
+     - the router's timer reads their -reference_pin budgets up to 76 ps short (tools/README.rst),
+       and sign-off reads at least +80 ps at FF; 170 cells went there in release 1.3
+
+The routed ECO keeps its targets (6 ps, 8 ps on paths out of the engines, setup 12 ps). Paths into
+the engines are not in its timing, so the routed repair's 18 ps holds them.
+
+Engine clock offset
+~~~~~~~~~~~~~~~~~~~
+
+The engines' registers are aimed 30 ps after the top's at SS (TOP_ENGINE_CLOCK_OFFSET) and sit 42
+to 65 ps after them once routed (6 to 31 ps at FF). Unpadded, the worst path into the engines has
++4.7 ps at FF with the views and the worst path out of them +32.7 ps. With the flat error, that is
+-7.0 and +26.3 ps flat. Moving the engines 16.6 ps earlier at FF leaves both at +9.6 ps flat, so
+that neither side needs padding for flat timing. The clock latency is 1.5 times longer at SS than
+at FF (708.4 against 470.6 ps), so the offset becomes 30 - 25 = 5 ps. Setup then keeps about
++74 ps into the engines and +151 ps out of them at SS, against +98.9 and +126.4 ps now.
+
+The balance (``flow/top/clock_balance.tcl``) can only add delay. It takes the latest tree as its
+target, and in release 1.3 that is engine 5's (829.8 ps at the placement estimate, with engine 0
+at 826.3 ps), whose tap lies farthest along the trunk. The top's trees were delayed up to it. A
+first trial with the offset simply set to 5 ps (top-r21a, stopped in routing) moved that target
+25 ps later, to 854.8 ps, and every tree of the top with it (the quarter taps 840 to 851 ps
+against 816 to 827 ps), which would move the port budgets' reference about 25 ps away from the
+published figures (H4). So the target keeps counting the engines at 30 ps
+(TOP_ENGINE_TARGET_OFFSET), and only the engines whose trees come early, 1 to 4, are aimed at
+5 ps. Engines 0 and 5 stay where their own trees put them, until their taps are fed faster. The
+engines' registers are then expected about 17 to 40 ps after the top's at SS, since the balance
+adds delay in steps of one buffer (24 ps).
+
+Placement
+~~~~~~~~~
+
+* The scan_out gates leave the region vote and stand beside their port buffers, and scan_en
+  reaches them over a branch built before repair, as ECO 2 built it. A check fails the flow when
+  a gate stands farther from its port buffer than the rule allows.
+* The changes of trial top-x1d (output port buffers in their regions, station 5's multiplexers in
+  station 5, room in the west region) are taken only after a placement trial finds why its trunk
+  came out 36 ps later (runs/top_congestion.rst), and only when a routed build meets the latency
+  and slack targets.
+
+Expected
+~~~~~~~~
+
+From the padding table: the stream inputs keep about 1,600 cells, the scan class about 200 (a
+base margin of 13 ps at the early repairs reads as about 12 ps at sign-off), and the engine and
+internal classes under 100. That is about 1,900 hold cells against 12,611, and about 700 um2 less
+cell area, less whatever the repairs' sizing and the new placement add. Sign-off's reference clock
+arrival (708.4, 557.1 and 470.6 ps at SS, TT and FF in eco2-h1, against the published 710.0,
+558.4 and 471.8 ps) depends on the top's register trees, which these changes leave as they are.
