@@ -6,17 +6,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
-include eco/eco2.mk
-
-# The own checks judge release 1.3, which is release 1.2's top with ECO 2.
-SCAN_TOP_NETLIST ?= $(ECO2_RESULTS)/6_final.v
-GATE_TOP_NETLIST ?= $(ECO2_RESULTS)/6_final.v
-POWER_OFF_NETLIST ?= $(ECO2_RESULTS)/6_final.v
-FLAT_TOP ?= build/signoff/fec_top_eco2
-TOP_SCAN_EN_RESULTS ?= $(ECO2_RESULTS)
-HANDOFF_STAGES ?= $(ENGINE_BUILD)/views.stamp $(ECO2_BUILD)/layout.stamp
-HANDOFF_TOP_DEF ?= $(ECO2_BUILD)/fec_top_eco2_final.def
-HANDOFF_TOP_GDS ?= $(ECO2_BUILD)/fec_top_eco2_final.gds
 
 include tools/xprop.mk
 include tools/reset.mk
@@ -56,16 +45,15 @@ early: engine-place top-place
 
 # checks of the final layouts, and their equivalence with the RTL
 .PHONY: flow-check eqcheck
-flow-check: engine-flow-check eco2-flow-check
+flow-check: engine-flow-check top-flow-check
 
-eqcheck: engine-eqcheck eco2-eqcheck
+eqcheck: engine-eqcheck top-eqcheck
 
 ci:
 	bash scripts/ci.sh
 
-# Both levels are built to GDS from the committed files and ECO 2 is made on the top's layout,
-# then the command signs off the engine and ECO 2's top, and the project's own checks follow on
-# the final netlists. Every step runs, and any failure fails the target. The top is built in a
+# Both levels are built to GDS from the committed files, then the command signs off both, and the
+# project's own checks follow on the final netlists. Every step runs, and any failure fails the target. The top is built in a
 # make of its own once the engine's views exist, since the top's stages choose between those
 # views and the provisional ones when make reads them.
 # SIGNOFF_FLAGS passes options to both sign-off runs, for example --release or --record.
@@ -76,9 +64,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco2-layout
 	@status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/fec_engine.toml || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/fec_top_eco2.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/fec_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status

@@ -104,6 +104,11 @@ TOP_CLAMP_CHECK = python3 scripts/check_clamps.py $(TOP_BUILD)/$(1).v $(addprefi
   --engine-ports $(TOP_ENGINE_LEF) --package rtl/fec_pkg.sv --engines 6 > $(TOP_BUILD)/$(1).clamps.txt \
   || { tail -5 $(TOP_BUILD)/$(1).clamps.txt; exit 1; }; tail -1 $(TOP_BUILD)/$(1).clamps.txt
 
+# scan_out gates beside their port buffers on a stage's database, which fails the stage
+TOP_SCAN_GATE_CHECK = CHECK_LAYOUT=$(CURDIR)/$(TOP_RESULTS)/$(1).odb CHECK_OUT=$(CURDIR)/$(TOP_BUILD)/$(2).scan_gates.txt \
+  $(TOP_LAYOUT_RUN) flow/checks/scan_gates.tcl > $(TOP_BUILD)/$(2).scan_gates.log 2>&1 \
+  || { cat $(TOP_BUILD)/$(2).scan_gates.txt; exit 1; }; tail -1 $(TOP_BUILD)/$(2).scan_gates.txt
+
 # floorplan
 TOP_FLOORPLAN_INPUTS := $(wildcard flow/top/config.mk flow/top/floorplan.py flow/top/pins.tcl \
   flow/top/pre_floorplan.tcl flow/top/clamps.tcl flow/top/macros.tcl tools/top.mk tools/top_floorplan.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/write_def.tcl flow/top/picture.tcl \
@@ -129,7 +134,7 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp \
 
 # placement
 TOP_PLACE_INPUTS := $(wildcard flow/top/place.mk flow/top/place_timing.tcl tools/hooks/triage.tcl \
-  scripts/check_clamps.py flow/top/scan_stitch.tcl)
+  scripts/check_clamps.py flow/top/scan_stitch.tcl flow/top/scan_gates.tcl flow/checks/scan_gates.tcl)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 
 .PHONY: top-place
@@ -139,16 +144,31 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
     $(call stage_stale,$(TOP_PLACE_HASH),$(TOP_BUILD)/place.stamp,$(TOP_BUILD)/fec_top_placed.def)
 	rm -f $@ $(TOP_RESULTS)/3_* $(TOP_BUILD)/fec_top_placed.*
 	$(TOP_LAYOUT) do-place
-	grep -h "scan_stitch.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/3_3_place_gp.log
+	grep -h "scan_stitch.tcl:\|scan_gates.tcl:" $(TOP_WORK)/logs/asap7/fec_top/base/3_3_place_gp.log
 	head -6 $(TOP_REPORTS)/3_top_timing.rpt
 	$(call TOP_DEF,3_place,fec_top_placed.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_placed.v)
 	$(call TOP_PICTURE,fec_top_placed.def,fec_top_placed.png,0)
 	$(call TOP_CLAMP_CHECK,fec_top_placed)
+	$(call TOP_SCAN_GATE_CHECK,3_place,fec_top_placed)
 	echo $(TOP_PLACE_HASH) > $@
+
+# Estimated delay from scan_en to scan_out at SS on a stage's database, from the placement
+# estimate of the wires
+TOP_SCAN_EN_STAGE ?= 3_place
+TOP_SCAN_EN_LAYOUT ?= $(TOP_RESULTS)/$(TOP_SCAN_EN_STAGE).odb
+
+.PHONY: top-scan-en-estimate
+top-scan-en-estimate:
+	CHECK_CORNER=SS CHECK_LIBS="$(TOP_SLOW_LIBS)" CHECK_LAYOUT=$(CURDIR)/$(TOP_SCAN_EN_LAYOUT) \
+	  CHECK_OUT=$(CURDIR)/$(TOP_BUILD)/$(TOP_SCAN_EN_STAGE).scan_en_estimate.txt \
+	  $(TOP_LAYOUT_RUN) flow/checks/scan_en_estimate.tcl > $(TOP_BUILD)/$(TOP_SCAN_EN_STAGE).scan_en_estimate.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/$(TOP_SCAN_EN_STAGE).scan_en_estimate.log; exit 1; }
+	cat $(TOP_BUILD)/$(TOP_SCAN_EN_STAGE).scan_en_estimate.txt
 
 # clock tree
 TOP_CTS_INPUTS := $(wildcard flow/top/cts.mk flow/top/clock_trunk.tcl flow/top/cts_repair.tcl \
-  flow/top/report_timing.tcl flow/top/clock_balance.tcl flow/top/clock_levels.tcl tools/top.mk)
+  flow/top/report_timing.tcl flow/top/clock_balance.tcl flow/top/clock_levels.tcl tools/top.mk \
+  flow/top/hold_margins.tcl)
 TOP_CTS_HASH := $(call stage_hash,$(TOP_CTS_INPUTS),$(TOP_PLACE_HASH) $(TOP_CTS_ARGS))
 
 .PHONY: top-cts
@@ -162,14 +182,15 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp \
 	head -6 $(TOP_REPORTS)/4_top_timing.rpt
 	$(call TOP_DEF,4_cts,fec_top_cts.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_cts.v)
 	$(call TOP_CLAMP_CHECK,fec_top_cts)
+	$(call TOP_SCAN_GATE_CHECK,4_cts,fec_top_cts)
 	echo $(TOP_CTS_HASH) > $@
 
 # routing
 # Global route stops the flow on any overflow. Its database is saved as DEF before the
 # detailed route, which starts again from it.
-TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl \
+TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl flow/top/global_route_margins.tcl \
   flow/top/global_route_report.tcl flow/top/route_hold.tcl flow/top/final_layers.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_timing.tcl)
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_timing.tcl flow/top/clock_trim.tcl)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fec_top/base
 
@@ -185,6 +206,7 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp \
 	head -6 $(TOP_REPORTS)/5_top_grt_timing.rpt
 	$(call TOP_DEF,5_1_grt,fec_top_grt.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_grt.v)
 	$(call TOP_CLAMP_CHECK,fec_top_grt)
+	$(call TOP_SCAN_GATE_CHECK,5_1_grt,fec_top_grt)
 	echo $(TOP_ROUTE_HASH) > $@
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp \

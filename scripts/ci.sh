@@ -17,7 +17,7 @@ STEPS=(lock model
   engine-floorplan engine-place engine-early engine-cts engine-route engine-final engine-views
   engine-flow-check engine-eqcheck engine-scan
   top-floorplan top-place top-early top-cts top-route top-final
-  eco2-layout eco2-early eco2-frozen eco2-flow-check eco2-eqcheck eco2-scan eco2-gates)
+  top-flow-check top-eqcheck top-scan-en top-scan top-gates)
 
 step() {
   local name=$1
@@ -85,26 +85,12 @@ top_early() {
     signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
 }
 
-# ECO 2's layout: sign-off's constraints and taps, and its change against release 1.2, each in a
-# lane of its own beside the layout checks
-eco2_early() {
-  ready eco2-early eco2-layout && step eco2-early signoff_partial $CI/eco2-early.log \
-    signoff/fec_top_eco2.toml --early build/fec_top_eco2/fec_top_eco2_final.def --out build/signoff/fec_top_eco2.early
+# the final top's layout checks and equivalence, in a lane beside the scan and gate runs
+top_checks() {
+  ready top-flow-check top-final && step top-flow-check make top-flow-check
+  ready top-eqcheck top-final && step top-eqcheck make top-eqcheck
 }
 
-eco2_frozen() {
-  ready eco2-frozen eco2-layout && step eco2-frozen signoff_partial $CI/eco2-frozen.log \
-    signoff/fec_top_eco2.toml --only frozen --out build/signoff/fec_top_eco2.frozen
-}
-
-eco2_checks() {
-  ready eco2-flow-check eco2-layout && step eco2-flow-check make eco2-flow-check
-  ready eco2-eqcheck eco2-layout && step eco2-eqcheck make eco2-eqcheck
-}
-
-# engine at full size through routing, its checks and the views that the top reads; the top on
-# the engine's views through routing, ECO 2 on its final layout, the ECO's checks, and the scan
-# shift and testbench on the ECO's netlist, which is the one that ships
 layout_lane() {
   step engine-floorplan make engine-floorplan
   ready engine-place engine-floorplan && step engine-place make engine-place
@@ -123,12 +109,10 @@ layout_lane() {
   ready top-cts top-place && step top-cts make top-cts
   ready top-route top-cts && step top-route make top-route
   ready top-final top-route && step top-final make top-final
-  ready eco2-layout top-final && step eco2-layout make eco2-layout
-  lane eco2-early eco2_early &
-  lane eco2-frozen eco2_frozen &
-  lane eco2-checks eco2_checks &
-  ready eco2-scan eco2-layout && step eco2-scan make scan-shift-top
-  ready eco2-gates eco2-layout && step eco2-gates make gate-run
+  lane top-checks top_checks &
+  ready top-scan-en top-final && step top-scan-en make top-scan-en-delay
+  ready top-scan top-final && step top-scan make scan-shift-top
+  ready top-gates top-final && step top-gates make gate-run
   wait
 }
 

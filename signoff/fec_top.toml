@@ -110,9 +110,8 @@ reason = "the layout swaps flops for scan flops and stitches the top's four chai
 mode = "func"
 
 # margins at the port registers
-# Release 1.1 closed with setup +1.2 ps at SS and hold +0.6 ps at FF, both on port paths. The
-# faster clock tree of release 1.2 must leave at least 10 ps of setup at SS and 5 ps of hold at FF
-# in every mode.
+# Release 1.1 closed with setup +1.2 ps at SS and hold +0.6 ps at FF, both on port paths. Since
+# release 1.2 the top must leave at least 10 ps of setup at SS and 5 ps of hold at FF in every mode.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
@@ -136,3 +135,20 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
+
+# area and power of release 1.4
+# The class hold margins take about 10,600 hold cells (690 um2) out of release 1.3's top
+# (runs/hold_recovery.rst), so the top's cells must cover at most 9,800 um2 against release 1.3's
+# 10,467 um2, and the block's power must not rise above release 1.3's 329.22 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 9800
+
+[[goal]]
+figure = "power_mw"
+max = 329.22
+
+# release 1.3 has 18 exceptions
+[[goal]]
+figure = "exceptions"
+max = 18

@@ -50,8 +50,12 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *]
 }
 
 # The engines' registers may sit a little after the top's, since the paths out of an engine have
-# more setup to spare than those into it (runs/clock_trunk.rst).
+# more setup to spare than those into it (runs/clock_trunk.rst). The target is taken with the
+# engines counted at TOP_ENGINE_TARGET_OFFSET, and the engines are then aimed at
+# TOP_ENGINE_CLOCK_OFFSET. The farthest engines' own trees set the target, so a smaller offset there
+# would delay every tree of the top, and the port budgets' reference with them.
 set engine_offset $::env(TOP_ENGINE_CLOCK_OFFSET)
+set target_offset $::env(TOP_ENGINE_TARGET_OFFSET)
 
 # The chain stands beside the tap buffer and is legalized with the rest.
 # The delay buffers share the tree's threshold voltage. RVT ones slowed down more than the LVT
@@ -73,10 +77,13 @@ foreach estimate {placement global_routing} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -$estimate
     set means {}
+    set target_means {}
     dict for {tap pins} $samples {
       set times [lmap pin $pins { clock_arrival $pin }]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set target_means $tap $mean
       if {[string match clk_engine_* $tap]} {
+        dict set target_means $tap [expr {$mean + $insertion - $target_offset}]
         set mean [expr {$mean + $insertion - $engine_offset}]
       }
       dict set means $tap $mean
@@ -84,11 +91,12 @@ foreach estimate {placement global_routing} {
     # The target is the latest tree of the first round. Later rounds only mend what the first
     # left short, so that the rounding of each round cannot push the target up.
     if {$round == 1} {
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set latest [tcl::mathfunc::max {*}[dict values $target_means]]
     }
     puts "clock_balance.tcl: $estimate round $round, target [format %.1f $latest] ps,\
       mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps,\
-      engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps"
+      engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps,\
+      the target with $target_offset ps"
     set changed 0
     dict for {tap mean} $means {
       # A whole buffer goes in only where it overshoots by less than a quarter of a step, since

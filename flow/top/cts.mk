@@ -15,8 +15,13 @@ export TOP_TRUNK_STAGE_UM = 160
 export TOP_TRUNK_WIDTH = *1
 export TOP_TRUNK_SPACING = *4
 
-# The engines' registers are balanced to sit this many ps after the top's at the slow corner.
-export TOP_ENGINE_CLOCK_OFFSET = 30
+# The engines' registers are balanced to sit this many ps after the top's at the slow corner. It
+# splits the flat hold slack without padding evenly between the paths into and out of the engines
+# (runs/hold_recovery.rst). The balance target still counts the engines at release 1.3's 30 ps,
+# which keeps the top's trees, and the port budgets' reference, where the integration notes put
+# them.
+export TOP_ENGINE_CLOCK_OFFSET = 5
+export TOP_ENGINE_TARGET_OFFSET = 30
 
 # The tree is built of LVT buffers, which take about a fifth off each stage. Every port register
 # adds 10% of its latency to its path's setup and hold, because the port budgets count from a
@@ -34,6 +39,12 @@ export TOP_REPORT_TCL = $(TOP_SETTINGS)/report_timing.tcl
 export TOP_SETTINGS_DIR = $(TOP_SETTINGS)
 
 # repair margins, in ps
-# Sign-off read hold up to 7 ps worse than the flow's final report (run top-s2).
-export HOLD_SLACK_MARGIN = 25
+# Each class pads to the hold that sign-off must read at its ends, plus the most by which this
+# repair's reading came out above sign-off's at the worst ends of the class (runs/hold_recovery.rst).
+# Scan and top-internal ends share their registers' clock pins and take the base margin, and so do
+# the stream inputs: given less, as their reading on release 1.3 allowed, the m_axis_tready
+# registers reached the routed ECO 11 ps short of hold, more than it could mend (trial top-r21).
+# The engine classes also carry the engine view's error against flat timing.
+export HOLD_SLACK_MARGIN = 13
+export TOP_CTS_HOLD_MARGINS = engine_in 40 engine_out 15
 export SETUP_SLACK_MARGIN = 0

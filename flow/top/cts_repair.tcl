@@ -14,7 +14,10 @@ source $::env(TOP_SETTINGS_DIR)/clock_balance.tcl
 
 # setup and hold at both corners
 estimate_parasitics -placement
+source $::env(TOP_SETTINGS_DIR)/hold_margins.tcl
+top_hold_margins $::env(HOLD_SLACK_MARGIN) $::env(TOP_CTS_HOLD_MARGINS)
 repair_timing_helper
+top_hold_margins_clear
 detailed_placement
 estimate_parasitics -placement
 

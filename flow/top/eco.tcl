@@ -46,16 +46,27 @@ proc eco_extract {tag} {
 proc eco_timing {tag spef} {
   write_verilog -remove_cells $::physical $::eco/$tag.v
   set result {}
-  foreach corner {SS FF} libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
-    exec env ECO_LIBS=$libs ECO_NETLIST=$::eco/$tag.v ECO_SPEF=$spef ECO_SDC=$::env(TOP_SDC) \
+  # the two corners side by side
+  set sessions {}
+  # The pins of the short hold paths come from FF, and setup through them from SS, where those
+  # ends keep less than 60 ps of hold.
+  foreach corner {SS FF} libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] limit [list 60 [expr {$::hold_target + 10}]] {
+    lappend sessions [open |[list env ECO_LIBS=$libs ECO_NETLIST=$::eco/$tag.v ECO_SPEF=$spef ECO_SDC=$::env(TOP_SDC) ECO_PIN_LIMIT=$limit \
       ECO_OUT=$::eco/${tag}_$corner.tsv sta -no_init -exit -threads 2 $::env(TOP_SETTINGS_DIR)/eco_timing.tcl \
-      > $::eco/${tag}_$corner.log 2>@1
+      > $::eco/${tag}_$corner.log 2>@1] w]
+  }
+  foreach session $sessions {
+    close $session
+  }
+  foreach corner {SS FF} {
     set handle [open $::eco/${tag}_$corner.tsv]
     while {[gets $handle line] >= 0} {
       set fields [split $line \t]
       set marker [lsearch -exact $fields HOLD]
+      set pins [lsearch -exact $fields PINS]
       dict set result $corner [lindex $fields 0] [lrange $fields 1 $marker-1]
-      dict set result ${corner}_hold [lindex $fields 0] [lrange $fields $marker+1 end]
+      dict set result ${corner}_hold [lindex $fields 0] [lrange $fields $marker+1 $pins-1]
+      dict set result ${corner}_pins [lindex $fields 0] [lrange $fields $pins+1 end]
     }
     close $handle
     if {![dict exists $result $corner]} {
@@ -181,15 +192,10 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # delay buffers where a swap could not mend hold
 global_route -start_incremental
-set inserted 0
-dict for {name entry} [dict get $timing FF] {
-  set hold [lindex $entry 1]
-  set target [hold_target_of $entry]
-  if {$hold >= $target} continue
-  set setup [slack_of $timing SS $name 0]
-  # Where setup has no room for every buffer that hold wants, the count that leaves the two
-  # checks equally far from their targets is taken, and setup never goes below 1 ps.
-  # The margins are taken against the goals, without the targets' extra picoseconds.
+# Where setup has no room for every buffer that hold wants, the count that leaves the two checks
+# equally far from their targets is taken, and setup never goes below 1 ps. The margins are taken
+# against the goals, without the targets' extra picoseconds.
+proc delay_count {setup hold target} {
   set count 0
   set best [expr {min($setup - $::setup_target + 2.0, $hold - $target + 1.0)}]
   for {set trial 1} {$trial <= int(ceil(($target - $hold) / $::delay_ff))} {incr trial} {
@@ -197,6 +203,40 @@ dict for {name entry} [dict get $timing FF] {
     if {$setup - $trial * $::delay_ss < 1.0 || $margin <= $best} break
     set count $trial
     set best $margin
+  }
+  return $count
+}
+
+set inserted 0
+set used_pins {}
+dict for {name entry} [dict get $timing FF] {
+  set hold [lindex $entry 1]
+  set target [hold_target_of $entry]
+  if {$hold >= $target} continue
+  set setup [slack_of $timing SS $name 0]
+  # The buffers go on the endpoint, where they delay every short branch into it. Where the
+  # setup there has no room for enough of them to reach the goal, they go on the input pin of the
+  # cell that drives the endpoint, if its hold path passes that pin at both corners and the worst
+  # setup path through it has more room. That pin is often a branch that the endpoint's setup
+  # path does not take (an ingress register's port input into its multiplexer, with the select on
+  # the setup path). A pin further up the path is shared with other endpoints' paths, and buffers
+  # there added up on the m_axis_tready cone (trial top-r23: setup -29.5 ps), and a branch pin
+  # leaves any other short branch as it is (trial top-r28: in_ready at -0.6 ps after two buffers on
+  # one input of its driver).
+  set load_pin $name
+  set count [delay_count $setup $hold $target]
+  if {$hold + $count * $::delay_ff < $target - 1.0 && [dict exists $timing SS_pins $name] && [dict exists $timing FF_pins $name]} {
+    set rooms [dict get $timing SS_pins $name]
+    set pin [lindex [dict get $timing FF_pins $name] end-3]
+    set index [lsearch -exact $rooms $pin]
+    if {$pin ne $name && $index >= 0 && $index % 2 == 0 && [lindex $rooms $index+1] > $setup} {
+      set branch_count [delay_count [lindex $rooms $index+1] $hold $target]
+      if {$branch_count > $count} {
+        set setup [lindex $rooms $index+1]
+        set count $branch_count
+        set load_pin $pin
+      }
+    }
   }
   # A deficit smaller than one buffer takes the RVT twin of the last LVT cell on the hold path
   # instead, about 3 ps at FF for 9 ps at SS, where no endpoint whose setup path runs through
@@ -226,12 +266,17 @@ dict for {name entry} [dict get $timing FF] {
       $name [expr {$target - $hold - $count * $::delay_ff}] [expr {$setup - $count * $::delay_ss}] $count]
   }
   if {!$count} continue
-  set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
+  if {[dict exists $used_pins $load_pin]} {
+    puts [format "eco.tcl: %s hold %.1f ps, %s already has delay buffers" $name $hold $load_pin]
+    continue
+  }
+  dict set used_pins $load_pin 1
+  set pin [get_pins [string map {\[ \\[ \] \\]} $load_pin]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
     incr inserted
   }
-  puts [format "eco.tcl: %s hold %.1f ps, %d delay buffers" $name $hold $count]
+  puts [format "eco.tcl: %s hold %.1f ps, %d delay buffers at %s" $name $hold $count $load_pin]
 }
 puts "eco.tcl: $swaps twin swaps and $resized larger cells kept, $inserted delay buffers"
 

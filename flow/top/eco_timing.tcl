@@ -18,7 +18,9 @@ set sources [concat [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axi
   [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *] -filter "direction == output"]]
 
 # One line an endpoint: pin, setup slack, hold slack, the cells of its setup path with their
-# delays, the word HOLD, and the cells of its hold path, in the libraries' time unit. A path is read out at once, since the next search frees it.
+# delays, the word HOLD, the cells of its hold path, the word PINS, and for an endpoint short of
+# hold each input pin of its hold path with the setup slack through it, in the libraries' time
+# unit. A path is read out at once, since the next search frees it.
 proc path_cells {path} {
   set cells {}
   set previous ""
@@ -42,20 +44,52 @@ foreach path [find_timing_paths -from $sources -path_delay max -group_path_count
     dict set setup $name [concat $slack [path_cells $path]]
   }
 }
+# The input pins of a hold path, the endpoint's last
+proc path_inputs {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 set hold {}
+set short {}
 foreach path [find_timing_paths -from $sources -path_delay min -group_path_count 20000 -endpoint_path_count 1] {
   set name [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   if {![dict exists $hold $name] || $slack < [lindex [dict get $hold $name] 0]} {
     dict set hold $name [concat $slack [path_cells $path]]
+    if {$slack < $::env(ECO_PIN_LIMIT)} {
+      dict set short $name [path_inputs $path]
+    }
   }
+}
+
+# Where hold is short, each input pin of the hold path with the worst setup slack of any path
+# through it, so that a delay buffer can go where setup has the most room.
+set rooms {}
+dict for {name pins} $short {
+  set room {}
+  foreach pin $pins {
+    set through [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$through ne ""} {
+      lappend room $pin [format %.2f [get_property $through slack]]
+    }
+  }
+  dict set rooms $name $room
 }
 
 set out [open $::env(ECO_OUT) w]
 dict for {name entry} $setup {
   if {[dict exists $hold $name]} {
     set held [dict get $hold $name]
-    puts $out [join [concat [list $name [lindex $entry 0] [lindex $held 0]] [lrange $entry 1 end] HOLD [lrange $held 1 end]] "\t"]
+    set room [expr {[dict exists $rooms $name] ? [dict get $rooms $name] : {}}]
+    puts $out [join [concat [list $name [lindex $entry 0] [lindex $held 0]] [lrange $entry 1 end] HOLD [lrange $held 1 end] \
+      PINS $room] "\t"]
   }
 }
 close $out

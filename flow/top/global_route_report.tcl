@@ -1,4 +1,5 @@
 # Timing on the global routes
+top_hold_margins_clear
 set top_stage 5_top_grt
 source $::env(TOP_REPORT_TCL)
 

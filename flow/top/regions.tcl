@@ -107,6 +107,15 @@ if {[llength $free]} {
   error "regions.tcl: [llength $free] cells reach no region, such as [[lindex $free 0] getName]"
 }
 
+# scan_out gates
+# The gates join no region, whatever their chains voted, because after global placement they
+# go beside their port buffers at the east end (scan_gates.tcl).
+dict for {inst name} $region_of {
+  if {[string match u_scan_gate.* [$inst getName]]} {
+    dict unset region_of $inst
+  }
+}
+
 # regions and groups
 # Each box stops short of the spine's top, which leaves a strip under the engine pins, and the
 # channels, for the buffers that repair and the clock tree add later in no region.

@@ -17,13 +17,18 @@ foreach corner [sta::corners] {
 }
 set block [ord::get_db_block]
 
+# The trim's swaps need no new wiring, so the cells that count as changed are taken after it.
+global_route -start_incremental
+source $::env(TOP_SETTINGS_DIR)/clock_trim.tcl
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+source $::env(TOP_SETTINGS_DIR)/hold_margins.tcl
+top_hold_margins $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_ROUTED_HOLD_MARGINS)
 repair_timing -hold -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+top_hold_margins_clear
 
 # The repair sizes cells down where that costs setup nothing, which left one gate driving
 # 0.40 ns of slew against 0.32 (run top-s3), so slew and capacitance are mended after it.
@@ -57,6 +62,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $::top_trim_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]

@@ -250,6 +250,9 @@ foreach bterm [$block getBTerms] {
   $port_buffer setPlacementStatus PLACED
 }
 
+# The gates are still free of dont_touch here, for their new scan_en branch.
+source [file join [file dirname [info script]] scan_gates.tcl]
+
 foreach name $kept_insts {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
