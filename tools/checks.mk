@@ -101,8 +101,7 @@ top-clock-latency:
 # session in OpenSTA on the final report's extraction. It fails when a bit has no path, or when
 # the late delay and the 2.5 ns output budget of scan_out exceed the scan_en setup that the
 # interface asks of the tester, 6 ns (doc/interface.rst). TOP_SCAN_EN_RESULTS points it at a
-# layout; the Makefile gives ECO 2's. On release 1.2's layout (the base variant) it fails at 6 ns
-# and passes at the 8 ns that release 1.2 asks.
+# layout. On release 1.2's layout it fails at 6 ns and passes at the 8 ns that release 1.2 asks.
 TOP_SCAN_EN_RESULTS ?= $(TOP_CHECK_RESULTS)
 TOP_SCAN_EN ?= $(TOP_SCAN_EN_RESULTS)/scan_en_delay
 TOP_SCAN_EN_SETUP_PS ?= 6000
@@ -121,14 +120,3 @@ top-scan-en-delay:
 	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/scan_en_delay.tcl > $(TOP_SCAN_EN)/FF.log 2>&1; echo $$? > $(TOP_SCAN_EN)/FF.exit ) & wait
 	cat $(TOP_SCAN_EN)/scan_en_delay_SS.txt $(TOP_SCAN_EN)/scan_en_delay_FF.txt
 	test "$$(cat $(TOP_SCAN_EN)/SS.exit $(TOP_SCAN_EN)/FF.exit)" = "$$(printf '0\n0')"
-
-# ECO 2's layout, judged as the top's: its router log and report are the ECO stage's own
-.PHONY: eco2-flow-check eco2-clock-latency
-eco2-flow-check: $(ECO2_BUILD)/layout.stamp
-	@$(MAKE) --no-print-directory top-flow-check TOP_CHECK_RESULTS=$(ECO2_RESULTS) TOP_CHECK_SDC=$(ECO2_SDC) \
-	  TOP_CHECKS=$(ECO2_BUILD)/checks TOP_CHECK_ROUTE_LOG=$(ECO2_BUILD)/eco.log \
-	  TOP_CHECK_ROUTE_REPORT=$(ECO2_RESULTS)/eco2_route_drc.rpt
-
-eco2-clock-latency: $(ECO2_BUILD)/layout.stamp
-	@$(MAKE) --no-print-directory top-clock-latency TOP_CHECK_RESULTS=$(ECO2_RESULTS) TOP_CHECK_SDC=$(ECO2_SDC) \
-	  TOP_LATENCY=$(ECO2_BUILD)/clock_latency

@@ -62,10 +62,3 @@ top-eqcheck: $(TOP_BUILD)/final.stamp
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIVALENCE)/in/stages
 	$(call eqcheck_job,$(TOP_EQUIVALENCE),fec_top,$(TOP_EQUIVALENCE_LIBS),clk pclk,off)
 	$(call eqcheck_run,$(TOP_EQUIVALENCE))
-
-# ECO 2's final netlist against the same RTL, since the ECO changes no logic
-.PHONY: eco2-eqcheck
-eco2-eqcheck: $(ECO2_BUILD)/layout.stamp
-	@$(MAKE) --no-print-directory top-eqcheck TOP_EQUIVALENCE=$(ECO2_BUILD)/eqcheck \
-	  TOP_EQUIVALENCE_NETLIST=$(ECO2_RESULTS)/6_final.v
-

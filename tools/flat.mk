@@ -68,15 +68,15 @@ flat_run = { rm -rf $(FLAT_BUILD)/$(1); mkdir -p $(call flat_views,$(1)); \
 
 .PHONY: flat-timing vt-share
 
-# Setup at the slow corner, hold at both. The corners run side by side, each into its own folder,
-# and print their lines once both have ended. FLAT_CORNERS=SS or FF runs one, and FLAT_MODES a
-# part of the flat session's modes.
-FLAT_CORNERS ?= SS FF
+# Setup and hold at every corner. The corners run side by side, each into its own folder, and
+# print their lines once all have ended. FLAT_CORNERS names a part of SS, TT and FF, and
+# FLAT_MODES a part of the flat session's modes.
+FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func off shift
-flat_checks = $(if $(filter SS,$(1)),setup hold,hold)
+flat_checks = setup hold
 
 flat-timing:
-	$(if $(and $(strip $(FLAT_CORNERS)),$(filter-out SS FF,$(FLAT_CORNERS))),$(error FLAT_CORNERS takes SS and FF only))
+	$(if $(and $(strip $(FLAT_CORNERS)),$(filter-out SS TT FF,$(FLAT_CORNERS))),$(error FLAT_CORNERS takes SS, TT and FF only))
 	$(if $(strip $(FLAT_CORNERS)),,$(error FLAT_CORNERS names no corner))
 	$(if $(and $(strip $(FLAT_MODES)),$(filter-out func off shift,$(FLAT_MODES))),$(error FLAT_MODES takes func, off and shift only))
 	$(if $(strip $(FLAT_MODES)),,$(error FLAT_MODES names no mode))
