@@ -190,7 +190,8 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp \
 # detailed route, which starts again from it.
 TOP_ROUTE_INPUTS := $(wildcard flow/top/route.mk flow/top/global_route_layers.tcl flow/top/global_route_margins.tcl \
   flow/top/global_route_report.tcl flow/top/route_hold.tcl flow/top/final_layers.tcl \
-  flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_timing.tcl flow/top/clock_trim.tcl)
+  flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_timing.tcl flow/top/clock_trim.tcl \
+  flow/top/scan_in_buffers.tcl)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_CTS_HASH))
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fec_top/base
 

@@ -24,6 +24,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+source $::env(TOP_SETTINGS_DIR)/scan_in_buffers.tcl
 
 source $::env(TOP_SETTINGS_DIR)/hold_margins.tcl
 top_hold_margins $::env(TOP_ROUTED_HOLD_MARGIN) $::env(TOP_ROUTED_HOLD_MARGINS)

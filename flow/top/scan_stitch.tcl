@@ -250,34 +250,6 @@ foreach bterm [$block getBTerms] {
   $port_buffer setPlacementStatus PLACED
 }
 
-# scan_in port buffers
-# The stock step leaves the scan inputs unbuffered, and only the repairs' own buffers stood
-# between most of them and their first flop. Where a chain starts on a flop's SI pin straight
-# from its port, a buffer beside the pin takes the port (trial top-r29: scan_in[27] on
-# u_reset_sync_apb.meta, which sign-off's port buffer check failed).
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
-  set port_net [$bterm getNet]
-  set loads [signal_pins $port_net 1]
-  set first [lindex $loads 0]
-  if {$first eq "" || [[[$first getInst] getMaster] isBlock]} continue
-  if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [[[$first getInst] getMaster] getName]]} continue
-  set buffer_net [odb::dbNet_create $block "scan_in_buffer_${index}_net"]
-  set port_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_in_buffer_$index"]
-  foreach load $loads {
-    $load disconnect
-    $load connect $buffer_net
-  }
-  [$port_buffer findITerm A] connect $port_net
-  [$port_buffer findITerm Y] connect $buffer_net
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 2.0], [$pin xMin]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 1.0], [$pin yMin]))}]
-  $port_buffer setLocation $x $y
-  $port_buffer setPlacementStatus PLACED
-  puts "scan_stitch.tcl: scan_in\[$index\] gets a port buffer"
-}
-
 # The gates are still free of dont_touch here, for their new scan_en branch.
 source [file join [file dirname [info script]] scan_gates.tcl]
 
