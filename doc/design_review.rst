@@ -179,3 +179,50 @@ which no sign-off mode does. It is kept in the same form.
      - Release 1.2 placed its ``scan_out`` gates (``u_scan_gate``) beside their stations in the spine, so ``scan_en`` to ``scan_out`` takes 5.00 ns at SS on its layout (``scan_out[2]``, 3.56 ns of it in the ``scan_en`` tree shared with every scan flop and 1.35 ns after the gate). With the 2.5 ns output budget of ``scan_out`` that makes 7.5 ns, against the 6 ns ``scan_en`` setup that release 1.2's interface first asked. No sign-off mode times the path, because func and off hold ``scan_en`` at 0 and shift holds it at 1.
      - ECO 2 on release 1.2's routed top, which is release 1.3 (runs/eco2.rst). The 24 gates that stood in the spine move beside their ``scan_out`` port buffers at the east end, and each chain's repeater string now runs from its last flop to the gate with its polarity kept. ``scan_en`` reaches all 28 gates over a separate branch from the west pin (15 BUFx4f repeaters at a 100 um pitch along the strip above the placement regions and a BUFx6f driving the gates), and the 202 cells of the old tree that served only the gates are removed. One LVT inverter on an ``m_axis_tready`` hold path is replaced by the same inverter in RVT. The clock tree, the pins, the outline and all other cells are release 1.2's. For a chip built from release 1.2 the documents ask for 8 ns of ``scan_en`` setup.
      - ``make top-scan-en-delay`` at 6 ns, run as part of ``make signoff``, which passes on ECO 2's layout (1.23 ns at SS) and fails on release 1.2's layout. Whole sign-off of ECO 2's layout in run eco2-s1 (runs/README.rst).
+
+Review of the release 1.4 recovery plan
+---------------------------------------
+
+The plan to rebuild the top with less hold padding was read by a reviewer who had no part in it,
+who worked cases through it without running a flow. The rows below are the result, kept in the
+same form. runs/hold_recovery.rst gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - A margin of a few picoseconds read with the engine's timing view leaves a path into an engine at about +3 ps, which flat timing reads up to 11.7 ps worse at FF (6.4 ps out of the engines), so the flat check fails while sign-off passes.
+     - Each path class has its own hold margin in each repair (``flow/top/hold_margins.tcl``): paths into the engines are padded to 18 ps at the routed repair and paths out of them to 13 ps, which cover the view's error. On release 1.3's layout the flat error measured -12.0 ps into the engines and up to -30.0 ps out of them on one pin (mean -2.7 ps). The engines whose trees come early are aimed 5 ps after the top's trees instead of 30 ps; the farthest engines set the balance target and stay where their trees put them, since moving them would move the top's reference (H4).
+     - the class margins and their reasons in runs/hold_recovery.rst; ``make flat-timing`` at SS, TT and FF with the boundary table
+   * - H2
+     - high
+     - Trial top-x1d's placement brought the clock 36 ps later and missed the slack goals, and the balance only adds delay.
+     - Found in trial top-r25: the trunk's nets carry 16 to 31% more capacitance to ground, because the placement leaves more repair and hold buffers, and their wires, in the strip under the trunk. The balance's estimates do not see it. The full placement change is not taken; a narrower one (top-r26) cleared the two overflow causes it targets but missed setup and the reference.
+     - the runs top-r25 and top-r26 in runs/hold_recovery.rst
+   * - H3
+     - high
+     - A hold repair that times one corner a session cannot see setup at SS, and on the stream port cones each picosecond of hold at FF costs 2.3 to 2.7 ps of setup at SS.
+     - Every repair keeps both corners loaded. The stream inputs take the base margin at the early repairs and none at the routed repair, whose reading of them was 2.7 ps low on release 1.3 and 16.9 ps high in top-r21. The routed ECO, timed one corner a session, makes the last trade, with its delay buffers on the endpoint or, where the endpoint's setup has no room, on the branch into its driver.
+     - the slack goals of signoff/fec_top.toml in every mode; the ECO's before-and-after lines in the route log
+   * - H4
+     - high
+     - Sign-off counts the port budgets from the block's own mean arrival, so a tree a few picoseconds later would still sign off while a neighbour clocked to the published figures loses that much hold.
+     - ``flow/top/clock_trim.tcl`` measures the mean over the top's registers on the routed layout and trims the taps' delay buffers to 710.0 and 471.8 ps at SS and FF before the routed repair.
+     - sign-off's clock_arrival figures at SS, TT and FF against the integration notes
+   * - H5
+     - medium
+     - CI runs 2,209 s against its 30-minute aim, and the plan gives the routed ECO and the route stage more work.
+     - The routed ECO's two corner sessions run side by side, its rounds stay bounded (five before and three after its reroute), and ECO 2's stage and checks leave CI.
+     - the time of ``make ci`` on a fresh clone
+   * - H6
+     - low
+     - The baseline of about 4,351 hold buffers counts the routed repair only.
+     - ``make top-hold-census`` counts every stage's hold cells by stage and path class, with area and power, and runs the same way on both releases.
+     - the hold cell tables in runs/hold_recovery.rst

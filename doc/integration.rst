@@ -398,14 +398,17 @@ moves those 24 gates beside their port buffers at the east end, and each chain's
 now runs from the chain's last flop to its gate. scan_en reaches all 28 gates over a separate
 branch from the west pin (15 BUFx4f repeaters at a 100 um pitch along the strip above the
 placement regions, and a BUFx6f driving the gates), and the 202 cells of the old scan_en tree
-that served only the gates are removed. The record is runs/eco2.rst.
+that served only the gates are removed. The record is runs/eco2.rst. Release 1.4 rebuilds the top
+from its flow, which places the gates the same way by rule: after global placement each gate
+stands beside its port buffer, and scan_en reaches them over the same kind of branch
+(runs/hold_recovery.rst).
 
 The path from scan_en to scan_out runs from the west pin to the gates and from the gates to the
 east pins. ``make top-scan-en-delay`` times it on the top's final layout in OpenSTA with the
 final report's extraction (5% derate, BUFx4 driving scan_en, 10 fF on scan_out), one corner a
 session. It fails when a bit has no path, or when the latest delay plus the 2.5 ns output budget
-of scan_out exceeds the scan_en setup that the interface asks (6 ns for release 1.3). By default
-it judges ECO 2's layout. On the final layouts of the three releases it gives:
+of scan_out exceeds the scan_en setup that the interface asks (6 ns since release 1.3). By
+default it judges the top's final layout. On the final layouts of the releases it gives:
 
 .. list-table:: scan_en to scan_out
    :header-rows: 1
@@ -426,6 +429,10 @@ it judges ECO 2's layout. On the final layouts of the three releases it gives:
      - 1.23 ns, scan_out[23]
      - 0.71 ns, scan_out[26]
      - 0.57 ns, scan_out[0]
+   * - 1.4 (top-r29)
+     - 1.18 ns, scan_out[9]
+     - 0.67 ns, scan_out[24]
+     - 0.53 ns, scan_out[0]
 
 Release 1.3 is fast again because scan_en no longer waits on the tree that serves every scan
 flop, and nothing long is left after the gates. Of the 1.23 ns at SS, 1.09 ns is the branch from

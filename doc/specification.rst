@@ -227,7 +227,7 @@ The core clock enters on the west edge and runs unloaded to the middle of the sp
 * a branch from the half's buffer to the region at that end of the spine, whose own tap tree clocks the stream port registers and the rest of the west or east logic, so that the port registers of each end share one small tree;
 * a chain out to the far engine's clock pin, with a tap buffer beside each nearer engine's pin.
 
-Delay buffers in front of the taps balance the trees. The engines count with their own insertion delay (270 ps at SS, the mean of the view's clock tree paths), and their registers are aimed 30 ps after the top's at SS, since the paths out of an engine have more setup to spare than those into it have hold. Every sink is at least 1,440 um of wire from the clk pin, as far as the east port registers are, so the tree cannot be shorter than that, and the mean arrival at the top's registers is about 710 ps at SS and 470 ps at FF (the integration notes give the figures of the released layout). Each port path loses 10% of that latency to sign-off's derate, because the port budgets count from a reference register that shares no credited clock path with the port register.
+Delay buffers in front of the taps balance the trees. The engines count with their own insertion delay (270 ps at SS, the mean of the view's clock tree paths). The balance takes its target from the latest tree with the engines counted 30 ps after the top's registers, which is the far engines' own tree, and aims the other engines 5 ps after the top's registers, so that the paths into and out of the engines keep about the same hold without padding once flat timing's error on the engine views is counted. On the routed layout the delay buffers ahead of the top's six register taps are trimmed (an RVT twin, or one buffer fewer) until the mean arrival at the top's registers is within a picosecond or two of the figures that the integration notes publish. Every sink is at least 1,440 um of wire from the clk pin, as far as the east port registers are, so the tree cannot be shorter than that, and the mean arrival at the top's registers is about 710 ps at SS and 470 ps at FF (the integration notes give the figures of the released layout). Each port path loses 10% of that latency to sign-off's derate, because the port budgets count from a reference register that shares no credited clock path with the port register.
 
 Sizes and margins
 -----------------

@@ -736,3 +736,93 @@ violation.
      -
      -
      - ir_trial.rst
+   * - eco2-h1
+     - top, ECO 2
+     - sign-off of eco2-b with --only parasitics,slack,power,clocks, for the hold census
+     - +12.2
+     - 0
+     - +5.9
+     - 10; 7, 22, 19 (top-r20's flow)
+     - 0
+     - -
+     - hold_recovery.rst
+   * - top-r21a
+     - top
+     - the class margins and the engine offset of 5 ps alone; stopped in routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r21
+     - top
+     - the class margins, engines 1 to 4 aimed at 5 ps; 2,006 hold cells; sign-off --only parasitics,slack,power,clocks,placement
+     - +17.3
+     - 0
+     - +2.2
+     - 3; 3, 5, 4
+     - 0
+     - 9,680.7 cells
+     - hold_recovery.rst
+   * - top-r22
+     - top
+     - scan_out gate rule, stream inputs at the base margin, trim of the port registers' mean; stopped
+     - +12.2 (ECO)
+     - -
+     - +3.1 (ECO)
+     - 4; 4, 4, 4
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r23
+     - top
+     - without the trim, ECO buffers on any hold-path pin
+     - -29.5 (ECO)
+     - -
+     - +5.3 (ECO)
+     - 4; 4, 4, 4
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r25
+     - top
+     - top-x1d's placement on top-r23's flow
+     - +12.0 (ECO)
+     - -
+     - +5.3 (ECO)
+     - 0; 0, 0, 0
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r26
+     - top
+     - the narrow placement change (output port buffers, station 5's fan-out rule)
+     - -5.9 (ECO)
+     - -
+     - +6.2 (ECO)
+     - 1; 4, 2, 2
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r27
+     - top
+     - ECO on the endpoint or its driver's pin from the SS hold path
+     - +10.6 (ECO)
+     - -
+     - -0.6 (ECO)
+     - 4; 4, 4, 4
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r29
+     - top
+     - the flow of release 1.4 (endpoint first, the reference trim); make top-flow-check
+     - +12.3
+     - 0
+     - +7.4
+     - 4; 4, 4, 4
+     - 0
+     - -
+     - hold_recovery.rst

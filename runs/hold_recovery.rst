@@ -310,11 +310,14 @@ uncertainty on each class's capturing clock pins in the repair's session only
      - 13
      - 13 ps plus +2.3 and -12.6 ps
    * - Stream inputs
-     - 1
-     - 0
+     - 13 (first planned 1)
+     - 13 (first planned 0)
      - none
-     - 6 ps plus -4.7 and -6.0 ps; the routed repair leaves them to the routed ECO, which times
-       the corners one at a time and trades setup against hold on exactly these paths (H3)
+     - first planned as 6 ps plus -4.7 and -6.0 ps, but with that the m_axis_tready registers
+       reached the routed ECO 11 ps short and it could not mend them (top-r21), so they take the
+       base margin. The routed repair leaves them to the routed ECO, which times the corners one
+       at a time and trades setup against hold on exactly these paths (H3); its reading there
+       was 2.7 ps below sign-off's on release 1.3 and 16.9 ps above it in top-r21.
    * - Stream outputs
      - none
      - none
@@ -368,3 +371,177 @@ internal classes under 100. That is about 1,900 hold cells against 12,611, and a
 cell area, less whatever the repairs' sizing and the new placement add. Sign-off's reference clock
 arrival (708.4, 557.1 and 470.6 ps at SS, TT and FF in eco2-h1, against the published 710.0,
 558.4 and 471.8 ps) depends on the top's register trees, which these changes leave as they are.
+
+Runs
+----
+
+Each trial ran the flow from placement (or from the clock tree where placement was unchanged) in
+a scratch clone with the engine and synthesis of release 1.3, four threads. Hold cells are from
+``make top-hold-census`` where a sign-off run of the layout was made for it (``signoff run
+signoff/fec_top.toml --only parasitics,slack,power,clocks``), and the ECO's figures are its own
+OpenSTA timing, which agrees with sign-off to 0.1 ps. Overflow is in tracks from the global
+route's congestion reports: the first route, then after repair_design, repair_timing and power
+recovery, where detailed routing starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells, area
+     - Overflow
+     - Setup SS / hold FF (ps)
+     - Reference SS / TT / FF (ps)
+     - Outcome
+   * - eco2-b
+     - release 1.3
+     - 12,611, 853.6 um2
+     - 10; 7, 22, 19
+     - +12.2 / +5.9 (sign-off)
+     - 708.4 / 557.1 / 470.6
+     - the baseline
+   * - top-r21a
+     - the class margins, and TOP_ENGINE_CLOCK_OFFSET = 5 ps alone
+     -
+     -
+     -
+     -
+     - stopped in routing: the balance target moved 25 ps later with the engines (above)
+   * - top-r21
+     - the margins (stream inputs 1 and 0 ps at the early repairs, none at the routed repair),
+       engines 1 to 4 aimed at 5 ps
+     - 2,006, 165.7 um2
+     - 3; 3, 5, 4
+     - +17.3 / +2.2 (sign-off)
+     - 708.4 / 556.8 / 470.2
+     - hold goal missed: the five m_axis_tready registers reached the routed ECO at -11.0 ps and
+       it ended at +2.0 ps. The routed repair's reading there was 16.9 ps above sign-off's, where
+       it was 2.7 ps below on release 1.3, so no margin of the routed repair serves both.
+   * - top-r22
+     - the scan_out gate rule; stream inputs at the base margin at the early repairs; a trim of
+       the port trees' leaf buffers to bring the port registers' mean to 710.0 ps
+     -
+     - 4; 4, 4, 4
+     - +12.2 / +3.1 (ECO)
+     -
+     - stopped. Sign-off's reference is the mean over all the top's registers (708.4 ps in
+       top-r21, whose port registers' mean is 717.1 ps), not over the port registers, so the trim
+       aimed at the wrong figure; its RVT leaves also moved the ingress registers later and left
+       two of them at +3.1 ps of hold with no setup for a buffer. The trim was taken out.
+   * - top-r23
+     - top-r22 without the trim; the ECO puts its delay buffers on the input pin of the hold
+       path with the most setup room through it
+     -
+     - 4; 4, 4, 4
+     - -29.5 / +5.3 (ECO)
+     -
+     - the ECO chose the m_axis_tready port buffer's input for one register and pins below it for
+       others, and their buffers added up on the same paths. The ECO now takes only the endpoint
+       or the input pin of the cell that drives it.
+   * - top-r25
+     - top-r23's flow with the ECO limited so, and trial top-x1d's placement (output port
+       buffers in their regions, every cell whose fan-out reaches one region only in that region)
+     -
+     - 0; 0, 0, 0
+     - +12.0 / +5.3 (ECO)
+     - registers' mean 749.3 ps at SS
+     - the overflow is gone, but the clock is 41 ps later, as in top-x1d (below)
+   * - top-r26
+     - top-r25 with the narrow version of top-x1d's placement (below): the output port buffers
+       in their regions, and the fan-out rule for station 5 only (28 cells)
+     -
+     - 1; 4, 2, 2
+     - -5.9 / +6.2 (ECO)
+     - registers' mean 694.7 ps at SS
+     - the east end and the station 4 and 5 boundary are clear; single edges remain in the
+       west region (x 12 um) and in the strip at x 1,043 to 1,124 um. Setup and the reference
+       missed.
+   * - top-r27
+     - top-r23's flow, the ECO on the endpoint or its driver's input pin, taken from the SS hold
+       path
+     -
+     - 4; 4, 4, 4
+     - +10.6 / -0.6 (ECO)
+     - 704.9 / - / 469.6 (make top-clock-latency)
+     - two buffers on one input of in_ready's driver left another input's branch short
+   * - top-r29
+     - top-r27 with the ECO on the endpoint first, on the driver's input only where the endpoint's
+       setup has no room, and pins taken from both corners' hold paths; the trim of the top's
+       trees to the published reference before the routed repair
+     -
+     - 4; 4, 4, 4
+     - +12.3 / +7.4 (OpenSTA, every mode)
+     - trim: 709.7 / - / 471.6
+     - the candidate
+
+Why the clock comes later with top-x1d's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-clock-latency`` on the final layouts of top-r21 and top-r25 (OpenSTA, the final
+report's extraction) shows the difference starting in the trunk itself, which has the same
+buffers and the same routes in both (each segment 142.6 um on M6, the root net 291.6 um):
+
+.. list-table:: Arrival at SS (ps)
+   :header-rows: 1
+
+   * - Level
+     - top-r21
+     - top-r25
+   * - trunk buffers 1 to 5
+     - 36.3, 81.4, 123.9, 168.5, 214.9
+     - 37.2, 83.4, 127.1, 175.8, 227.7
+   * - root buffer
+     - 263.8
+     - 285.4
+   * - the top's registers, mean
+     - 708.4
+     - 749.3
+
+The trunk nets carry 16 to 31% more capacitance in top-r25 (clk_trunk_3 20.7 against 16.7 fF,
+clk_trunk_4 19.2 against 14.7 fF, clk_root 40.9 against 34.3 fF), nearly all of it to ground, not
+coupling. The trunk runs at y = 46.0 um in the strip above the regions, where the cells of no
+region go: repair and hold buffers and the input port buffers. Under the trunk's length (x 3 to
+867 um, y 43.4 to 49.5 um) top-r25 places 5,051 such cells against 4,019 (hold buffers 1,609
+against 955, rebuffers 2,802 against 2,539), and their wires cross the trunk twice as often on M3
+(1,150 against 537) and run beside it on M4 about twice as long. The estimates that the balance
+uses do not see this wiring, so the balance cannot make up for it. The region rule of top-x1d
+puts 28,186 cells into regions by their fan-out, which packs the west region and leaves more of
+the repairs' buffers to the strip. The overflow of release 1.3's layout, and of top-r21's, lies at
+the east end (x 1,434 to 1,440 um, the output port buffers) and at the boundary of stations 4 and
+5 (x 1,194 um), so a narrower version of the trial fixes those two causes only: the output port
+buffers join their regions, and only the cells whose fan-out reaches station 5 alone are placed
+by the fan-out rule (TOP_CONE_REGIONS).
+
+scan_out gates by rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gates leave the region vote (regions.tcl), and after global placement ``flow/top/scan_gates.tcl``
+places each one gate-width west of its port buffer, in the buffer's region if it has one. Timing-
+driven global placement has already buffered scan_en for every load, so the gates are taken off
+that tree (one tree cell then drove nothing and was removed), and scan_en reaches them over a
+branch of 15 BUFx4f about 95 um apart along the strip and one BUFx6f among the gates, marked
+dont_touch, as ECO 2 built it. ``flow/checks/scan_gates.tcl`` fails the placement, clock-tree and
+global-route stages when a gate stands more than 20 um from its port buffer, centre to centre,
+or drives anything else. The gated net is then a local wire of about 3.5 fF that the gate drives
+without a repeater, and legalization keeps the pairs 0.5 to 7.6 um apart. On release 1.2's flow
+the check failed at placement with 24 gates 241 to 1,185 um away (scan_out[2] worst), behind
+repeaters, and passed with the rule (worst 7.64 um at scan_out[0]). On that layout, routed with
+release 1.3's margins, scan_en to scan_out took at most 1,144.6 ps at SS (scan_out[22]) and
+598.9 to 640.3 ps at FF, against ECO 2's 1,229.6 ps.
+
+Reference arrival
+~~~~~~~~~~~~~~~~~
+
+Sign-off counts the port budgets from the mean clock arrival over all 13,274 of the top's
+registers. The balance sets that mean only to within a buffer's step on the estimates: routed, it
+came out at 708.4 ps at SS in top-r21 and release 1.3, 704.9 ps in top-r27, 694.7 ps in top-r26
+and 749.3 ps in top-r25, with the same trunk and target. ``flow/top/clock_trim.tcl`` now
+measures the mean on the extracted layout at the start of the routed repair, in the repair's
+session, and swaps delay buffers ahead of the six register taps for their RVT twins (same
+footprint, no new wiring), or removes a tap's last delay buffer, while that brings the worse of
+SS and FF closer to 710.0 and 471.8 ps. On top-r27's final layout it swapped one buffer each on
+clk_quarter_2, clk_quarter_1 and clk_port_west and took the mean from 705.1 and 469.7 ps to 709.74
+and 471.59 ps, measured over every register afterwards. An RVT buffer adds about 40% of its SS
+delay at FF, where the tree's cells add two thirds, so the two corners cannot always both be met
+exactly; the trim weighs them together. A first version aimed at the port registers' mean
+(top-r22) and was dropped, because sign-off does not.

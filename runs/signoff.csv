@@ -24,39 +24,18 @@ fec_top,bench_mixed_stripes_per_kcycle,170
 fec_top,bench_row_units,4
 fec_top,bench_sustained_end_ns,19300
 fec_top,bench_sustained_start_ns,11240
-fec_top,cell_area_um2,10489
+fec_top,cell_area_um2,9794.58
 fec_top,core_area_um2,69489.1
 fec_top,die_area_um2,259200
 fec_top,excepted_endpoints,432
 fec_top,exceptions,18
-fec_top,hold_slack_ns,0.005858
+fec_top,hold_slack_ns,0.007558
 fec_top,max_delays_ns,15.709
 fec_top,multicycles,27
 fec_top,period_ns,0.709
-fec_top,power_mw,329.222
-fec_top,setup_slack_ns,0.011939
+fec_top,power_mw,328.908
+fec_top,setup_slack_ns,0.012262
 fec_top,sustained_ops_per_unit_kcycle,186.75
 fec_top,synth_cells,44265
 fec_top,timed_endpoints,82510
-fec_top,wire_length_um,1.4626e+06
-fec_top_eco2,bench_cycles,30587
-fec_top_eco2,bench_engine_ops_per_kcycle,747
-fec_top_eco2,bench_mixed_stripes_per_kcycle,170
-fec_top_eco2,bench_row_units,4
-fec_top_eco2,bench_sustained_end_ns,19300
-fec_top_eco2,bench_sustained_start_ns,11240
-fec_top_eco2,cell_area_um2,10467
-fec_top_eco2,core_area_um2,69489.1
-fec_top_eco2,die_area_um2,259200
-fec_top_eco2,excepted_endpoints,432
-fec_top_eco2,exceptions,18
-fec_top_eco2,hold_slack_ns,0.005936
-fec_top_eco2,max_delays_ns,15.709
-fec_top_eco2,multicycles,27
-fec_top_eco2,period_ns,0.709
-fec_top_eco2,power_mw,329.22
-fec_top_eco2,setup_slack_ns,0.012187
-fec_top_eco2,sustained_ops_per_unit_kcycle,186.75
-fec_top_eco2,synth_cells,44265
-fec_top_eco2,timed_endpoints,82510
-fec_top_eco2,wire_length_um,1.45026e+06
+fec_top,wire_length_um,1.41648e+06
