@@ -826,3 +826,53 @@ violation.
      - 0
      - -
      - hold_recovery.rst
+   * - top-r30
+     - top
+     - top-r29's flow with the scan_in port buffer put in at placement; tree trim left +3.9 / -4.0 ps at SS / FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold_recovery.rst
+   * - top-r31
+     - top
+     - the scan_in port buffer after global placement; trim left +4.2 / -4.3 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold_recovery.rst
+   * - engine-s15
+     - engine
+     - whole sign-off with --record of the engine for release 1.4's candidate, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 133 tracks at the first global route, 572 after its repairs
+     - 0
+     - 28,477 die
+     - hold_recovery.rst
+   * - top-s12
+     - top
+     - whole sign-off with --record of top-r29: SIGNOFF FAIL on one item, scan_in[27] without a port buffer; goals 12 of 12; reference 709.6 / 558.2 / 471.6 ps; 328.91 mW
+     - +12.3
+     - 0
+     - +7.6
+     - 4; 4, 4, 4
+     - 0
+     - 9,794.6 cells
+     - hold_recovery.rst
+   * - top-r32
+     - top
+     - release 1.4's flow: top-r29 with scan_in[27] buffered on the routed layout; make top-flow-check
+     - +12.3
+     - 0
+     - +7.4
+     - 4; 4, 4, 4
+     - 0
+     - -
+     - hold_recovery.rst

@@ -472,7 +472,31 @@ recovery, where detailed routing starts.
      - 4; 4, 4, 4
      - +12.3 / +7.4 (OpenSTA, every mode)
      - trim: 709.7 / - / 471.6
-     - the candidate
+     - the flow check passes; whole sign-off top-s12 fails one item, scan_in[27] without a port
+       buffer
+   * - top-r30
+     - top-r29 with a port buffer on each scan_in whose chain starts on a flop, put in at
+       placement
+     -
+     -
+     -
+     - trim: 713.9 / - / 467.8
+     - the one new buffer changed global placement and the tree; the routed tree came 6.3 and
+       7.7 ps early at SS and FF, and the trim could only split the difference
+   * - top-r31
+     - the buffer put in after global placement instead
+     -
+     -
+     -
+     - trim: 714.2 / - / 467.5
+     - the tree builder still made another tree (5.1 and 7.7 ps early before the trim)
+   * - top-r32
+     - the buffer put in on the routed layout, with the routed repair's cells
+     -
+     - 4; 4, 4, 4
+     - +12.3 / +7.4 (OpenSTA, every mode)
+     - trim as top-r29: 709.7 / - / 471.6
+     - release 1.4's layout
 
 Why the clock comes later with top-x1d's placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,3 +569,73 @@ and 471.59 ps, measured over every register afterwards. An RVT buffer adds about
 delay at FF, where the tree's cells add two thirds, so the two corners cannot always both be met
 exactly; the trim weighs them together. A first version aimed at the port registers' mean
 (top-r22) and was dropped, because sign-off does not.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.3 is eco2-b with its sign-off run eco2-h1 (and eco2-s3 for the area); release 1.4's
+figures are top-s12 on top-r29, whose layout differs from the release layout top-r32 by the one
+port buffer on scan_in[27], and ``make top-hold-census`` on it, counted the same way on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Target
+   * - hold cells, every stage
+     - 12,611 (7,245 after the tree, 1,015 after global routing, 4,351 routed, 0 ECO)
+     - 2,223 (1,688, 486, 40 and 9)
+     - at most 6,305: met
+   * - hold cells by class: stream ports, into engines, out of engines, top internal, scan
+     - 1,625, 159, 174, 193, 10,460
+     - 1,363, 38, 115, 155, 552
+     -
+   * - hold cells' area
+     - 853.6 um2
+     - 186.2 um2
+     -
+   * - cell area (sign-off's cell_area_um2)
+     - 10,467 um2
+     - 9,794.6 um2
+     - lower by at least 667.4 um2 less what placement and clock add: 672.4 um2 lower, met
+   * - block power at TT (power_mw)
+     - 329.22 mW
+     - 328.91 mW
+     - no higher: met
+   * - the top's own power, its leakage, the hold cells' power
+     - 42.60, 0.036 and 0.361 mW
+     - 42.28, 0.035 and 0.147 mW
+     -
+   * - clock network power at TT
+     - 12.97 mW
+     - 12.78 mW
+     - no higher: met
+   * - overflow, first route and after the repairs
+     - 10 and 19 (release 1.2's flow)
+     - 4 and 4
+     - 0 and 0: not met (signoff/pending)
+   * - scan_en to scan_out at SS
+     - 1.23 ns (ECO 2)
+     - 1.18 ns (scan_out[9]); FF 0.67 ns latest, 0.53 ns earliest
+     - at most 3.0 ns: met
+   * - setup at SS / hold at FF, every mode
+     - +12.2 / +5.9 ps
+     - +12.3 / +7.6 ps
+     - at least +10 / +5 ps: met
+   * - reference arrival at SS, TT, FF
+     - 708.4, 557.1, 470.6 ps
+     - 709.6, 558.2, 471.6 ps
+     - within 2 ps of 710.0, 558.4, 471.8 ps: met
+   * - engines' registers against the top's, SS and FF
+     - 3.8 to 29.8 ps later at FF (flat run on eco2-b), 42 to 65 ps later at SS
+     - 17.3 to 45.2 ps later at SS, -6.8 to +19.3 ps at FF
+     - engines 1 to 4 aimed at 5 ps
+   * - the top's route stage
+     - 1,513 s in CI (release 1.2's flow)
+     - 494 s (top-r29, four threads, beside other runs)
+     -
+
+Not run on release 1.4's layout in this record: the flat timing at SS, TT and FF and the other
+own checks, which the release run makes (runs/release.rst), and a local ``make ci``.
