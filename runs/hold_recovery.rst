@@ -266,9 +266,15 @@ ports -23 and -28 ps). Where they come from:
 The routed ECO times one corner a session in OpenSTA on the same extraction and agrees with
 sign-off to 0.1 ps (runs/top_closure.rst).
 
-The engine views' error against flat timing at the boundary, from runs/flat_timing.rst (release
-1.1's layout, eco1-d4): flat reads hold up to 11.7 ps worse than the views on paths into the
-engines and 6.4 ps worse on paths out of them at FF.
+The engine views' error against flat timing at the boundary: runs/flat_timing.rst gives 11.7 ps
+into the engines and 6.4 ps out of them at FF on release 1.1's layout (eco1-d4). On eco2-b,
+``make flat-timing FLAT_TOP=build/signoff/fec_top_eco2 FLAT_MODES=func FLAT_CORNERS=FF`` (with
+the engine's parasitics from ``signoff run signoff/fec_engine.toml --only parasitics``) passes and
+reads flat less views -12.0 ps at worst into the engines (u_engine4/in_data[85], mean +1.6 ps over
+822 pins) and -30.0 ps at worst out of them (u_engine3/out_data[31], mean -2.7 ps over 828 pins),
+with flat hold +33.1 ps into and +51.0 ps out of the engines. The -30.0 ps pin has slack to
+spare; the margins below take 11.7 ps into and 6.4 ps out of the engines from the earlier record,
+and the release run's flat timing judges them. SS and TT were not run on eco2-b.
 
 Plan
 ----
