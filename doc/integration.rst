@@ -167,7 +167,11 @@ clk pin would instead launch 710 ps early, which eats into hold at the block, an
 which leaves the block up to 389 ps after the reference edge, would reach it 710 ps late.
 
 In top-s9 the farthest port register lay 8.5 ps from the mean at SS (12.9 ps in release 1.1),
-against sign-off's window of 35.45 ps (5% of the period). The flow's own final timing
+against sign-off's window of 35.45 ps (5% of the period). Release 1.4 rebuilds the top, and its
+flow trims the trees on the routed layout to the figures in the table above: sign-off's reference
+reads 709.6, 558.2 and 471.6 ps at SS, TT and FF in top-s12 (release 1.3: 708.4, 557.1 and
+470.6 ps), with the farthest port register 13.0 ps from the mean, so a neighbour tuned to release
+1.2 or 1.3 needs no change. The flow's own final timing
 report (``6_top_final_timing.rpt`` in the top flow's reports) prints the same reference in its
 first lines, as the port register count, the mean arrival and the spread of each end, so a new
 layout can be read before it is signed off. Those flow figures are for layout work only, and the
