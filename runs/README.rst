@@ -876,3 +876,23 @@ violation.
      - 0
      - -
      - hold_recovery.rst
+   * - engine-s16
+     - engine
+     - release 1.4 run, whole sign-off with --release in a fresh clone of bb53df2, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +6.5
+     - 133 tracks at the first global route, 572 after its repairs
+     - 0
+     - 28,477 die
+     - release.rst
+   * - top-s13
+     - top
+     - release 1.4 run, whole sign-off with --release of top-r32, SIGNOFF PASS; goals 12 of 12, record 23 of 23
+     - +12.3
+     - 0
+     - +7.5
+     - 4; 4, 4, 4
+     - 0
+     - 9,794.7 cells
+     - release.rst

@@ -41,6 +41,32 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.4
+-----------
+
+``make handoff`` ran in the release clone of commit bb53df2, right after the ``make signoff`` that
+signed off engine-s16 and top-s13. The top's views come from the top's own final database again
+(build/fec_top/fec_top_final.def and .gds), since ECO 2 is folded into the flow. It found every
+stage built, wrote the views in 87 s, and the last step passed with all 21 views present
+(525 MB):
+
+.. code-block:: text
+
+   gds/fec_top.gds               201,697,690  ok
+   lef/fec_top.lef                12,286,314  ok
+   netlist/fec_top.v               8,289,620  ok
+   spef/fec_top.spef             122,780,709  ok
+   lib/fec_top_SS.lib              1,624,758  ok
+   lib/fec_top_FF.lib              1,603,938  ok
+   sdc/fec_top_func.sdc              325,084  ok
+   sdc/fec_top_off.sdc               325,552  ok
+   sdc/fec_top_shift.sdc             322,909  ok
+   all views present
+
+We checked by hand that the top's GDS is the final GDS byte for byte (``cmp``) and that the
+netlist holds the 28 gates ``u_scan_gate.g_bit[N].u_and``, the 16 cells of the scan_en branch and
+the port buffer scan_in_buffer_27. The engine's views are release 1.3's.
+
 Release 1.3
 -----------
 

@@ -643,5 +643,10 @@ port buffer on scan_in[27], and ``make top-hold-census`` on it, counted the same
      - 494 s (top-r29, four threads, beside other runs)
      -
 
-Not run on release 1.4's layout in this record: the flat timing at SS, TT and FF and the other
-own checks, which the release run makes (runs/release.rst), and a local ``make ci``.
+The release run (engine-s16 and top-s13 on top-r32, runs/release.rst) reads the same figures but
+hold, +7.5 ps, and cell area, 9,794.7 um2, and ``make top-hold-census`` on its layout counts the
+same 2,223 hold cells. Its flat timing passes at SS, TT and FF in every mode with setup at every
+corner; at FF the flat hold is +46.5 ps into the engines and +35.1 ps out of them, against +33.1
+and +51.0 ps in release 1.3, and flat reads at worst 12.1 ps worse than the views into the
+engines and 8.8 ps out of them, inside the routed repair's margins of 18 and 13 ps. No local
+``make ci`` was run; its time comes with the landing.

@@ -1,6 +1,93 @@
 Release runs
 ============
 
+Release 1.4 run
+---------------
+
+Release 1.4 was built and signed off by one ``make signoff`` in a fresh clone of commit bb53df2,
+with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel14 && cd rel14
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds the top on them in a make of its
+own, runs ``signoff run --release`` on fec_engine and fec_top, and then the project's own checks
+on both final netlists. The sign-off runs are named engine-s16 and top-s13. The record check
+compared every main figure with ``runs/signoff.csv``, whose fec_top rows come from top-s12 with
+--record on top-r29, the same layout but for the port buffer of scan_in[27].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+   * - fec_engine
+     - engine-s16
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +32.3 ps
+     - +6.5 ps
+   * - fec_top
+     - top-s13
+     - SIGNOFF PASS, release: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - +12.3 ps
+     - +7.5 ps
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 360 s
+   PASS  clocks       24 of 24 items passed, 754 s
+   PASS  ir           3 of 3 items passed, 1059 s
+   PASS  drc          3 of 3 items passed, 1826 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The goals are the three setup and three hold goals (+12.3 ps at SS and +7.5 ps at FF in func, off
+and shift), cell_area_um2 at most 9,800 (9,794.7 um2), power_mw at most 329.22 (328.91 mW), the
+exceptions (18), the sustained rate and the outline. Sign-off's reference arrival is 709.57,
+558.21 and 471.55 ps at SS, TT and FF, clock network power 12.78 mW and port skew 13.0 ps. The
+final DEFs are byte for byte those of the layouts before: the engine's is release 1.1's (SHA-256
+c4a217e1...) and the top's is top-r32's (5f133618...).
+
+The own checks ran in the same make, after both sign-off runs, on both final netlists and the
+sign-off folders of engine-s16 and top-s13. Every one passed, and the make ended with exit 0
+after 80 minutes (4,772 s), with the machine otherwise idle but for a few short runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan-shift
+     - engine 4 chains (3,675 cycles), top 28 chains with two captures (17,895 cycles), SCAN SHIFT PASS
+   * - gate-run
+     - workload and power pass on the final netlists, scan_out_low 30,641 and 15,683 checks, 0 failed
+   * - flat-timing
+     - PASS at SS, TT and FF in func, off and shift, no failing endpoint: setup +12.3, +113.6 and
+       +154.3 ps, hold +30.0, +16.6 and +7.5 ps; at FF hold +46.5 ps into the engines and +35.1 ps
+       out of them (release 1.3: +33.1 and +51.0 ps); flat less views at FF at worst -12.1 ps into
+       and -8.8 ps out of the engines
+   * - vt-share
+     - 0% SLVT, VT SHARE PASS
+   * - xprop, reset-random, power-off-checks
+     - UNKNOWN CHECK PASS, clamp checks pass, start states differ in 3 of 3 seeds for both resets
+   * - flow-check
+     - FLOW CHECK PASS for fec_engine and fec_top
+   * - eqcheck
+     - EQUIVALENT for both levels, scan_out compared at the top
+   * - top-scan-en-delay
+     - 1.18 ns at SS (scan_out[9]), 0.67 ns at FF, SCAN EN DELAY PASS at 6 ns
+
+After the run, in the same clone, ``make scan-shift-top-break`` passed (the copies with the gate
+of scan_out[5] or scan_out[25] held closed failed, as they must), and ``make handoff`` wrote all
+21 views in 87 s (runs/handoff.rst).
+
 Release 1.3 run
 ---------------
 
