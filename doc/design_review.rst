@@ -220,7 +220,7 @@ same form. runs/hold_recovery.rst gives the figures.
      - medium
      - CI runs 2,209 s against its 30-minute aim, and the plan gives the routed ECO and the route stage more work.
      - The routed ECO's two corner sessions run side by side, its rounds stay bounded (five before and three after its reroute), and ECO 2's stage and checks leave CI.
-     - the time of ``make ci`` on a fresh clone
+     - the time of ``make ci`` on a fresh clone: 1,015 s at commit 9164de6 (README)
    * - H6
      - low
      - The baseline of about 4,351 hold buffers counts the routed repair only.

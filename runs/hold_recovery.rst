@@ -640,13 +640,18 @@ port buffer on scan_in[27], and ``make top-hold-census`` on it, counted the same
      - engines 1 to 4 aimed at 5 ps
    * - the top's route stage
      - 1,513 s in CI (release 1.2's flow)
-     - 494 s (top-r29, four threads, beside other runs)
+     - 456 s in a local ``make ci``
      -
+   * - make ci on a fresh clone
+     - 2,209 s
+     - 1,015 s
+     - at most 1,800 s: met
 
 The release run (engine-s16 and top-s13 on top-r32, runs/release.rst) reads the same figures but
 hold, +7.5 ps, and cell area, 9,794.7 um2, and ``make top-hold-census`` on its layout counts the
 same 2,223 hold cells. Its flat timing passes at SS, TT and FF in every mode with setup at every
 corner; at FF the flat hold is +46.5 ps into the engines and +35.1 ps out of them, against +33.1
 and +51.0 ps in release 1.3, and flat reads at worst 12.1 ps worse than the views into the
-engines and 8.8 ps out of them, inside the routed repair's margins of 18 and 13 ps. No local
-``make ci`` was run; its time comes with the landing.
+engines and 8.8 ps out of them, inside the routed repair's margins of 18 and 13 ps. A local ``make ci`` in a fresh clone of commit 9164de6 passed all 26
+steps in 1,015 s (release 1.3: 2,209 s), with the top's route stage at 456 s, and rebuilt both
+final DEFs byte for byte.
