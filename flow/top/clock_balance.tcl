@@ -50,12 +50,14 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_engine" *]
 }
 
 # The engines' registers may sit a little after the top's, since the paths out of an engine have
-# more setup to spare than those into it (runs/clock_trunk.rst). The target is taken with the
-# engines counted at TOP_ENGINE_TARGET_OFFSET, and the engines are then aimed at
-# TOP_ENGINE_CLOCK_OFFSET. The farthest engines' own trees set the target, so a smaller offset there
-# would delay every tree of the top, and the port budgets' reference with them.
+# more setup to spare than those into it (runs/clock_trunk.rst), and they are aimed at
+# TOP_ENGINE_CLOCK_OFFSET. The target of each estimate is pinned in ps (TOP_CLOCK_TARGET), since a
+# target taken from the latest tree moves with the engine's insertion delay and with the
+# placement, and every tree of the top and the port budgets' reference move with it
+# (runs/engine_recovery.rst). The latest tree is still reported beside it.
 set engine_offset $::env(TOP_ENGINE_CLOCK_OFFSET)
 set target_offset $::env(TOP_ENGINE_TARGET_OFFSET)
+array set pinned_target $::env(TOP_CLOCK_TARGET)
 
 # The chain stands beside the tap buffer and is legalized with the rest.
 # The delay buffers share the tree's threshold voltage. RVT ones slowed down more than the LVT
@@ -88,12 +90,12 @@ foreach estimate {placement global_routing} {
       }
       dict set means $tap $mean
     }
-    # The target is the latest tree of the first round. Later rounds only mend what the first
-    # left short, so that the rounding of each round cannot push the target up.
     if {$round == 1} {
-      set latest [tcl::mathfunc::max {*}[dict values $target_means]]
+      set latest $pinned_target($estimate)
+      set free [tcl::mathfunc::max {*}[dict values $target_means]]
     }
-    puts "clock_balance.tcl: $estimate round $round, target [format %.1f $latest] ps,\
+    puts "clock_balance.tcl: $estimate round $round, target [format %.1f $latest] ps\
+      (latest tree [format %.1f $free] ps),\
       mean arrivals [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] {, }] ps,\
       engines counted with their insertion delay of [format %.1f $insertion] ps less $engine_offset ps,\
       the target with $target_offset ps"

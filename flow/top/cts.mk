@@ -17,10 +17,14 @@ export TOP_TRUNK_SPACING = *4
 
 # The engines' registers are balanced to sit this many ps after the top's at the slow corner. It
 # splits the flat hold slack without padding evenly between the paths into and out of the engines
-# (runs/hold_recovery.rst). The balance target still counts the engines at release 1.3's 30 ps,
-# which keeps the top's trees, and the port budgets' reference, where the integration notes put
-# them.
+# (runs/hold_recovery.rst).
 export TOP_ENGINE_CLOCK_OFFSET = 5
+
+# balance targets, in ps at the slow corner
+# Release 1.4's targets at the placement and global-route estimates, which put the reference
+# where the integration notes publish it. The latest tree is still reported against them, with
+# the engines counted 30 ps after the top.
+export TOP_CLOCK_TARGET = placement 829.8 global_routing 793.1
 export TOP_ENGINE_TARGET_OFFSET = 30
 
 # The tree is built of LVT buffers, which take about a fifth off each stage. Every port register
