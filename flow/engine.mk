@@ -195,18 +195,49 @@ ENGINE_VIEW = ENGINE_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ENGINE_SPEF=$(CU
   ENGINE_VIEW_SDC=$(ENGINE_VIEWS)/fec_engine_views.sdc ENGINE_VIEWS=$(ENGINE_VIEWS) \
   ENGINE_VIEW_CORNER=$(1) ENGINE_VIEW_LIBS="$(call engine_corner_libs,$(1))" $(2) \
   $(LAYOUT_RUN) flow/engine/views.tcl > $(ENGINE_VIEWS)/$(1).log 2>&1 || { tail -20 $(ENGINE_VIEWS)/$(1).log; exit 1; }
-ENGINE_VIEWS_HASH := $(call stage_hash,flow/engine/views.tcl,$(ENGINE_FINAL_HASH))
+
+# frozen abstract
+# The outline, pins and M7 straps must equal release 1.4's LEF, which frozen_abstract.tsv
+# describes. The top routes signals on M2 to M7 and lays its grids on M8 and M9, so the
+# obstructions on those layers are held too.
+ENGINE_ABSTRACT_REFERENCE := flow/engine/frozen_abstract.tsv
+ENGINE_ABSTRACT_OBS_LAYERS := M2 M3 M4 M5 M6 M7 M8 M9
+ENGINE_ABSTRACT_CHECK = python3 scripts/engine_abstract.py check $(1) --reference $(ENGINE_ABSTRACT_REFERENCE) \
+  --obs-layers $(ENGINE_ABSTRACT_OBS_LAYERS)
+
+ENGINE_VIEWS_HASH := $(call stage_hash,flow/engine/views.tcl scripts/engine_abstract.py $(ENGINE_ABSTRACT_REFERENCE), \
+  $(ENGINE_FINAL_HASH) $(ENGINE_ABSTRACT_OBS_LAYERS))
 
 .PHONY: engine-views
 engine-views: $(ENGINE_BUILD)/views.stamp
 
+# The LEF gets its own name only after the check passes, because the top takes the engine's
+# views whenever views/fec_engine.lef exists.
 $(ENGINE_BUILD)/views.stamp: $(ENGINE_BUILD)/final.stamp \
     $(call stage_stale,$(ENGINE_VIEWS_HASH),$(ENGINE_BUILD)/views.stamp,$(ENGINE_VIEWS)/fec_engine.lef)
 	rm -rf $@ $(ENGINE_VIEWS)
 	mkdir -p $(ENGINE_VIEWS)
 	grep -v '^set_driving_cell' $(ENGINE_SDC) > $(ENGINE_VIEWS)/fec_engine_views.sdc
-	$(call ENGINE_VIEW,SS,ENGINE_VIEW_LEF=$(ENGINE_VIEWS)/fec_engine.lef)
+	$(call ENGINE_VIEW,SS,ENGINE_VIEW_LEF=$(ENGINE_VIEWS)/fec_engine_unchecked.lef)
 	$(call ENGINE_VIEW,TT)
 	$(call ENGINE_VIEW,FF)
+	$(call ENGINE_ABSTRACT_CHECK,$(ENGINE_VIEWS)/fec_engine_unchecked.lef)
+	mv $(ENGINE_VIEWS)/fec_engine_unchecked.lef $(ENGINE_VIEWS)/fec_engine.lef
 	ls $(ENGINE_VIEWS)
 	echo $(ENGINE_VIEWS_HASH) > $@
+
+# ENGINE_ABSTRACT_LEF points the check at another LEF.
+ENGINE_ABSTRACT_LEF ?= $(ENGINE_VIEWS)/fec_engine.lef
+
+.PHONY: engine-abstract-check engine-abstract-break
+engine-abstract-check: $(ENGINE_BUILD)/views.stamp
+	$(call ENGINE_ABSTRACT_CHECK,$(ENGINE_ABSTRACT_LEF))
+
+# bad inputs
+# Copies of a passing LEF with one pin moved by one M5 track, one pin removed, one VDD strap
+# shortened by one database unit and the OBS on M7 removed. The target passes only when the
+# check fails on each copy, and on nothing but the change.
+engine-abstract-break: $(ENGINE_BUILD)/views.stamp
+	python3 scripts/engine_abstract_break.py $(ENGINE_ABSTRACT_LEF) --tech-lef $(ENGINE_TECH_LEF) \
+	  --reference $(ENGINE_ABSTRACT_REFERENCE) --obs-layers $(ENGINE_ABSTRACT_OBS_LAYERS) \
+	  --out $(ENGINE_BUILD)/abstract_break
