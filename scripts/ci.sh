@@ -15,7 +15,7 @@ STATUS=$CI/status
 STEPS=(lock model
   top-function engine-function reset-random
   engine-floorplan engine-place engine-early engine-cts engine-route engine-final engine-views
-  engine-flow-check engine-eqcheck engine-scan
+  engine-abstract abstract-break engine-flow-check engine-eqcheck engine-scan
   top-floorplan top-place top-early top-cts top-route top-final
   top-flow-check top-eqcheck top-scan-en top-scan top-gates)
 
@@ -99,6 +99,8 @@ layout_lane() {
   ready engine-route engine-cts && step engine-route make engine-route
   ready engine-final engine-route && step engine-final make engine-final
   ready engine-views engine-final && step engine-views make engine-views
+  ready engine-abstract engine-views && step engine-abstract make engine-abstract-check
+  ready abstract-break engine-views && step abstract-break make engine-abstract-break
   ready engine-flow-check engine-final && step engine-flow-check make engine-flow-check
   ready engine-eqcheck engine-final && step engine-eqcheck make engine-eqcheck
   ready engine-scan engine-final && step engine-scan make scan-shift-engine
