@@ -241,3 +241,18 @@ engine-abstract-break: $(ENGINE_BUILD)/views.stamp
 	python3 scripts/engine_abstract_break.py $(ENGINE_ABSTRACT_LEF) --tech-lef $(ENGINE_TECH_LEF) \
 	  --reference $(ENGINE_ABSTRACT_REFERENCE) --obs-layers $(ENGINE_ABSTRACT_OBS_LAYERS) \
 	  --out $(ENGINE_BUILD)/abstract_break
+
+# Bound on a later engine insertion delay, from a flat timing run's boundary table and the views
+# that the top was built on (runs/engine_recovery.rst). The hold kept into the engines is the
+# top's routed repair margin for that class (engine_in in flow/top/route.mk).
+BOUND_FLAT ?= build/flat_timing
+BOUND_VIEWS ?= $(ENGINE_VIEWS)
+BOUND_HOLD_MARGIN ?= 18
+
+.PHONY: engine-insertion-bound
+engine-insertion-bound:
+	python3 scripts/engine_insertion_bound.py \
+	  $(foreach corner,SS TT FF,--boundary $(corner)=$(BOUND_FLAT)/$(corner)/boundary.tsv \
+	  --view $(corner)=$(BOUND_VIEWS)/fec_engine_$(corner).lib) \
+	  --hold-margin $(BOUND_HOLD_MARGIN) \
+	  --setup-goal SS=10
