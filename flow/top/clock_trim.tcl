@@ -163,5 +163,191 @@ while {[trim_error $slow $fast] > $tolerance} {
   $buffer setDoNotTouch $kept
   puts [format "clock_trim.tcl: %s to %s, means about %.1f and %.1f ps" $name $twin $slow $fast]
 }
+
+# Joint steps
+# A swap moves SS about three times as far as FF, so where the swaps alone leave the two corners
+# off in opposite senses (trial top-r31: +4.2 and -4.3 ps), the quarter taps' chain buffers and
+# tap buffers are resized. The sizes differ in how their delay splits between the corners
+# (runs/engine_recovery.rst: one BUFx4 taken to BUFx24 moved its tap by -0.3 ps at SS and +0.5 ps
+# at FF), and a whole LVT buffer can be added to a chain or removed from it. Every step and every
+# pair of steps is weighed on deltas measured at a register of the tap. The port taps take no
+# joint step, since their registers set the port timing. Resized and added cells are legalized
+# and routed with the routed repair's cells.
+set ::top_trim_resized {}
+set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc trim_delay {name corner} {
+  expr {[trim_arrival [get_pins $name/Y] $corner] - [trim_arrival [get_pins $name/A] $corner]}
+}
+
+proc trim_tap_cells {block tap} {
+  set driver [[[$block findNet $tap] getFirstOutput] getInst]
+  concat [tap_chain $block $tap] [list [$driver getName]]
+}
+
+proc trim_area {master} {
+  set cell [[ord::get_db] findMaster $master]
+  expr {[$cell getWidth] * [$cell getHeight] / 1e6}
+}
+
+# Each candidate: kind, tap, instance, master, SS and FF change of the mean, area change
+proc trim_tap_candidates {block tap probe share} {
+  global trim_sizes
+  set candidates {}
+  set before_slow [trim_arrival $probe slow]
+  set before_fast [trim_arrival $probe fast]
+  foreach name [trim_tap_cells $block $tap] {
+    set buffer [$block findInst $name]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(BUF\w+)_ASAP7_75t_([LR])$} $master -> size flavour]} continue
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    foreach other $trim_sizes {
+      foreach other_flavour {L R} {
+        set twin ${other}_ASAP7_75t_$other_flavour
+        if {$twin eq $master} continue
+        set cell [[ord::get_db] findMaster $twin]
+        if {$cell eq "NULL"} continue
+        $buffer swapMaster $cell
+        lappend candidates [list resize $tap $name $twin \
+          [expr {([trim_arrival $probe slow] - $before_slow) * $share}] \
+          [expr {([trim_arrival $probe fast] - $before_fast) * $share}] \
+          [expr {[trim_area $twin] - [trim_area $master]}]]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    $buffer setDoNotTouch $kept
+  }
+  set chain [tap_chain $block $tap]
+  foreach name $chain {
+    if {[string match *_ASAP7_75t_L [[[$block findInst $name] getMaster] getName]]} {
+      lappend candidates [list add $tap "" BUFx4_ASAP7_75t_L [expr {[trim_delay $name slow] * $share}] \
+        [expr {[trim_delay $name fast] * $share}] [trim_area BUFx4_ASAP7_75t_L]]
+      break
+    }
+  }
+  if {[llength $chain]} {
+    set name [lindex $chain end]
+    lappend candidates [list remove $tap $name "" [expr {-[trim_delay $name slow] * $share}] \
+      [expr {-[trim_delay $name fast] * $share}] [expr {-[trim_area [[[$block findInst $name] getMaster] getName]]}]]
+  }
+  return $candidates
+}
+
+proc trim_apply {block step} {
+  lassign $step kind tap name master
+  switch $kind {
+    resize {
+      set buffer [$block findInst $name]
+      set old [$buffer getMaster]
+      set kept [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      $buffer setDoNotTouch $kept
+      if {[$old getWidth] != [[$buffer getMaster] getWidth]} {
+        lappend ::top_trim_resized $name
+      }
+      return "$name to $master"
+    }
+    remove {
+      set buffer [$block findInst $name]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      set load [lindex [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
+      set load_inst [$load getInst]
+      set load_kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $buffer setDoNotTouch 0
+      $load disconnect
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $load connect $input
+      $load_inst setDoNotTouch $load_kept
+      set wire [$input getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend ::top_trim_nets $input
+      return "$tap without $name"
+    }
+    add {
+      set driver [[[$block findNet $tap] getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      set feed [$input getNet]
+      set index [llength [tap_chain $block $tap]]
+      set name ${tap}_delay_t_$index
+      $driver setDoNotTouch 0
+      $input disconnect
+      lassign [$driver getLocation] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation [expr {$x - ($index + 1) * [ord::microns_to_dbu 0.54]}] $y
+      $buffer setOrient [$driver getOrient]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setDoNotTouch 1
+      $driver setDoNotTouch 1
+      return "$tap with $name"
+    }
+  }
+}
+
+set tap_candidates {}
+for {set round 1} {$round <= 10 && [trim_error $slow $fast] > $tolerance} {incr round} {
+  foreach tap [dict keys $members] {
+    if {![string match clk_quarter_* $tap] || [dict exists $tap_candidates $tap]} continue
+    dict set tap_candidates $tap [trim_tap_candidates $block $tap [dict get $probes $tap] \
+      [expr {[dict get $members $tap] / double($count)}]]
+  }
+  set candidates [concat {*}[dict values $tap_candidates]]
+  set best ""
+  set best_error [trim_error $slow $fast]
+  set best_area 0.0
+  set total [llength $candidates]
+  for {set first 0} {$first < $total} {incr first} {
+    set one [lindex $candidates $first]
+    for {set second $first} {$second < $total} {incr second} {
+      set two [lindex $candidates $second]
+      if {$second == $first} {
+        set steps [list $one]
+      } else {
+        # one change to a cell at a time, and one add or remove to a tap
+        if {[lindex $one 2] ne "" && [lindex $one 2] eq [lindex $two 2]} continue
+        if {[lindex $one 0] ne "resize" && [lindex $two 0] ne "resize" && [lindex $one 1] eq [lindex $two 1]} continue
+        set steps [list $one $two]
+      }
+      set next_slow $slow
+      set next_fast $fast
+      set area 0.0
+      foreach step $steps {
+        set next_slow [expr {$next_slow + [lindex $step 4]}]
+        set next_fast [expr {$next_fast + [lindex $step 5]}]
+        set area [expr {$area + [lindex $step 6]}]
+      }
+      set error [trim_error $next_slow $next_fast]
+      # less than 0.05 ps better counts as equal, and the smaller area wins
+      if {$error < $best_error - 0.05 || ($error < $best_error + 0.05 && $best ne "" && $area < $best_area)} {
+        set best $steps
+        set best_error $error
+        set best_area $area
+        set best_means [list $next_slow $next_fast]
+      }
+    }
+  }
+  if {$best eq ""} break
+  foreach step $best {
+    set done [trim_apply $block $step]
+    puts [format "clock_trim.tcl: %s (%+.2f ps at SS, %+.2f ps at FF on the mean, %+.3f um2)" \
+      $done [lindex $step 4] [lindex $step 5] [lindex $step 6]]
+    dict unset tap_candidates [lindex $step 1]
+  }
+  lassign $best_means slow fast
+  puts [format "clock_trim.tcl: means about %.1f and %.1f ps" $slow $fast]
+}
+
 puts [format "clock_trim.tcl: mean arrival now about %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
   $slow [expr {$slow - $target_slow}] $fast [expr {$fast - $target_fast}]]

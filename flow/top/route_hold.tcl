@@ -17,12 +17,16 @@ foreach corner [sta::corners] {
 }
 set block [ord::get_db_block]
 
-# The trim's swaps need no new wiring, so the cells that count as changed are taken after it.
+# The trim's swaps need no new wiring, so the cells that count as changed are taken after it, but
+# for the cells that it resized to another width.
 global_route -start_incremental
 source $::env(TOP_SETTINGS_DIR)/clock_trim.tcl
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach name $::top_trim_resized {
+  dict unset masters $name
 }
 source $::env(TOP_SETTINGS_DIR)/scan_in_buffers.tcl
 
