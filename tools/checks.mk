@@ -50,6 +50,7 @@ TOP_CHECK_PENDING ?= signoff/pending
 
 TOP_CHECK_SLOW_LIBS := $(TOP_SLOW_LIBS)
 TOP_CHECK_FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(TOP_ENGINE_SLOW_LIB),$(TOP_SLOW_LIBS))) $(TOP_ENGINE_FAST_LIB)
+TOP_CHECK_TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out $(TOP_ENGINE_SLOW_LIB),$(TOP_SLOW_LIBS))) $(TOP_ENGINE_TYPICAL_LIB)
 
 # Slack in OpenSTA, one session a mode and corner as sign-off times the top. The router's timer
 # holds both corners in one session and read the stream ports up to 40 ps worse than sign-off
@@ -92,10 +93,13 @@ top-clock-latency:
 	( CHECK_CORNER=SS CHECK_LIBS="$(strip $(TOP_CHECK_SLOW_LIBS))" CHECK_ENGINE_VIEW=$(TOP_ENGINE_SLOW_LIB) \
 	  CHECK_NETLIST=$(TOP_CHECK_NETLIST) CHECK_SPEF=$(TOP_CHECK_SPEF) CHECK_SDC=$(TOP_CHECK_SDC) CHECK_OUT=$(TOP_LATENCY) \
 	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_latency.tcl > $(TOP_LATENCY)/SS.log 2>&1 & \
+	  CHECK_CORNER=TT CHECK_LIBS="$(strip $(TOP_CHECK_TYPICAL_LIBS))" CHECK_ENGINE_VIEW=$(TOP_ENGINE_TYPICAL_LIB) \
+	  CHECK_NETLIST=$(TOP_CHECK_NETLIST) CHECK_SPEF=$(TOP_CHECK_SPEF) CHECK_SDC=$(TOP_CHECK_SDC) CHECK_OUT=$(TOP_LATENCY) \
+	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_latency.tcl > $(TOP_LATENCY)/TT.log 2>&1 & \
 	  CHECK_CORNER=FF CHECK_LIBS="$(strip $(TOP_CHECK_FAST_LIBS))" CHECK_ENGINE_VIEW=$(TOP_ENGINE_FAST_LIB) \
 	  CHECK_NETLIST=$(TOP_CHECK_NETLIST) CHECK_SPEF=$(TOP_CHECK_SPEF) CHECK_SDC=$(TOP_CHECK_SDC) CHECK_OUT=$(TOP_LATENCY) \
 	  $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_latency.tcl > $(TOP_LATENCY)/FF.log 2>&1 & wait )
-	cat $(TOP_LATENCY)/clock_levels_SS.rpt $(TOP_LATENCY)/clock_levels_FF.rpt
+	cat $(TOP_LATENCY)/clock_levels_SS.rpt $(TOP_LATENCY)/clock_levels_TT.rpt $(TOP_LATENCY)/clock_levels_FF.rpt
 
 # Delay from scan_en to scan_out on the final layout, late at SS and early at FF, one corner a
 # session in OpenSTA on the final report's extraction. It fails when a bit has no path, or when
