@@ -174,7 +174,7 @@ while {[trim_error $slow $fast] > $tolerance} {
 # joint step, since their registers set the port timing. Resized and added cells are legalized
 # and routed with the routed repair's cells.
 set ::top_trim_resized {}
-set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::trim_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 proc trim_delay {name corner} {
   expr {[trim_arrival [get_pins $name/Y] $corner] - [trim_arrival [get_pins $name/A] $corner]}
@@ -192,7 +192,6 @@ proc trim_area {master} {
 
 # Each candidate: kind, tap, instance, master, SS and FF change of the mean, area change
 proc trim_tap_candidates {block tap probe share} {
-  global trim_sizes
   set candidates {}
   set before_slow [trim_arrival $probe slow]
   set before_fast [trim_arrival $probe fast]
@@ -202,7 +201,7 @@ proc trim_tap_candidates {block tap probe share} {
     if {![regexp {^(BUF\w+)_ASAP7_75t_([LR])$} $master -> size flavour]} continue
     set kept [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
-    foreach other $trim_sizes {
+    foreach other $::trim_sizes {
       foreach other_flavour {L R} {
         set twin ${other}_ASAP7_75t_$other_flavour
         if {$twin eq $master} continue
