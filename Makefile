@@ -17,6 +17,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/clock_stages.mk
 include flow/hold.mk
+include flow/engine_measure.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
