@@ -1,5 +1,6 @@
-# Measurements of an engine layout: the global route's congestion map and the reserve on M5 and
-# M6 with and without the straps. Include after flow/engine.mk.
+# Measurements of an engine layout: the global route's congestion map, the reserve on M5 and M6
+# with and without the straps and the clock insertion delay. Include after flow/engine.mk and
+# tools/checks.mk.
 # The variables below point the measurements at another layout or sign-off run.
 
 ENGINE_MEASURE ?= $(ENGINE_BUILD)/measure
@@ -8,6 +9,8 @@ ENGINE_MEASURE_REPORTS ?= $(ENGINE_REPORTS)
 ENGINE_MEASURE_CTS_DEF ?= $(ENGINE_BUILD)/fec_engine_cts.def
 ENGINE_MEASURE_GRT_DEF ?= $(ENGINE_BUILD)/fec_engine_grt.def
 ENGINE_MEASURE_FLOORPLAN ?= $(ENGINE_FLOORPLAN)/floorplan.json
+ENGINE_MEASURE_SIGNOFF ?= build/signoff/fec_engine
+ENGINE_MEASURE_VIEWS ?= $(ENGINE_VIEWS)
 ENGINE_MEASURE_TIMEOUT := 1800
 ENGINE_MEASURE_LEFS := $(ENGINE_CELL_LEFS)
 
@@ -21,8 +24,8 @@ engine_route_session = echo "engine measure: session $(1)"; CHECK_SLOW_LIBS="$(E
   CHECK_OUT=$(ENGINE_MEASURE)/$(1) $(2) timeout $(ENGINE_MEASURE_TIMEOUT) $(LAYOUT_RUN) flow/checks/congestion_map.tcl \
   > $(ENGINE_MEASURE)/$(1).log 2>&1 || { echo "engine measure: session $(1) failed"; tail -5 $(ENGINE_MEASURE)/$(1).log; exit 1; }
 
-.PHONY: engine-measure engine-congestion engine-reserve
-engine-measure: engine-congestion engine-reserve
+.PHONY: engine-measure engine-congestion engine-reserve engine-clock-insertion
+engine-measure: engine-congestion engine-reserve engine-clock-insertion
 
 # congestion map at the first route and after the repairs
 # The first route is routed again from the clock tree's database. The map after the repairs is
@@ -69,3 +72,24 @@ engine-reserve:
 	  --run "no straps 0.15=$(ENGINE_MEASURE)/reserve_bare_015.log" \
 	  --compare "straps 0.15:no straps 0.25" --compare "straps 0.25:no straps 0.25" \
 	  --compare "straps 0.15:straps 0.25" | tee $(ENGINE_MEASURE)/reserve.txt; exit $${PIPESTATUS[0]}
+
+# clock insertion delay
+# OpenSTA times sign-off's netlist and parasitics one corner a session, func mode, with the
+# engine's SDC as sign-off reads it and once more without its set_driving_cell lines, as the
+# views are written. The three corners of one reading run side by side, one thread each.
+engine_arrival_session = CHECK_LIBS="$(strip $(call engine_corner_libs,$(1)))" \
+  CHECK_NETLIST=$(ENGINE_MEASURE_SIGNOFF)/layout/final.v CHECK_SPEF=$(ENGINE_MEASURE_SIGNOFF)/parasitics/$(1).spef \
+  CHECK_SDC=$(ENGINE_SDC) CHECK_NO_DRIVER=$(2) CHECK_OUT=$(ENGINE_MEASURE)/arrival_$(1)_$(2).tsv \
+  timeout $(ENGINE_MEASURE_TIMEOUT) $(STA) -threads 1 -no_init -no_splash -exit flow/checks/clock_insertion.tcl \
+  > $(ENGINE_MEASURE)/arrival_$(1)_$(2).log 2>&1; echo $$? > $(ENGINE_MEASURE)/arrival_$(1)_$(2).exit
+engine-clock-insertion:
+	mkdir -p $(ENGINE_MEASURE)
+	rm -f $(ENGINE_MEASURE)/arrival_*
+	@$(foreach reading,0 1,$(foreach corner,SS TT FF,( $(call engine_arrival_session,$(corner),$(reading)) ) &) wait;)
+	@status=0; for exit in $(ENGINE_MEASURE)/arrival_*.exit; do \
+	  if [ "$$(cat $$exit)" != 0 ]; then echo "clock insertion: $$(basename $$exit .exit) exited $$(cat $$exit)"; \
+	    tail -5 $${exit%.exit}.log; status=1; fi; done; exit $$status
+	python3 scripts/clock_insertion.py $(foreach corner,SS TT FF,--view $(corner)=$(ENGINE_MEASURE_VIEWS)/fec_engine_$(corner).lib) \
+	  $(foreach corner,SS TT FF,--arrivals $(corner):signoff_sdc=$(ENGINE_MEASURE)/arrival_$(corner)_0.tsv \
+	  --arrivals $(corner):without_driving_cell=$(ENGINE_MEASURE)/arrival_$(corner)_1.tsv) \
+	  | tee $(ENGINE_MEASURE)/clock_insertion.txt; exit $${PIPESTATUS[0]}
