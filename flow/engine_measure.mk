@@ -1,6 +1,6 @@
 # Measurements of an engine layout: the global route's congestion map, the reserve on M5 and M6
-# with and without the straps and the clock insertion delay. Include after flow/engine.mk and
-# tools/checks.mk.
+# with and without the straps, the clock insertion delay and the views' error against flat
+# timing at the boundary. Include after flow/engine.mk, tools/checks.mk and tools/flat.mk.
 # The variables below point the measurements at another layout or sign-off run.
 
 ENGINE_MEASURE ?= $(ENGINE_BUILD)/measure
@@ -11,6 +11,7 @@ ENGINE_MEASURE_GRT_DEF ?= $(ENGINE_BUILD)/fec_engine_grt.def
 ENGINE_MEASURE_FLOORPLAN ?= $(ENGINE_FLOORPLAN)/floorplan.json
 ENGINE_MEASURE_SIGNOFF ?= build/signoff/fec_engine
 ENGINE_MEASURE_VIEWS ?= $(ENGINE_VIEWS)
+ENGINE_MEASURE_FLAT ?= $(FLAT_BUILD)
 ENGINE_MEASURE_TIMEOUT := 1800
 ENGINE_MEASURE_LEFS := $(ENGINE_CELL_LEFS)
 
@@ -24,8 +25,8 @@ engine_route_session = echo "engine measure: session $(1)"; CHECK_SLOW_LIBS="$(E
   CHECK_OUT=$(ENGINE_MEASURE)/$(1) $(2) timeout $(ENGINE_MEASURE_TIMEOUT) $(LAYOUT_RUN) flow/checks/congestion_map.tcl \
   > $(ENGINE_MEASURE)/$(1).log 2>&1 || { echo "engine measure: session $(1) failed"; tail -5 $(ENGINE_MEASURE)/$(1).log; exit 1; }
 
-.PHONY: engine-measure engine-congestion engine-reserve engine-clock-insertion
-engine-measure: engine-congestion engine-reserve engine-clock-insertion
+.PHONY: engine-measure engine-congestion engine-reserve engine-clock-insertion engine-view-error
+engine-measure: engine-congestion engine-reserve engine-clock-insertion engine-view-error
 
 # congestion map at the first route and after the repairs
 # The first route is routed again from the clock tree's database. The map after the repairs is
@@ -93,3 +94,9 @@ engine-clock-insertion:
 	  $(foreach corner,SS TT FF,--arrivals $(corner):signoff_sdc=$(ENGINE_MEASURE)/arrival_$(corner)_0.tsv \
 	  --arrivals $(corner):without_driving_cell=$(ENGINE_MEASURE)/arrival_$(corner)_1.tsv) \
 	  | tee $(ENGINE_MEASURE)/clock_insertion.txt; exit $${PIPESTATUS[0]}
+
+# views against flat timing at the engine boundary, from a flat timing run's tables
+engine-view-error:
+	mkdir -p $(ENGINE_MEASURE)
+	python3 scripts/view_error.py --flat $(ENGINE_MEASURE_FLAT) --tightest 20 | tee $(ENGINE_MEASURE)/view_error.txt; \
+	  exit $${PIPESTATUS[0]}
