@@ -39,8 +39,8 @@ def main():
     banks = layout.layer(db.LayerInfo(3, 0, "banks"))
     marks = {name: layout.layer(db.LayerInfo(10 + index, 0, f"{name} over capacity"))
              for index, name in enumerate(COLOURS)}
-    x0, y0, x1, y1 = design.die
-    top.shapes(die).insert(db.DBox(x0, y0, x1, y1))
+    left, bottom, right, top_edge = design.die
+    top.shapes(die).insert(db.DBox(left, bottom, right, top_edge))
     for inst, (x, y) in design.place.items():
         master = design.master[inst]
         width, height = masters[master]["size"]
@@ -87,8 +87,8 @@ def main():
     view.set_config("default-text-size", "2.5")
     view.set_config("text-lazy-rendering", "false")
     view.set_config("text-font", "0")
-    view.zoom_box(db.DBox(x0 - 1, y0 - 9, x1 + 1, y1 + 1))
-    height = int(args.width * (y1 - y0 + 10) / (x1 - x0 + 2))
+    view.zoom_box(db.DBox(left - 1, bottom - 9, right + 1, top_edge + 1))
+    height = int(args.width * (top_edge - bottom + 10) / (right - left + 2))
     view.save_image(args.out, args.width, height)
     print(f"congestion_picture.py: {count} gcells drawn in {args.out}")
 
