@@ -50,11 +50,16 @@ engine-congestion:
 	python3 scripts/engine_congestion.py --floorplan $(ENGINE_MEASURE_FLOORPLAN) cells \
 	  --before $(ENGINE_MEASURE)/cells_4_cts.tsv --after $(ENGINE_MEASURE)/cells_5_1_grt.tsv \
 	  --gcells $(ENGINE_MEASURE)/repaired/gcells.tsv --lef $(ENGINE_MEASURE_LEFS) > $(ENGINE_MEASURE)/repair_cells.txt
+	python3 scripts/engine_congestion.py --floorplan $(ENGINE_MEASURE_FLOORPLAN) crossbar \
+	  --def $(ENGINE_MEASURE_CTS_DEF) --lef $(ENGINE_MEASURE_LEFS) > $(ENGINE_MEASURE)/crossbar.txt
+	python3 scripts/engine_congestion.py --floorplan $(ENGINE_MEASURE_FLOORPLAN) profile \
+	  --full $(ENGINE_MEASURE)/repaired/full_M6.tsv > $(ENGINE_MEASURE)/profile_M6.txt
 	$(foreach route,first:$(ENGINE_MEASURE_CTS_DEF) repaired:$(ENGINE_MEASURE_GRT_DEF), \
 	  python3 scripts/congestion_picture.py --def $(lastword $(subst :, ,$(route))) --lef $(ENGINE_MEASURE_LEFS) \
 	  --gcells $(ENGINE_MEASURE)/$(firstword $(subst :, ,$(route)))/gcells.tsv \
 	  --out $(ENGINE_MEASURE)/congestion_$(firstword $(subst :, ,$(route))).png &&) true
-	cat $(ENGINE_MEASURE)/congestion.txt $(ENGINE_MEASURE)/repair_cells.txt
+	cat $(ENGINE_MEASURE)/congestion.txt $(ENGINE_MEASURE)/repair_cells.txt $(ENGINE_MEASURE)/crossbar.txt \
+	  $(ENGINE_MEASURE)/profile_M6.txt
 
 # reserve on M5 and M6
 # The first route again, on copies of the database with the grid's shapes on M5 and M6 and at

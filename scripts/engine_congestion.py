@@ -31,6 +31,15 @@ reserve: reads the router's own capacity figures (its routing resources and fina
 tables) from the logs of global routes of one database, with and without the supply straps of some
 layers and at several layer adjustments, and sets them side by side.
 
+crossbar: finds in a DEF each bank's crossbar slice (the logic cone behind the bank's address,
+enable and write-data pins, back to registers, ports and banks) and tells where it is placed;
+cells that feed more than one bank are counted apart.
+
+profile: from the full map of one layer (CHECK_FULL_LAYERS of congestion_map.tcl), the free
+tracks (capacity less usage) summed over each gcell column in a band of rows, at the least and
+most over every bank's width, for the lower and upper half of the bank rows and for the band
+below them.
+
 cells: compares the cells of two stage databases (stage_cells.tcl) and counts, for each region
 of the later route's map, the cells that each repair put in it, by the repair's instance prefix
 (hold, rebuffer, remap, load_slew, ...), and the cells resized or removed there.
@@ -691,6 +700,83 @@ def command_cells(args):
     print("density: standard-cell area over the region's area outside the banks")
 
 
+def command_crossbar(args):
+    masters = read_lefs(args.lef)
+    floorplan = Floorplan(args.floorplan, args)
+    design = Design(args.def_path, masters)
+    owners = collections.defaultdict(set)
+    drivers = collections.defaultdict(list)
+    for net, loads in design.loads.items():
+        for inst, pin in loads:
+            if inst == "PIN" or design.kind(inst) != "macro" or bus_base(pin) not in BANK_INPUTS:
+                continue
+            bank = bank_of(inst)
+            driver = design.driver.get(net)
+            if driver and driver[0] != "PIN" and driver[0] in design.place and bus_base(pin) == "wd_in":
+                drivers[bank].append(design.place[driver[0]][0])
+            stack = [net]
+            seen = set()
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                driver = design.driver.get(current)
+                if not driver or driver[0] == "PIN" or design.kind(driver[0]) not in ("logic", "buffer", "inverter"):
+                    continue
+                owners[driver[0]].add(bank)
+                stack += [input_net for input_net, _ in design.inputs_of(driver[0])]
+    if not owners:
+        fail(f"{args.def_path}: no logic drives a bank input")
+    print(f"Crossbar slices in {args.def_path}: cells whose cone ends at one bank's inputs")
+    rows = []
+    for bank in sorted({bank for banks in owners.values() for bank in banks}, key=lambda b: int(b.split()[1])):
+        cells = [inst for inst, banks in owners.items() if banks == {bank} and inst in design.place]
+        area = sum(masters[design.master[inst]]["area"] for inst in cells)
+        regions = collections.Counter(floorplan.region(*design.place[inst]) for inst in cells)
+        xs = sorted(design.place[inst][0] for inst in cells)
+        wd = sorted(drivers[bank])
+        rows.append([bank, len(cells), f"{area:.1f}", f"{xs[len(xs) // 2]:.0f}",
+                     f"{wd[len(wd) // 2]:.0f}" if wd else "-",
+                     ", ".join(f"{region} {count}" for region, count in regions.most_common(3))])
+    shared = [inst for inst, banks in owners.items() if len(banks) > 1 and inst in design.place]
+    regions = collections.Counter(floorplan.region(*design.place[inst]) for inst in shared)
+    rows.append(["shared", len(shared), f"{sum(masters[design.master[i]]['area'] for i in shared):.1f}", "", "",
+                 ", ".join(f"{region} {count}" for region, count in regions.most_common(3))])
+    print(table(["bank", "cells", "area um2", "median x", "wd_in drivers' median x", "most cells in"], rows))
+
+
+def command_profile(args):
+    floorplan = Floorplan(args.floorplan, args)
+    rows = read_tsv(args.full, ["x0", "y0", "capacity", "usage"])
+    if not rows:
+        fail(f"{args.full} is empty")
+    low = floorplan.low
+    high = max(bank["y1"] for bank in floorplan.banks)
+    middle = (low + high) / 2
+    zones = {"band": (0.0, low), "lower half": (low, middle), "upper half": (middle, high)}
+    columns = collections.defaultdict(lambda: collections.Counter())
+    for row in rows:
+        x, y = float(row["x0"]), float(row["y0"])
+        for zone, (bottom, top) in zones.items():
+            if bottom <= y < top:
+                columns[x][zone] += float(row["capacity"]) - float(row["usage"])
+                columns[x][zone + " capacity"] += float(row["capacity"])
+    print(f"Free tracks across each gcell column of {args.full}, least to most over each bank's width,"
+          f" of the column's capacity")
+    out = []
+    for bank in floorplan.banks:
+        inside = [x for x in columns if bank["x0"] <= x and x + args.gcell <= bank["x1"]]
+        if not inside:
+            fail(f"no gcell column over bank {bank['index']}")
+        row = [f"bank {bank['index']}", f"{bank['x0']:.2f}-{bank['x1']:.2f}"]
+        for zone in zones:
+            free = [columns[x][zone] for x in inside]
+            row.append(f"{min(free):.0f} to {max(free):.0f} of {columns[inside[0]][zone + ' capacity']:.0f}")
+        out.append(row)
+    print(table(["bank", "x (um)"] + [f"{zone} (y {zones[zone][0]:.1f}-{zones[zone][1]:.1f})" for zone in zones], out))
+
+
 def read_router_log(path):
     """The router's resources table (original and derated tracks) and final congestion table."""
     try:
@@ -783,6 +869,12 @@ def main():
     reserve_parser.add_argument("--run", action="append", required=True, help="NAME=router log")
     reserve_parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6"])
     reserve_parser.add_argument("--compare", action="append", default=[], help="RUN:RUN, derated tracks")
+    crossbar_parser = sub.add_parser("crossbar")
+    crossbar_parser.add_argument("--def", dest="def_path", required=True)
+    crossbar_parser.add_argument("--lef", nargs="+", required=True)
+    profile_parser = sub.add_parser("profile")
+    profile_parser.add_argument("--full", required=True, help="full_LAYER.tsv of congestion_map.tcl")
+    profile_parser.add_argument("--gcell", type=float, default=0.57, help="gcell pitch (um)")
     cells_parser = sub.add_parser("cells")
     cells_parser.add_argument("--before", required=True, help="stage_cells.tcl table of the earlier stage")
     cells_parser.add_argument("--after", required=True, help="stage_cells.tcl table of the later stage")
@@ -791,7 +883,8 @@ def main():
     cells_parser.add_argument("--lef", nargs="+", required=True)
     cells_parser.add_argument("--sample", type=float, default=0.27, help="sampling step of region areas (um)")
     args = parser.parse_args()
-    commands = {"map": command_map, "reserve": command_reserve, "cells": command_cells}
+    commands = {"map": command_map, "reserve": command_reserve, "cells": command_cells,
+                "crossbar": command_crossbar, "profile": command_profile}
     commands[args.command](args)
 
 
