@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Hold cells of a top layout, by the stage that inserted them and by path class, and the gap
-between each repair's hold reading and sign-off's, per path class.
+"""Hold cells of a layout of either level, by the stage that inserted them and by path class, and
+the gap between each repair's hold reading and sign-off's, per path class.
 
 census: every hold cell of the final layout (instances named hold<N>, which the repairs insert,
-and eco_hold*, which the routed ECO inserts) is given the first stage database that holds it, and
-the path class of the endpoint that it serves. The endpoint is found by walking the final
-netlist forward from the cell through combinational cells to registers, engine pins and output
-ports; of those, the one with the worst hold slack at FF in sign-off's timing is the one the cell
-serves, and its worst hold path (start and end) gives the class:
+and eco_hold*, which the top's routed ECO inserts) is given the stage database from which on it
+stands without a break up to the final one, and the path class of the endpoint that it serves.
+The endpoint is found by walking the final netlist forward from the cell through combinational
+cells to registers, macros, engine pins and output ports; of those, the one with the worst hold
+slack at FF in sign-off's timing is the one the cell serves, and its worst hold path (start and
+end) gives the class. At the top (--level fec_top):
 
   scan and test       the end is a scan input (SI) or scan_out, or the start is scan_in,
                       scan_en or test_mode
@@ -16,27 +17,47 @@ serves, and its worst hold path (start and end) gives the class:
   engines into top    the start is an engine's pin
   top internal        everything else, the APB ports and resets among them
 
+In the engine (--level fec_engine):
+
+  scan                the end is a scan input (SI) or scan_out, or the start is scan_in or
+                      scan_en
+  engine inputs       the start is an input port
+  engine outputs      the end is an output port
+  bank paths          the start or the end is a pin of an SRAM macro (fakeram_256x128)
+  internal            everything else
+
 A cell that reaches no endpoint timed at FF is counted as 'unclassified', never dropped.
 
 gaps: for each endpoint, the hold slack that a repair's reading gives (hold_reading.tcl) less the
 one sign-off gives (hold_signoff.tcl, the worst over the modes), per corner, summed up by class
 over the worst endpoints of each class in sign-off's timing.
 
+classes: per class, sign-off's hold at FF with and without the padding. Without padding is first
+the slack less the hold cells' delay on the endpoint's worst path; with --unpadded-ff (sessions
+in which every hold cell has zero delay) also the worst over all of the endpoint's paths, and
+from it the endpoints that need a hold cell at each margin of --margin.
+
 The script stops on a table it cannot read, an empty table or a line that it cannot parse.
 """
 import argparse
 import collections
 import gzip
+import math
 import re
 import statistics
 import sys
 
-CLASSES = ["stream ports", "dispatcher into engines", "engines into top", "top internal",
-           "scan and test"]
+LEVEL_CLASSES = {
+    "fec_top": ["stream ports", "dispatcher into engines", "engines into top", "top internal",
+                "scan and test"],
+    "fec_engine": ["engine inputs", "engine outputs", "bank paths", "internal", "scan"],
+}
 STREAM_IN = re.compile(r"^(s_axis_tdata\[\d+\]|s_axis_tvalid|s_axis_tlast|m_axis_tready)$")
 STREAM_OUT = re.compile(r"^(m_axis_tdata\[\d+\]|m_axis_tvalid|m_axis_tlast|s_axis_tready)$")
 SCAN_IN = re.compile(r"^(scan_in\[\d+\]|scan_in|scan_en|test_mode)$")
 SCAN_OUT = re.compile(r"^(scan_out\[\d+\]|scan_out)$")
+ENGINE_SCAN_IN = re.compile(r"^(scan_in\[\d+\]|scan_in|scan_en)$")
+SRAM = "fakeram_256x128"
 HOLD_CELL = re.compile(r"^(hold\d+|eco_hold.*)$")
 
 
@@ -56,7 +77,8 @@ def open_text(path):
         fail(f"cannot read {path}: {error}")
 
 
-# Liberty: area and pin directions of each cell, and whether it is sequential.
+# Liberty: area and pin directions of each cell, its clock pins, and whether it is sequential, a
+# clock gate or a memory.
 def read_liberty(paths):
     cells = {}
     for path in paths:
@@ -70,7 +92,8 @@ def read_liberty(paths):
                 m = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text)
                 if m:
                     cell = m.group(1)
-                    cells.setdefault(cell, {"area": None, "pins": {}, "sequential": False})
+                    cells.setdefault(cell, {"area": None, "pins": {}, "sequential": False, "clock_pins": set(),
+                                            "clock_gate": False, "memory": False})
                     cell_depth = depth
                 elif cell:
                     m = re.match(r"\s*area\s*:\s*([0-9.eE+-]+)", text)
@@ -83,10 +106,15 @@ def read_liberty(paths):
                     m = re.match(r"\s*direction\s*:\s*\"?(\w+)", text)
                     if m and pin is not None:
                         cells[cell]["pins"][pin] = m.group(1)
+                    if pin is not None and re.match(r"\s*(clock|clock_gate_clock_pin)\s*:\s*true", text):
+                        cells[cell]["clock_pins"].add(pin)
+                    if re.match(r"\s*clock_gating_integrated_cell\b", text):
+                        cells[cell]["clock_gate"] = True
                     if re.match(r"\s*(ff|latch|ff_bank|clock_gating_integrated_cell|statetable)\b", text):
                         cells[cell]["sequential"] = True
                     if re.search(r"\bmemory\b", text) or re.search(r"is_macro_cell\s*:\s*true", text):
                         cells[cell]["sequential"] = True
+                        cells[cell]["memory"] = True
                 depth += text.count("{") - text.count("}")
                 if pin is not None and depth <= pin_depth:
                     pin = None
@@ -174,7 +202,7 @@ def read_endpoints(paths):
     return worst
 
 
-def classify(end, end_master, start, start_master):
+def classify_top(end, end_master, start, start_master):
     end_pin = end.rsplit("/", 1)[-1]
     start_port = start if start_master == "port" else None
     end_port = end if end_master == "port" else None
@@ -189,7 +217,27 @@ def classify(end, end_master, start, start_master):
     return "top internal"
 
 
+def classify_engine(end, end_master, start, start_master):
+    end_pin = end.rsplit("/", 1)[-1]
+    start_port = start if start_master == "port" else None
+    end_port = end if end_master == "port" else None
+    if end_pin == "SI" or (end_port and SCAN_OUT.match(end_port)) or (start_port and ENGINE_SCAN_IN.match(start_port)):
+        return "scan"
+    if start_port:
+        return "engine inputs"
+    if end_port:
+        return "engine outputs"
+    if start_master == SRAM or end_master == SRAM:
+        return "bank paths"
+    return "internal"
+
+
+CLASSIFY = {"fec_top": classify_top, "fec_engine": classify_engine}
+
+
 def census(args):
+    classes = LEVEL_CLASSES[args.level]
+    classify = CLASSIFY[args.level]
     libs = read_liberty(args.liberty)
     stages = []
     for entry in args.stage:
@@ -210,12 +258,16 @@ def census(args):
         for name, cell, internal, switching, leak, total in rows[1:]:
             power[plain(name)] = float(total)
             leakage[plain(name)] = float(leak)
-        engines = {n for n, (m, _) in instances.items() if m == "fec_engine"}
         block = sum(power.values())
-        own = sum(v for n, v in power.items() if n not in engines)
-        own_leak = sum(v for n, v in leakage.items() if n not in engines)
-        print(f"power at TT with the workload: block {block * 1e3:.2f} mW, engines {(block - own) * 1e3:.2f} mW, "
-              f"top's own {own * 1e3:.2f} mW, of it leakage {own_leak * 1e3:.3f} mW")
+        if args.level == "fec_top":
+            engines = {n for n, (m, _) in instances.items() if m == "fec_engine"}
+            own = sum(v for n, v in power.items() if n not in engines)
+            own_leak = sum(v for n, v in leakage.items() if n not in engines)
+            print(f"power at TT with the workload: block {block * 1e3:.2f} mW, engines {(block - own) * 1e3:.2f} mW, "
+                  f"top's own {own * 1e3:.2f} mW, of it leakage {own_leak * 1e3:.3f} mW")
+        else:
+            print(f"power at TT with the workload: instance table {block * 1e3:.2f} mW, of it leakage "
+                  f"{sum(leakage.values()) * 1e3:.3f} mW, without the SRAM figure that sign-off adds")
 
     # net -> loads, and the ports that each net reaches
     loads = collections.defaultdict(list)
@@ -232,6 +284,8 @@ def census(args):
     for left, right in assigns:
         if left in ports and ports[left] == "output":
             port_of[right].append(left)
+
+    cut_short = []
 
     def reached(cell):
         master, pins = instances[cell]
@@ -257,24 +311,36 @@ def census(args):
                     for opin, onet in instances[load][1].items():
                         if pin_direction(lib, opin) == "output":
                             queue.append(onet)
+        if queue:
+            cut_short.append(cell)
         return ends
 
     missing = sorted({m for m, _ in instances.values() if m not in libs})
     if missing:
         fail(f"masters without Liberty: {' '.join(missing[:10])}")
 
+    # A name that leaves a stage database and comes back later belongs to a new cell, which is
+    # counted from the stage that made it again.
     rows = []
+    made_again = 0
     for cell, master in final_cells.items():
         if not HOLD_CELL.match(cell):
             continue
         if cell not in instances:
             fail(f"hold cell {cell} of the final database is not in {args.netlist}")
-        stage = next(s for s, cells in stages if cell in cells)
+        held = [cell in cells for _, cells in stages]
+        first = len(held) - 1
+        while first > 0 and held[first - 1]:
+            first -= 1
+        if any(held[:first]):
+            made_again += 1
+        stage = stages[first][0]
         if cell.startswith("eco_hold"):
             stage = args.eco_stage
+        # Ties go to the first name, so that a run repeats whatever the order of the walk.
         ends = [e for e in reached(cell) if e in endpoints]
         if ends:
-            end = min(ends, key=lambda e: endpoints[e][0])
+            end = min(ends, key=lambda e: (endpoints[e][0], e))
             slack, start, start_master, end_master, _ = endpoints[end]
             kind = classify(end, end_master, start, start_master)
         else:
@@ -287,7 +353,7 @@ def census(args):
         fail("no hold cell in the final database")
 
     stage_names = [s for s, _ in stages] + ([args.eco_stage] if args.eco_stage not in [s for s, _ in stages] else [])
-    kinds = CLASSES + ["unclassified"]
+    kinds = classes + ["unclassified"]
     table = collections.Counter((r[2], r[3]) for r in rows)
     area_by = collections.defaultdict(float)
     for r in rows:
@@ -315,7 +381,8 @@ def census(args):
             fail(f"{len(rows) - len(known)} hold cells have no power in {args.power}")
         block = sum(power.values())
         hold_leak = sum(leakage[r[0]] for r in rows)
-        print(f"power of the hold cells: {sum(known) * 1e3:.3f} mW ({sum(known) / block * 100:.3f} % of the block), "
+        share = "of the block" if args.level == "fec_top" else "of the instance table"
+        print(f"power of the hold cells: {sum(known) * 1e3:.3f} mW ({sum(known) / block * 100:.3f} % {share}), "
               f"of it leakage {hold_leak * 1e3:.4f} mW")
         by_class = collections.defaultdict(float)
         for r in rows:
@@ -324,9 +391,28 @@ def census(args):
         print("power by class, mW: " + ", ".join(f"{k} {by_class[k] * 1e3:.3f}" for k in kinds))
     by_master = collections.Counter(r[1] for r in rows)
     print("masters: " + ", ".join(f"{m} {c}" for m, c in by_master.most_common()))
+    if made_again:
+        print(f"names made again: {made_again} hold cells left a stage database under a name that came back later")
+    if cut_short:
+        print(f"walks cut short: {len(cut_short)} hold cells reach more nets than the walk follows, first {cut_short[0]}")
+
+    # count, area and power by stage and class, for the record's tables
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write("stage\tclass\tcells\tarea_um2\tpower_mw\n")
+            for stage in stage_names + ["every stage"]:
+                for kind in kinds + ["all"]:
+                    chosen = [r for r in rows if (stage == "every stage" or r[2] == stage) and (kind == "all" or r[3] == kind)]
+                    if not chosen and stage != "every stage":
+                        continue
+                    watts = sum(r[5] for r in chosen if r[5] is not None)
+                    out.write(f"{stage}\t{kind}\t{len(chosen)}\t{sum(r[4] for r in chosen):.3f}\t"
+                              f"{watts * 1e3 if power else float('nan'):.4f}\n")
 
 
 def gaps(args):
+    classes = LEVEL_CLASSES[args.level]
+    classify = CLASSIFY[args.level]
     signoff = {}
     for corner, paths in (("FF", args.signoff_ff), ("SS", args.signoff_ss)):
         signoff[corner] = read_endpoints(paths)
@@ -341,7 +427,7 @@ def gaps(args):
                     continue
                 kind = classify(end, end_master, start, start_master)
                 by_class[kind].append((slack, reading[end][0] - slack, end))
-            for kind in CLASSES:
+            for kind in classes:
                 ends = sorted(by_class[kind])[:args.worst]
                 if not ends:
                     print(f"{name:<16}{corner:<7}{kind:<26}{0:>6}")
@@ -353,6 +439,8 @@ def gaps(args):
 
 def classes(args):
     """Per class: hold at FF with and without the hold cells' delay, and setup at SS."""
+    classes = LEVEL_CLASSES[args.level]
+    classify = CLASSIFY[args.level]
     hold = read_endpoints(args.signoff_ff)
     setup = read_endpoints(args.setup_ss)
     by_class = collections.defaultdict(list)
@@ -361,7 +449,7 @@ def classes(args):
         by_class[kind].append((slack, padding, setup[end][0] if end in setup else None, end))
     print(f"{'class':<26}{'ends':>7}{'padded':>8}{'padding ps':>12}{'worst hold':>12}{'worst unpadded':>16}"
           f"{'unpadded < 5':>14}{'worst setup':>13}{'setup of padded, min':>22}")
-    for kind in CLASSES:
+    for kind in classes:
         rows = by_class[kind]
         if not rows:
             print(f"{kind:<26}{0:>7}")
@@ -373,12 +461,59 @@ def classes(args):
         print(f"{kind:<26}{len(rows):>7}{len(padded):>8}{sum(r[1] for r in rows):>12.1f}{min(r[0] for r in rows):>12.1f}"
               f"{min(unpadded):>16.1f}{sum(1 for u in unpadded if u < 5):>14}"
               f"{(min(setups) if setups else float('nan')):>13.1f}{(min(padded_setup) if padded_setup else float('nan')):>22.1f}")
+    ideal = needs(args, hold, by_class, classes) if args.unpadded_ff else None
     if args.out:
         with open(args.out, "w") as out:
-            out.write("endpoint\tclass\thold_ff_ps\tpadding_ps\tsetup_ss_ps\n")
-            for kind in CLASSES:
+            out.write("endpoint\tclass\thold_ff_ps\tpadding_ps\tsetup_ss_ps" + ("\tunpadded_ff_ps\tunpadded_ss_ps" if ideal else "") + "\n")
+            for kind in classes:
                 for slack, padding, setup_slack, end in sorted(by_class[kind]):
-                    out.write(f"{end}\t{kind}\t{slack:.2f}\t{padding:.2f}\t{'' if setup_slack is None else f'{setup_slack:.2f}'}\n")
+                    extra = "".join(f"\t{ideal[c][end]:.2f}" if end in ideal[c] else "\t" for c in ("FF", "SS")) if ideal else ""
+                    out.write(f"{end}\t{kind}\t{slack:.2f}\t{padding:.2f}\t{'' if setup_slack is None else f'{setup_slack:.2f}'}{extra}\n")
+
+
+def needs(args, hold, by_class, classes):
+    """Endpoints that need a hold cell at each margin, from the sessions with ideal hold cells."""
+    ideal = {"FF": {end: v[0] for end, v in read_endpoints(args.unpadded_ff).items()},
+             "SS": {end: v[0] for end, v in read_endpoints(args.unpadded_ss).items()} if args.unpadded_ss else {}}
+    missing = [end for end in hold if end not in ideal["FF"]]
+    if missing:
+        fail(f"{len(missing)} endpoints of sign-off's hold tables are not in the unpadded ones, first {missing[0]}")
+    delays = [float(r[2]) for r in read_table(args.delays, 3) if r[2] != ""] if args.delays else []
+    mean_delay = statistics.mean(delays) if delays else None
+
+    print()
+    print("unpadded at FF: the worst path's slack less its hold cells' delay, and the worst over every path with the hold cells at zero delay")
+    print(f"{'class':<26}{'ends':>7}{'worst hold':>12}{'worst path':>12}{'every path':>12}{'ends worse':>12}{'most worse':>12}")
+    for kind in classes:
+        rows = by_class[kind]
+        if not rows:
+            print(f"{kind:<26}{0:>7}")
+            continue
+        worse = [(r[0] - r[1]) - ideal["FF"][r[3]] for r in rows]
+        print(f"{kind:<26}{len(rows):>7}{min(r[0] for r in rows):>12.1f}{min(r[0] - r[1] for r in rows):>12.1f}"
+              f"{min(ideal['FF'][r[3]] for r in rows):>12.1f}{sum(1 for w in worse if w > 0.5):>12}{max(worse):>12.1f}")
+
+    print()
+    unit = f", cells at the hold cells' mean delay of {mean_delay:.1f} ps" if mean_delay else ""
+    print(f"ends that need a hold cell at margin M above zero at FF, every path with the hold cells at zero delay: "
+          f"ends, padding ps{unit}")
+    print(f"{'M ps':<6}" + "".join(f"{kind[:24]:>26}" for kind in classes) + f"{'all':>26}")
+    for margin in args.margin:
+        cells = []
+        for kind in classes + ["all"]:
+            rows = [r for k in classes for r in by_class[k]] if kind == "all" else by_class[kind]
+            short = [margin - ideal["FF"][r[3]] for r in rows if ideal["FF"][r[3]] < margin]
+            text = f"{len(short)}, {sum(short):.0f}"
+            if mean_delay:
+                text += f", {sum(math.ceil(p / mean_delay) for p in short)}"
+            cells.append(text)
+        print(f"{margin:<6g}" + "".join(f"{c:>26}" for c in cells))
+    if ideal["SS"]:
+        for margin in args.margin:
+            only = [end for end, u in ideal["SS"].items() if u < margin and ideal["FF"].get(end, margin) >= margin]
+            print(f"at SS, margin {margin:g} ps: {len(only)} ends under it unpadded that FF does not count" +
+                  (f", first {only[0]}" if only else ""))
+    return ideal
 
 
 def main():
@@ -392,6 +527,7 @@ def main():
     c.add_argument("--endpoints", action="append", required=True, help="sign-off's hold tables at FF")
     c.add_argument("--power", help="sign-off's power/instances.tsv")
     c.add_argument("--out", required=True)
+    c.add_argument("--summary", help="count, area and power by stage and class")
     g = sub.add_parser("gaps")
     g.add_argument("--signoff-ff", action="append", required=True)
     g.add_argument("--signoff-ss", action="append", required=True)
@@ -400,8 +536,16 @@ def main():
     k = sub.add_parser("classes")
     k.add_argument("--signoff-ff", action="append", required=True)
     k.add_argument("--setup-ss", action="append", required=True)
+    k.add_argument("--unpadded-ff", action="append", help="hold at FF with every hold cell at zero delay")
+    k.add_argument("--unpadded-ss", action="append", help="the same at SS")
+    k.add_argument("--delays", help="the hold cells' delays at FF, from the unpadded session")
+    k.add_argument("--margin", action="append", type=float, default=None, help="margins in ps (0, 2, 5 and 10)")
     k.add_argument("--out")
+    for command in (c, g, k):
+        command.add_argument("--level", choices=sorted(LEVEL_CLASSES), required=True)
     args = parser.parse_args()
+    if args.command == "classes" and not args.margin:
+        args.margin = [0, 2, 5, 10]
     {"census": census, "gaps": gaps, "classes": classes}[args.command](args)
 
 

@@ -9,6 +9,10 @@ proc hold_cell_master {pin} {
   return [get_property [$pin instance] ref_name]
 }
 
+proc is_hold_cell {inst} {
+  regexp {^(hold\d+|eco_hold)} [get_full_name $inst]
+}
+
 proc hold_padding {path} {
   set padding 0.0
   set previous ""
@@ -16,7 +20,7 @@ proc hold_padding {path} {
     set pin [get_property $point pin]
     set time [get_property $point arrival]
     if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"
-        && [regexp {^(hold\d+|eco_hold)} [get_full_name [$pin instance]]]} {
+        && [is_hold_cell [$pin instance]]} {
       set padding [expr {$padding + $time - $previous}]
     }
     set previous $time

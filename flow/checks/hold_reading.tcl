@@ -1,4 +1,4 @@
-# Hold at every endpoint of a top database as a repair of the flow reads it: both corners loaded
+# Hold at every endpoint of a final database as a repair of the flow reads it: both corners loaded
 # in one session, the flow's constraints with no mode set, and the parasitics of that repair:
 #   placement        estimate from placement (repair after the clock tree)
 #   global_routing   estimate from a global route (repair after global routing)
@@ -29,7 +29,9 @@ switch $reading {
     estimate_parasitics -global_routing
   }
   spef {
-    source $::env(CHECK_FINAL_LAYERS)
+    if {$::env(CHECK_FINAL_LAYERS) ne ""} {
+      source $::env(CHECK_FINAL_LAYERS)
+    }
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(CHECK_SPEF)
     }
