@@ -18,6 +18,7 @@ include tools/handoff.mk
 include tools/clock_stages.mk
 include flow/hold.mk
 include flow/engine_measure.mk
+include flow/power.mk
 
 .PHONY: all model cases check-model function early floorplan-check ci signoff
 
