@@ -129,6 +129,8 @@ def read_liberty(paths):
 def read_netlist(path):
     with open_text(path) as handle:
         text = handle.read()
+    if not re.search(r"\bendmodule\b", text):
+        fail(f"{path} ends before endmodule")
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     ident = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
