@@ -168,6 +168,7 @@ def main():
     clock = [sum(sums[g][i] for g in GROUPS[:2]) for i in range(5)]
     print(f"{'clock network':<30}{clock[0]:>8}{clock[1]:>13.3f}{clock[2]:>14.3f}{clock[3]:>12.3f}{clock[4]:>11.3f}{clock[4] / total * 100:>7.1f}%")
     every = [sum(sums[g][i] for g in GROUPS) for i in range(5)]
+    every[0] -= sums["SRAM figure"][0]
     print(f"{'every group':<30}{every[0]:>8}{every[1]:>13.3f}{every[2]:>14.3f}{every[3]:>12.3f}{every[4]:>11.3f}")
     print("registers hold the internal power of their clock pins, which the instance table does not split")
 
