@@ -41,10 +41,11 @@ HOLD_READING_SPEF = $(HOLD_FINAL)/6_final_timing.spef
 HOLD_UNPADDED :=
 
 # fec_engine
-# Sign-off times the engine in OpenROAD on its own database, where the port budgets' mean
-# clock arrival leaves the SRAM macros out, and with its own copy of the flops' Liberty, whose
-# clock gates pass the clock in shift mode. A netlist in OpenSTA moved the reference register
-# and read hold at FF 0.25 ps off.
+# The engine's sign-off sessions run in OpenROAD on sign-off's own database, where the port
+# budgets' mean clock arrival leaves the SRAM macros out, with sign-off's copy of the flop
+# Liberty, whose clock gates pass the clock in shift mode. On the netlist in OpenSTA the
+# reference register moved and hold at FF read 0.25 ps off, and with the platform's flop
+# Liberty the shift sessions timed 8,944 of 15,687 endpoints.
 ENGINE_HOLD_LEVEL := fec_engine
 ENGINE_HOLD_BUILD ?= $(ENGINE_BUILD)/hold
 ENGINE_HOLD_RESULTS ?= $(ENGINE_RESULTS)
