@@ -82,11 +82,14 @@ proc tap_chain {block tap} {
   }]
 }
 
-# A late mean loses the last delay buffer of the tap whose removal brings it closest.
+# A late mean loses the last delay buffer of the quarter tap whose removal brings it closest. The
+# port taps keep theirs, since a whole buffer moves the port registers by 24 ps (trial top-r30:
+# the west port registers 30 ps before the mean).
 while {[trim_error $slow $fast] > $tolerance && $slow > $target_slow} {
   set best ""
   set best_error [trim_error $slow $fast]
   foreach tap [dict keys $members] {
+    if {![string match clk_quarter_* $tap]} continue
     set chain [tap_chain $block $tap]
     if {![llength $chain]} continue
     set name [lindex $chain end]
@@ -126,6 +129,9 @@ while {[trim_error $slow $fast] > $tolerance && $slow > $target_slow} {
 }
 
 # An early mean takes RVT twins in the taps' chains, each time the one that brings it closest.
+set swaps_slow $slow
+set swaps_fast $fast
+set swaps {}
 while {[trim_error $slow $fast] > $tolerance} {
   set best ""
   set best_error [trim_error $slow $fast]
@@ -161,7 +167,24 @@ while {[trim_error $slow $fast] > $tolerance} {
   $buffer setDoNotTouch 0
   $buffer swapMaster [[ord::get_db] findMaster $twin]
   $buffer setDoNotTouch $kept
+  lappend swaps [list $name $master]
   puts [format "clock_trim.tcl: %s to %s, means about %.1f and %.1f ps" $name $twin $slow $fast]
+}
+
+# Swaps that leave the mean outside the tolerance are taken back, and the joint steps below
+# start from the chains as the balance left them, so that the port taps keep their delay.
+if {[trim_error $slow $fast] > $tolerance && [llength $swaps]} {
+  foreach swap $swaps {
+    lassign $swap name master
+    set buffer [$block findInst $name]
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    $buffer setDoNotTouch $kept
+  }
+  set slow $swaps_slow
+  set fast $swaps_fast
+  puts [format "clock_trim.tcl: %d swaps taken back, means about %.1f and %.1f ps" [llength $swaps] $slow $fast]
 }
 
 # Joint steps
