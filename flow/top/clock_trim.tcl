@@ -116,6 +116,7 @@ while {[trim_error $slow $fast] > $tolerance && $slow > $target_slow} {
   $load disconnect
   [$buffer findITerm A] disconnect
   odb::dbInst_destroy $buffer
+  set ::top_trim_nets [lsearch -all -inline -not -exact $::top_trim_nets $output]
   odb::dbNet_destroy $output
   $load connect $input
   $load_inst setDoNotTouch $load_kept
@@ -283,6 +284,7 @@ proc trim_apply {block step} {
       $load disconnect
       [$buffer findITerm A] disconnect
       odb::dbInst_destroy $buffer
+      set ::top_trim_nets [lsearch -all -inline -not -exact $::top_trim_nets $output]
       odb::dbNet_destroy $output
       $load connect $input
       $load_inst setDoNotTouch $load_kept
