@@ -136,17 +136,19 @@ min = 0.005
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
 
-# area and power of release 1.4
-# The class hold margins take about 10,600 hold cells (690 um2) out of release 1.3's top
+# area and power
+# The class hold margins took about 10,600 hold cells (690 um2) out of release 1.3's top
 # (runs/hold_recovery.rst), so the top's cells must cover at most 9,800 um2 against release 1.3's
-# 10,467 um2, and the block's power must not rise above release 1.3's 329.22 mW.
+# 10,467 um2. The block's power counts each engine copy with the engine run's power, so it must
+# not rise above release 1.4's 328.91 mW, and the engines' share is judged at the engine
+# (runs/engine_recovery.rst).
 [[goal]]
 figure = "cell_area_um2"
 max = 9800
 
 [[goal]]
 figure = "power_mw"
-max = 329.22
+max = 328.91
 
 # release 1.3 has 18 exceptions
 [[goal]]
