@@ -122,8 +122,7 @@ $(ENGINE_BUILD)/place.stamp: $(ENGINE_BUILD)/floorplan.stamp \
 
 # clock tree
 ENGINE_CTS_INPUTS := $(wildcard flow/engine/cts.mk flow/engine/cts_prepare.tcl \
-  flow/engine/cts_repair.tcl flow/engine/report_timing.tcl flow/engine/hold_margins.tcl flow/engine/scan_restitch.tcl \
-  constraints/fec_engine.sdc)
+  flow/engine/cts_repair.tcl flow/engine/report_timing.tcl constraints/fec_engine.sdc)
 ENGINE_CTS_HASH := $(call stage_hash,$(ENGINE_CTS_INPUTS),$(ENGINE_PLACE_HASH) $(ENGINE_CTS_ARGS))
 
 .PHONY: engine-cts
@@ -142,8 +141,7 @@ $(ENGINE_BUILD)/cts.stamp: $(ENGINE_BUILD)/place.stamp \
 # Global route stops the flow on any overflow. Its database is saved as DEF before the
 # detailed route, which starts again from it.
 ENGINE_ROUTE_INPUTS := $(wildcard flow/engine/route.mk flow/engine/global_route_layers.tcl \
-  flow/engine/global_route_margins.tcl flow/engine/global_route_report.tcl flow/engine/route_repair.tcl \
-  flow/top/extract.tcl)
+  flow/engine/global_route_report.tcl)
 ENGINE_ROUTE_HASH := $(call stage_hash,$(ENGINE_ROUTE_INPUTS),$(ENGINE_CTS_HASH))
 
 .PHONY: engine-route

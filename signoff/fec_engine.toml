@@ -53,9 +53,8 @@ stage = "layout"
 reason = "the layout swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
 
 # goals
-# Setup and hold keep their margins in the modes that the engine signs off. The area is release
-# 1.4's less the hold cells that the recovery took out (145.6 um2) and plus those it keeps (36.3
-# um2 on trial engine-a11), and the power may not rise above release 1.4's (runs/engine_recovery.rst).
+# Setup and hold keep their margins in the modes that the engine signs off. The area and power
+# goals of the recovery (runs/engine_recovery.rst) come with its flow.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
@@ -71,11 +70,3 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
-
-[[goal]]
-figure = "cell_area_um2"
-max = 6271.2
-
-[[goal]]
-figure = "power_mw"
-max = 47.77

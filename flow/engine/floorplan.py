@@ -243,15 +243,6 @@ def main():
         east_x = macros[2 * pair + 1][1]
         channel_tops.append((round(west_x, 3), round(read_top, 3), round(east_x, 3), round(core_y1, 3)))
 
-    # inner channels
-    # Global placement still drew the crossbar into the lower parts of the two inner channels,
-    # next to the units, so that every bank's words crossed banks 3 and 4 on M6 at that height
-    # (runs/engine_recovery.rst). The blockage there keeps the crossbar in the band, from where
-    # each word climbs its own channel.
-    for pair in range(1, pairs - 1):
-        west_x, _, east_x, _ = channel_tops[pair]
-        channel_tops.append((west_x, round(macro_y, 3), east_x, round(read_top, 3)))
-
     # pins
     # The clock and the test controls take the middle 4 um of the edge, and each half of the
     # rest takes its own group.

@@ -1,4 +1,3 @@
-# Timing on the global routes, with the class margins taken back
-engine_hold_margins_clear
+# Timing on the global routes
 set engine_stage 5_engine_grt
 source $::env(ENGINE_REPORT_TCL)
