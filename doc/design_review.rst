@@ -226,3 +226,45 @@ same form. runs/hold_recovery.rst gives the figures.
      - The baseline of about 4,351 hold buffers counts the routed repair only.
      - ``make top-hold-census`` counts every stage's hold cells by stage and path class, with area and power, and runs the same way on both releases.
      - the hold cell tables in runs/hold_recovery.rst
+
+Review of the release 1.5 recovery plan
+---------------------------------------
+
+The plan to rebuild the engine and then the top on it was reviewed in the same form. The rows
+below give each failing case, the fix and what covers it so far. runs/engine_recovery.rst gives
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - high
+     - New engine views change the top's synthesis and placement, so the whole top is clocked again, and the trim, whose swaps move SS about three times as far as FF, left top-r30 and top-r31 at about +4 and -4 ps against the 2 ps window.
+     - The routed trim keeps its swaps only where they reach the tolerance, and otherwise resizes the quarter taps' chain and tap buffers, whose sizes split their delay between the corners in every proportion, or adds or removes a chain buffer, each step and pair of steps weighed on deltas measured at a register of the tap. The port taps take no joint step.
+     - trial top-r30b: 710.2, 558.2 and 471.8 ps at SS, TT and FF on the final layout; trial top-e1, the top on a new engine: 711.4, 559.8 and 473.3 ps. Open: trial top-r31b reached no final layout (the routed ECO failed on the stream inputs), so its trim is only the trim's own reading, 710.3 and 471.6 ps.
+   * - J2
+     - high
+     - The balance target was the farthest engines' tree, so an engine change moved every tree of the top and the reference.
+     - The targets are pinned at release 1.4's 829.8 and 793.1 ps. ``make engine-insertion-bound`` derives from release 1.4's flat boundary table that the engine's insertion delay may come up to 49.8 ps later at SS, set by hold into the engines at FF with the routed margin of 18 ps kept.
+     - trial top-r33 and top-r33b: the flow with the pinned target on release 1.4's engine builds release 1.4's final DEF byte for byte (5f133618...); the CI run on the landing builds it too
+   * - J3
+     - high
+     - The top's area goal of 9,800 um2 leaves 5.3 um2 over release 1.4, about 60 hold cells.
+     - The goal is kept; the hold-cell allowance follows from it.
+     - sign-off's goals on a rebuilt top, not yet run (the top has not been rebuilt on a released engine)
+   * - J4
+     - high
+     - The block's power counts each engine at the engine run's power, so the top's power goal could pass with no engine saving, and the top's clock network row was missing.
+     - The top's power goal is release 1.4's 328.91 mW. The engine's power is judged on its own power_mw, group by group (``make engine-power-groups``). The recovery engine (engine-a11) draws 47.808 mW against 47.771 mW: the SRAMs +0.231 mW and the registers +0.172 mW, against -0.230 mW on the clock network and -0.089 mW on hold cells, so its power goal of 47.77 mW is not yet met.
+     - signoff/fec_top.toml; the power tables in runs/engine_recovery.rst
+   * - J5
+     - medium
+     - A new engine's views can err at the boundary by more than the top's margins allow.
+     - The view error is measured on the new engine before the top is built on it: release 1.4's top with engine-a11 linked flat and as views. Into the engines the views read hold up to 16.5 ps high at FF and 25.3 ps at SS (release 1.4's engine: 12.1 and 17.0 ps), so the routed margin into the engines must rise from 18 ps to about 23 ps before the top is rebuilt on that engine.
+     - ``make engine-view-error`` on trial flat-a11 (runs/engine_recovery.rst); the margins are not yet changed

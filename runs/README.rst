@@ -896,3 +896,143 @@ violation.
      - 0
      - 9,794.7 cells
      - release.rst
+   * - top-r33
+     - top
+     - release 1.4's engine and placement with the pinned balance target: final DEF equals release 1.4's (5f133618...); reference 709.6 / 558.2 / 471.6 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - engine_recovery.rst
+   * - top-r30b
+     - top
+     - top-r30 rebuilt (runs/top_r30_trial.patch) with the joint trim: reference 710.2 / 558.2 / 471.8 ps on the final layout; ECO's own timing
+     - +21.5
+     - -
+     - +5.2
+     - -
+     - 0
+     - -
+     - engine_recovery.rst
+   * - top-r31b
+     - top
+     - top-r31 rebuilt (runs/top_r31_trial.patch): trim's reading 710.3 / 471.6 ps; routed ECO failed on the stream inputs (-51.8 ps hold, DPL-0038)
+     - -12.2
+     - -
+     - -51.8
+     - -
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a1
+     - engine
+     - hold margins by class, delay cells, no output hold repair (4 threads); 1,711 hold cells; sign-off --only slack
+     - +15.7
+     - -
+     - +3.6
+     - 133; 111
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a2
+     - engine
+     - a1 with the chains regrouped by clock leaf; 341 hold cells; sign-off --only slack
+     - +32.3
+     - -
+     - +2.8
+     - 137; 459
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a3
+     - engine
+     - a2 with the lower parts of channels 1 and 2 blocked; 371 hold cells
+     - -
+     - -
+     - -
+     - 57; 308
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a4
+     - engine
+     - a3 with the inner channels widened by 3.84 um
+     - -
+     - -
+     - -
+     - 309; 416
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a5
+     - engine
+     - a3 with hold alone after global routing; extracted setup -9.8 ps into the banks (flow)
+     - -9.8
+     - -
+     - -
+     - 92; 125
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a7
+     - engine
+     - a5 with setup margins after the tree (15 ps, banks 65 ps); sign-off --only slack
+     - +8.8
+     - -
+     - +8.1
+     - 91; 99
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a8
+     - engine
+     - a3 with the inputs at 20 ps and setup repair after global routing; sign-off --only slack
+     - +8.1
+     - -
+     - +10.9
+     - 47; 936
+     - -
+     - -
+     - engine_recovery.rst
+   * - engine-a9
+     - engine
+     - hold alone after global routing, routed setup and hold repair at 12 ps; 454 hold cells; 47.807 mW
+     - +7.5
+     - -
+     - +10.7
+     - 114; 158
+     - 0
+     - -
+     - engine_recovery.rst
+   * - engine-a11
+     - engine
+     - engine-a9 with the routed setup margin at 30 ps (runs/engine_recovery_trial.patch); 454 hold cells, 6,266.8 um2, 47.808 mW; sign-off --only parasitics,slack,power
+     - +11.1
+     - -
+     - +10.7
+     - 114; 158
+     - 0
+     - 28,477 die
+     - engine_recovery.rst
+   * - flat-a11
+     - chip
+     - release 1.4's top with engine-a11 flat and as views, func: view error into the engines +16.5 ps at FF, +25.3 ps at SS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - engine_recovery.rst
+   * - top-e1
+     - top
+     - the current flow on engine-a11; quarter 2 tree skew 125.8 ps; reference 711.4 / 559.8 / 473.3 ps; make top-flow-check FAIL (setup)
+     - -2.7
+     - -2.7
+     - +6.0
+     - -
+     - 0
+     - -
+     - engine_recovery.rst
