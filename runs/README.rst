@@ -1036,3 +1036,13 @@ violation.
      - 0
      - -
      - engine_recovery.rst
+   * - top-e2
+     - top
+     - top-e1 with the routed margins at 23 ps into the engines and 22 ps of setup; ECO's own timing +10.0 / +6.0 ps; make top-flow-check FAIL, the same end at -2.7 ps
+     - -2.7
+     - -2.7
+     - +6.0
+     - -
+     - 0
+     - -
+     - engine_recovery.rst
