@@ -688,9 +688,15 @@ flops, 3,675 cycles).
      - 47.808
 
 The engine's power rises by 0.037 mW although its clock network and hold cells draw 0.32 mW
-less. The SRAMs' own figure rises by 0.231 mW and the registers' by 0.172 mW. Both are internal
-power, which rises with the transition at the pins. With the crossbar kept in the band, the bank
-words reach the banks' pins over longer wires. We have not yet split this by pin.
+less. The SRAMs' figure rises by 0.231 mW, all of it switching power (1.520 against 1.291 mW),
+since the macro's Liberty gives internal energy that does not depend on the transition. The
+switching is that of the nets that the banks drive. Summed over sign-off's TT parasitics, the
+1,024 read-data nets (rd_out) carry 20.80 pF against 17.09 pF on release 1.4's engine (+22%), and
+the write-data nets (wd_in) 13.20 pF against 11.13 pF (+19%). With the lower parts of the inner
+channels blocked, the first cell on each read-data net stands in the band, so the banks drive
+the whole way down the channel. The registers' 0.172 mW more is not split further. A partial
+blockage that leaves room for the read buffers beside the pins is the next step; a 25% density
+limit in its place failed detailed placement (engine-g7).
 
 The views of engine-a11 give an insertion delay of 269.4, 198.1 and 156.9 ps at SS, TT and FF
 (release 1.4: 270.1, 196.4 and 154.6 ps), 0.7 ps earlier at SS, as the balance reads it, and 1.7
