@@ -1046,3 +1046,13 @@ violation.
      - 0
      - -
      - engine_recovery.rst
+   * - engine-a12
+     - engine
+     - engine-a11 with strips along the inner channels' pin edges left open; 518 hold cells, 48.423 mW; sign-off --only parasitics,slack,power: FAIL (setup)
+     - -36.1
+     - -
+     - +10.5
+     - 48; 105
+     - 0
+     - -
+     - engine_recovery.rst

@@ -598,6 +598,14 @@ count of the final layout for engine-s16, engine-a1, engine-a9 and engine-a11.
      - 114; 158
      - +11.1 / +10.7
      - the candidate: goals of setup and hold met, power 47.808 mW
+   * - engine-a12
+     - a11 with 4.32 um strips along the pin edges of the inner channels left open, for the read
+       buffers
+     - 518
+     - 48; 105
+     - -36.1 / +10.5
+     - power 48.423 mW and read-data nets 21.47 pF: worse; bank 1's read paths to the drain miss
+       setup by 36 ps, which the routed repair could not mend
 
 The candidate engine, engine-a11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,8 +703,9 @@ switching is that of the nets that the banks drive. Summed over sign-off's TT pa
 the write-data nets (wd_in) 13.20 pF against 11.13 pF (+19%). With the lower parts of the inner
 channels blocked, the first cell on each read-data net stands in the band, so the banks drive
 the whole way down the channel. The registers' 0.172 mW more is not split further. A partial
-blockage that leaves room for the read buffers beside the pins is the next step; a 25% density
-limit in its place failed detailed placement (engine-g7).
+blockage that leaves room for the read buffers beside the pins was tried (engine-a12, strips of
+4.32 um left open along the pin edges) and made it worse (48.423 mW, read-data nets 21.47 pF), and
+a 25% density limit in its place failed detailed placement (engine-g7).
 
 The views of engine-a11 give an insertion delay of 269.4, 198.1 and 156.9 ps at SS, TT and FF
 (release 1.4: 270.1, 196.4 and 154.6 ps), 0.7 ps earlier at SS, as the balance reads it, and 1.7
