@@ -768,10 +768,11 @@ target and release 1.4's margins (4 threads).
   ``g_station[4].u_station.u_engine_input.out_data[6]``, and hold of +6.0 ps at FF. The flow
   check fails, so top-e1 is not a candidate. Trial top-e2 repeated the route stage with the
   routed margins at 23 ps into the engines (J5) and 22 ps of setup: its ECO ended at +10.0 and
-  +6.0 ps, and the flow check read the same end at -2.7 ps again. That end sits inside station 4,
-  in quarter 2's skewed tree: its path from ``upper_half`` carries eight hold buffers (about 270
-  ps at SS) and its capture clock comes 28 ps before its launch clock (740.6 against 768.9 ps of
-  network delay). The tree is the cause to mend first; the ECO's own timing of that end read
+  +6.0 ps, and the flow check read the same end at -2.7 ps again. That end sits in station 4, where
+  quarter 2's tree meets quarter 3's: its launch register (``upper_half``) hangs on quarter 3 and
+  its capture register on quarter 2, behind the level of that tree that takes 124 ps
+  (``clkbuf_2_2_0_clk_quarter_2``), and the path carries eight hold buffers (about 270 ps at SS).
+  The tree is the cause to mend first; the ECO's own timing of that end read
   about 13 ps better than the final extraction, which we have not yet traced.
 
 So no top on a new engine holds the slack goals yet, and the engine misses its power target.
