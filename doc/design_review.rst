@@ -247,7 +247,7 @@ the figures.
      - high
      - New engine views change the top's synthesis and placement, so the whole top is clocked again, and the trim, whose swaps move SS about three times as far as FF, left top-r30 and top-r31 at about +4 and -4 ps against the 2 ps window.
      - The routed trim keeps its swaps only where they reach the tolerance, and otherwise resizes the quarter taps' chain and tap buffers, whose sizes split their delay between the corners in every proportion, or adds or removes a chain buffer, each step and pair of steps weighed on deltas measured at a register of the tap. The port taps take no joint step.
-     - trial top-r30b: 710.2, 558.2 and 471.8 ps at SS, TT and FF on the final layout; trial top-e1, the top on a new engine: 711.4, 559.8 and 473.3 ps. Open: trial top-r31b reached no final layout (the routed ECO failed on the stream inputs), so its trim is only the trim's own reading, 710.3 and 471.6 ps.
+     - trial top-r30b: 710.2, 558.2 and 471.8 ps at SS, TT and FF on the final layout; trials top-e1 and top-e3, the top on a new engine: 711.4, 559.8 and 473.3 ps, and 711.7, 559.8 and 473.2 ps. Open: trial top-r31b reached no final layout (the routed ECO failed on the stream inputs), so its trim is only the trim's own reading, 710.3 and 471.6 ps.
    * - J2
      - high
      - The balance target was the farthest engines' tree, so an engine change moved every tree of the top and the reference.

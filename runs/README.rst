@@ -1056,3 +1056,13 @@ violation.
      - 0
      - -
      - engine_recovery.rst
+   * - top-e3
+     - top
+     - top-e1 with the tree's slew bounded (-max_slew 60): quarter 2 skew 15.7 ps; reference 711.7 / 559.8 / 473.2 ps; 9,572.1 um2; make top-flow-check PASS
+     - +21.9
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 9,572.1 cells
+     - engine_recovery.rst

@@ -775,7 +775,20 @@ target and release 1.4's margins (4 threads).
   The tree is the cause to mend first; the ECO's own timing of that end read
   about 13 ps better than the final extraction, which we have not yet traced.
 
-So no top on a new engine holds the slack goals yet, and the engine misses its power target.
+Trial top-e3 rebuilt the top on engine-a11 from the clock tree with the tree builder's slew
+bounded (``TOP_CTS_ARGS="-max_skew 25 -max_slew 60"`` on make's command line, tools/top.mk's
+setting otherwise). Quarter 2's tree then came out with 15.7 ps of skew and no root-slew warning
+(the largest slew at a register is 67.4 ps, against 37.8 ps), the routed ECO started and ended at
++21.9 ps of setup and +6.1 ps of hold, and ``make top-flow-check`` passes: setup +21.9 ps at SS
+and hold +5.3 ps at FF in every mode. ``make top-clock-latency`` reads the reference at 711.7,
+559.8 and 473.2 ps, with the port registers within 5.7 ps of the mean. Its cells cover 9,572.1
+um2 (release 1.4: 9,794.7 um2) with 2,565 hold cells (2,232 counted the same way). Top-e3 was not
+signed off, and neither the slew bound nor engine-a11 is in the default flow, since the bound
+changes release 1.4's trees and the flat timing, power and clock slew of such a top are not yet
+judged.
+
+So a top on the new engine can hold the slack goals and the reference, but the engine misses
+its power target and no top on it has been signed off.
 The recovery flow is therefore kept as ``runs/engine_recovery_trial.patch`` (engine-a11, with
 the area and power goals it plans), and the default flow builds release 1.4's engine, on which
 the top's flow with the pinned target and the new trim still builds release 1.4's layout.
@@ -836,12 +849,16 @@ Release 1.4 against the best trial of each level. Engine-a11's figures are its s
      - measured
    * - top setup at SS, hold at FF
      - +12.3, +7.5 ps
-     - -2.7, +6.0 ps (top-e1, flow check)
-     - at least +10 and +5 ps: not met
+     - +21.9, +5.3 ps (top-e3, flow check, not signed off); -2.7, +6.0 ps (top-e1)
+     - at least +10 and +5 ps: met on top-e3 in the flow check
    * - top reference at SS, TT, FF
      - 709.6, 558.2, 471.6 ps
-     - 711.4, 559.8, 473.3 ps (top-e1); 710.2, 558.2, 471.8 ps (top-r30b)
+     - 711.7, 559.8, 473.2 ps (top-e3); 710.2, 558.2, 471.8 ps (top-r30b)
      - within 2 ps: met on both
+   * - top cell area, hold cells
+     - 9,794.7 um2, 2,232
+     - 9,572.1 um2, 2,565 (top-e3, from the final DEF)
+     - at most 9,800 um2: met
    * - routed trim on top-r30 and top-r31
      - +3.9/-4.0 and +4.2/-4.3 ps
      - top-r30b within 0.4 ps at every corner; top-r31b reached no final layout
@@ -853,9 +870,10 @@ What is open
 * The engine's power is 0.038 mW over release 1.4's, from the SRAMs' and registers' internal
   power, and its overflow is 114 and 158 tracks, not 0. Eleven engine trials are recorded above;
   the lowest overflow (engine-a7, 91 and 99 tracks) missed setup on the inputs.
-* The top rebuilt on engine-a11 misses setup by 2.7 ps after the routed ECO's reroute, and its
-  quarter 2 tree came out with 126 ps of skew. The routed margins into the engines must rise to
-  about 23 ps for that engine (J5).
+* The top rebuilt on engine-a11 by the default flow misses setup by 2.7 ps (top-e1), because its
+  quarter 2 tree came out with 126 ps of skew. With the tree's slew bounded (top-e3) it passes the
+  flow check; that bound, the routed margin into the engines of about 23 ps (J5) and a whole
+  sign-off of such a top are the next steps.
 * Top-r31b's routed ECO fails on the stream inputs (-51.8 ps of hold), after the balance gave its
   west port tap a whole delay buffer at the global-route estimate.
 * No release 1.5 was cut: release 1.4 (bb53df2) stays current.
