@@ -1066,3 +1066,13 @@ violation.
      - 0
      - 9,572.1 cells
      - engine_recovery.rst
+   * - engine-x1
+     - engine
+     - whole sign-off of engine-a11 with the patch's goals: SIGNOFF FAIL on power_mw (47.808 mW), IR drop on VDD (0.329%) and the record; 26 groups passed
+     - +11.1
+     - 0
+     - +10.7
+     - 114; 158
+     - 0
+     - 6,266.8 cells
+     - engine_recovery.rst

@@ -787,8 +787,16 @@ signed off, and neither the slew bound nor engine-a11 is in the default flow, si
 changes release 1.4's trees and the flat timing, power and clock slew of such a top are not yet
 judged.
 
+A whole sign-off of engine-a11 (``signoff run signoff/fec_engine.toml`` with the patch's goals,
+trial engine-x1) passed 26 groups, DRC, LVS, equivalence, the gate-level runs, the mutants and
+the clocks among them, and failed three: the goal on power_mw (47.808 against 47.77 mW), the record
+(its setup and wire length differ from release 1.4's recorded figures, as a new layout must) and
+IR drop on VDD, 0.329% against the engine's share of 0.3% (2.3 mV at a rebuffer at x 93.2, y 48.9
+um, in the mouth of channel 1; release 1.4's engine: 0.238%). The IR drop is a third open item
+of the engine.
+
 So a top on the new engine can hold the slack goals and the reference, but the engine misses
-its power target and no top on it has been signed off.
+its power target and its IR share, and no top on it has been signed off.
 The recovery flow is therefore kept as ``runs/engine_recovery_trial.patch`` (engine-a11, with
 the area and power goals it plans), and the default flow builds release 1.4's engine, on which
 the top's flow with the pinned target and the new trim still builds release 1.4's layout.
@@ -839,6 +847,10 @@ Release 1.4 against the best trial of each level. Engine-a11's figures are its s
      - 270.1, 196.4, 154.6 ps
      - 269.4, 198.1, 156.9 ps
      - earlier, or later by at most 49.8 ps at SS: met
+   * - engine IR drop on VDD
+     - 0.238%
+     - 0.329% (engine-x1)
+     - within 0.3%: not met
    * - engine abstract
      - the frozen LEF
      - equal (check passed)
@@ -867,8 +879,9 @@ Release 1.4 against the best trial of each level. Engine-a11's figures are its s
 What is open
 ------------
 
-* The engine's power is 0.038 mW over release 1.4's, from the SRAMs' and registers' internal
-  power, and its overflow is 114 and 158 tracks, not 0. Eleven engine trials are recorded above;
+* The engine's power is 0.038 mW over release 1.4's, from the switching of longer bank nets,
+  its IR drop on VDD is 0.329% against its share of 0.3%, and its overflow is 114 and 158 tracks,
+  not 0. Eleven engine trials are recorded above;
   the lowest overflow (engine-a7, 91 and 99 tracks) missed setup on the inputs.
 * The top rebuilt on engine-a11 by the default flow misses setup by 2.7 ps (top-e1), because its
   quarter 2 tree came out with 126 ps of skew. With the tree's slew bounded (top-e3) it passes the
