@@ -1076,3 +1076,13 @@ violation.
      - 0
      - 6,266.8 cells
      - engine_recovery.rst
+   * - top-x1
+     - top
+     - whole sign-off of top-e3 on engine-a11: SIGNOFF FAIL on levels (the engine run failed) and the record; goals 12 of 12, 327.9 mW; 28 groups passed
+     - +21.8
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 9,572.1 cells
+     - engine_recovery.rst

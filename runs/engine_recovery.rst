@@ -795,8 +795,14 @@ IR drop on VDD, 0.329% against the engine's share of 0.3% (2.3 mV at a rebuffer 
 um, in the mouth of channel 1; release 1.4's engine: 0.238%). The IR drop is a third open item
 of the engine.
 
-So a top on the new engine can hold the slack goals and the reference, but the engine misses
-its power target and its IR share, and no top on it has been signed off.
+A whole sign-off of top-e3 on engine-a11 (trial top-x1, after engine-x1) passed 28 groups, its
+goals among them (12 of 12: setup +21.8 ps at SS, hold +5.3 ps at FF in func, off and shift,
+cell_area_um2 9,572.1, power_mw 327.9 against 328.91 mW), and failed two: levels, because the
+engine's run failed, and the record, whose cell area is release 1.4's. Flat timing, the scan and
+gate-level runs and the other own checks were not run on it.
+
+So a top on the new engine holds the slack goals, the area and the block's power, but the engine
+misses its power target and its IR share.
 The recovery flow is therefore kept as ``runs/engine_recovery_trial.patch`` (engine-a11, with
 the area and power goals it plans), and the default flow builds release 1.4's engine, on which
 the top's flow with the pinned target and the new trim still builds release 1.4's layout.
