@@ -495,8 +495,6 @@ Known limits
 * The stream ports close with +11.9 ps of setup at SS and +5.9 ps of hold at FF (top-s9). Every
   port register adds 10% of its clock latency to each side of its path, so a neighbour that
   matches the latency above but not its spread must leave that margin itself.
-* Flat timing of the release layouts passes at SS and FF in every mode, but in shift it leaves
-  the engine registers behind the engines' clock gates untimed (``runs/flat_timing.rst``).
 * The SRAM has a typical-only timing view and no power model of its own, so every path through
   an SRAM and every IR figure is an estimate.
 * IR drop is solved statically. Electromigration, decap and the drop while VDDS switches on are

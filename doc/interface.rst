@@ -189,7 +189,7 @@ A packet is one header beat followed by its payload, and its last beat carries t
 
 All other header bits are 0 on egress and ignored on ingress.
 
-**Schedule load.** The payload holds the n operation words of the schedule, eight to a beat, word i of a beat in bits 32i+31:32i and the earliest operation in word 0 of the first beat. A load has ceil(n/8) payload beats, and the unused words of the last beat are 0. The schedule for K' has exactly L EMITs, which come after its last row operation, at most 320 rows and at most 5,632 operations with its EMITs (1 <= L <= 320, L <= n <= 5,632). The engines named by the mask store the schedule. A load with an empty mask is consumed and has no effect. The effect of a load that breaks these bounds is undefined.
+**Schedule load.** The payload holds the n operation words of the schedule, eight to a beat, word i of a beat in bits 32i+31:32i and the earliest operation in word 0 of the first beat. A load has ceil(n/8) payload beats, and the unused words of the last beat are 0. The schedule for K' has exactly L EMITs, at most 320 rows and at most 5,632 operations with its EMITs (1 <= L <= 320, K' <= L, L <= n <= 5,632). An EMIT may also stand among the row operations. The results are still those of list order, but the packet then streams only as fast as the replay writes its rows. The engines named by the mask store the schedule. A load with an empty mask is consumed and has no effect. The effect of a load that breaks these bounds is undefined.
 
 **Source block.** The payload holds the source stripes in order, one a beat, and its length is set by tlast. The hardware does not use K. Source stripe i (0 <= i < K') is placed in row S+H+i of the engine, where S+H = L - K'. Rows that no stripe fills, the S+H constraint rows and the padding rows of a block with fewer than K' stripes, are written with zeros. Stripes beyond the K'-th are discarded.
 
@@ -237,7 +237,7 @@ XOR computes dst = dst + src, SCALE computes dst = c * dst, SCALE_ADD computes d
 APB registers
 -------------
 
-The APB slave follows APB3 with wait states. Every access ends with apb_pready = 1 after at least three pclk cycles, because it is carried out in the clk domain. apb_pslverr is 1 for an address outside the table below and for a write to a read-only register, and such a write changes nothing. Reads of reserved bits return 0.
+The APB slave follows APB3 with wait states. Every access ends with apb_pready = 1 after at least three and at most eight pclk cycles at the rated clocks, while the clk domain is out of reset, because it is carried out in the clk domain. apb_pslverr is 1 for an address outside the table below and for a write to a read-only register, and such a write changes nothing. Reads of reserved bits return 0. After rst_n every register reads 0 except ID, CONFIG and STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +277,11 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x01C
      - MBIST
      - RO
-     - 5:0 done per engine, 13:8 fail per engine, 16 running
+     - 5:0 done per engine, 13:8 fail per engine, 16 running. A power-down and rst_n clear bits 5:0 and 13:8.
    * - 0x020 + 4e
      - ENGINE_STATE e
      - RO
-     - 15:0 K' held, 16 schedule valid, 17 busy (the dispatcher's scoreboard), for e = 0 to 5
+     - 15:0 K' of the engine's last load, kept while its schedule is invalid, 16 schedule valid, 17 busy (the dispatcher's scoreboard), for e = 0 to 5
    * - 0x040 + 8e
      - REPLAY_CYCLES e
      - RO
@@ -360,7 +360,7 @@ The dispatcher takes one ingress packet at a time and decides on it from its own
 
 * A schedule load waits until every engine in its mask is idle, and then goes to all of them at once. Each of them becomes busy, holds the load's K' and is valid. Each clears busy when it has written the load's last schedule word.
 * A source block goes to the lowest-numbered idle engine whose valid schedule has the block's K'. That engine is busy until it has sent the block's last result word.
-* A source block for which no engine holds a valid schedule of its K' is consumed and dropped. ERROR_COUNT counts it, ERROR_TAG keeps its tag and K', and a result packet with status 1 takes its place on egress.
+* A source block for which no engine holds a valid schedule of its K' is consumed and dropped. ERROR_COUNT counts it, ERROR_TAG keeps its tag and K', and a result packet with status 1 takes its place on egress. Up to four status-1 packets wait for egress. While four wait, a block that would be dropped waits, and the packets behind it wait too.
 * A source block whose K' is held only by busy engines waits, and the packets behind it wait too.
 * A packet of any other type is consumed and dropped without a result.
 
@@ -369,7 +369,7 @@ The dispatcher deals only in the RUN state, and it stops only between packets.
 Egress
 ------
 
-Result packets leave in the order in which they are ready at their engines (completion order), not in the order of their source blocks. One packet is sent whole before the next starts. The tag identifies the block. A granted result streams at one stripe every two cycles while m_axis_tready is 1, because an engine's output port carries half a stripe a cycle. A stall on egress stalls only the engines whose results wait.
+Result packets leave in the order in which they are ready at their engines (completion order), not in the order of their source blocks. One packet is sent whole before the next starts. The tag identifies the block. A granted result streams at one stripe every two cycles while m_axis_tready is 1, when the schedule's EMITs follow its last row operation, because an engine's output port carries half a stripe a cycle. A stall on egress stalls only the engines whose results wait.
 
 Where requests meet
 -------------------
@@ -417,7 +417,7 @@ COMMAND.MBIST_START in RUN stops dealing as a power-down does. Once the engines 
 Resets
 ------
 
-Both resets are synchronous inside the block and enter through two-stage synchronizers.
+Both resets are synchronous inside the block and enter through two-stage synchronizers. pclk may stop between accesses once presetn has been applied. The clk domain needs no pclk edge.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ Both resets are synchronous inside the block and enter through two-stage synchro
      - 4 pclk cycles
      - the pclk side of the APB bridge
 
-**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. m_axis_tvalid is 0 from ten cycles after rst_n falls (the synchronized reset travels east along the spine one station a cycle), so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls ends in one of two ways. If the clk side had already carried it out, it completes with that result, possibly while the clk domain is still in reset. Otherwise it waits with apb_pready at 0 and is carried out once the clk domain has left reset.
+**rst_n alone.** From the cycle that rst_n is seen low until the sequencer reaches RUN again, s_axis_tready is 0 and no ingress beat is taken. s_axis_tready falls at the third clk edge after rst_n falls (the fourth if rst_n falls close to an edge), and a beat taken before then is lost with its packet. m_axis_tvalid is 0 from ten cycles after rst_n falls (the synchronized reset travels east along the spine one station a cycle), so a result packet being sent is cut short and the host must discard it. A packet whose ingress was cut must be sent again from its header. After rst_n rises the sequencer is in DOWN_WAIT with the clamps on, the engine reset asserted and pmu_vdds_req at 0. It waits for pmu_vdds_ack to be 0 and then powers the engines up without a command, so every rst_n cycles VDDS. Every schedule is then invalid and every register holds its reset value. An APB access that is in progress when rst_n falls ends in one of two ways. If the clk side had already carried it out, it completes with that result, possibly while the clk domain is still in reset. Otherwise it waits with apb_pready at 0 and is carried out once the clk domain has left reset.
 
 **presetn alone.** While presetn is seen low, apb_pready, apb_pslverr and apb_prdata are 0 and no access is taken. An access in progress when presetn falls is abandoned. If it was a write that had already reached the clk domain, it is carried out once, whole, and otherwise not at all. The first access after presetn completes normally. presetn does not change the clk domain, so traffic on the streams goes on.
 

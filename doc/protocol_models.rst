@@ -43,7 +43,7 @@ The issue model needed these decisions, which the RTL must follow:
 The message model needed these:
 
 * A grant covers exactly one packet and is released when the egress port sends that packet's last beat. A station or the error source that has sent its last beat waits for a new grant even if it already holds another packet. Without this rule, two error packets in a row interleave.
-* The dispatcher holds one error packet. A second unmatched block waits until the first error packet has entered egress.
+* The dispatcher holds one error packet. A second unmatched block waits until the first error packet has entered egress. The model holds one error packet where the RTL queues four.
 * A load invalidates the engine's schedule when its header arrives, and the engine sends its done event after the last schedule word.
 * Engine status passes the clamps, so a station takes a done or MBIST event only while its clamp is open. The engine holds the event until then.
 * rst_n sets every clamp flop and engine reset at once through the reset tree, not over the spine, and clears the spine, the stations and the scoreboard. Accepted blocks are then lost and get no answer.

@@ -126,7 +126,7 @@ The spine is a pipeline along the south edge from west to east. Both 256-bit str
      - west end
      - clk
 
-**APB.** The register file lives in the clk domain. The APB bridge carries each access across with a four-phase request and acknowledge, with the address and data held in registers that change only while the handshake is idle. Every value that crosses is therefore held data qualified by a synchronized control bit. An access takes about eight pclk cycles, which is ample for configuration and status.
+**APB.** The register file lives in the clk domain. The APB bridge carries each access across with a four-phase request and acknowledge, with the address and data held in registers that change only while the handshake is idle. Every value that crosses is therefore held data qualified by a synchronized control bit. An access takes three to eight pclk cycles at the rated clocks, which is ample for configuration and status.
 
 **Power sequencing.** Power-down is requested over APB. The sequencer stops dealing, waits until the scoreboard shows every engine idle, the outstanding count is zero and one spine round trip (32 cycles) has passed, turns the clamps on and asserts the engine reset, waits one more round trip so that the clamp command has passed the last station, then drops pmu_vdds_req and waits for pmu_vdds_ack to fall. Power-up raises the request, waits for the acknowledge, holds the engine reset for 16 cycles, releases it, waits one round trip, turns the clamps off and marks every schedule invalid. Blocks are then answered with status 1 until a schedule is loaded.
 
