@@ -219,6 +219,8 @@ Floorplan
 
 The outline is about 1,440 by 180 um (8:1), with neighbours on both long edges and no ports there. The six engines sit in one row along the north side, about 225 by 128 um each, with channels of at most 12 um. The spine is the south strip, about 48 um high, under the single VDD bump row. Ingress, APB and the power handshake enter on the west edge and egress leaves on the east edge.
 
+The engines stand unmirrored (R0), in order from u_engine0 at the west end, so that each engine's pins face the spine with its inputs west of its outputs, as both streams flow. VDD reaches the top's cells only in the spine, so they are placed there alone. The spine's rows end four rows (1.08 um) below the engine row, and no cell of the top stands in the engine band, its channels or the margins beside it.
+
 Inside an engine the eight SRAMs (16.72 by 84 um, pins on the west edge on M4) stand in a row along the north edge in mirrored pairs, so that each pair's pins face one shared channel. Read data leaves the lower 37 um of that edge, nearest the datapath. The crossbar and the units fill the band south of the SRAMs, sliced by byte lane. Issue and fetch sit in its centre, and the loader and drain sit at the south edge beside the ports.
 
 The core clock enters on the west edge and runs unloaded to the middle of the spine, in repeater stages of at most 160 um (BUFx12f, on M6 and M7 at the layer's own width with four times its spacing). An unbalanced trunk along 1.4 mm would put the west and east port registers 400 to 550 ps apart, far outside sign-off's 30 ps window for port registers. From the root at the middle, each half has three branches:

@@ -104,6 +104,10 @@ TOP_CLAMP_CHECK = python3 scripts/check_clamps.py $(TOP_BUILD)/$(1).v $(addprefi
   --engine-ports $(TOP_ENGINE_LEF) --package rtl/fec_pkg.sv --engines 6 > $(TOP_BUILD)/$(1).clamps.txt \
   || { tail -5 $(TOP_BUILD)/$(1).clamps.txt; exit 1; }; tail -1 $(TOP_BUILD)/$(1).clamps.txt
 
+# floorplan and scan targets on a placed DEF
+TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level top --def $(1) --settings $(TOP_FLOORPLAN)/floorplan.json \
+  --config flow/top/config.mk --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS)
+
 # scan_out gates beside their port buffers on a stage's database, which fails the stage
 TOP_SCAN_GATE_CHECK = CHECK_LAYOUT=$(CURDIR)/$(TOP_RESULTS)/$(1).odb CHECK_OUT=$(CURDIR)/$(TOP_BUILD)/$(2).scan_gates.txt \
   $(TOP_LAYOUT_RUN) flow/checks/scan_gates.tcl > $(TOP_BUILD)/$(2).scan_gates.log 2>&1 \
@@ -134,7 +138,8 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp \
 
 # placement
 TOP_PLACE_INPUTS := $(wildcard flow/top/place.mk flow/top/place_timing.tcl tools/hooks/triage.tcl \
-  scripts/check_clamps.py flow/top/scan_stitch.tcl flow/top/scan_gates.tcl flow/checks/scan_gates.tcl)
+  scripts/check_clamps.py flow/top/scan_stitch.tcl flow/top/scan_gates.tcl flow/checks/scan_gates.tcl \
+  scripts/check_floorplan.py)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 
 .PHONY: top-place
@@ -148,9 +153,17 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
 	head -6 $(TOP_REPORTS)/3_top_timing.rpt
 	$(call TOP_DEF,3_place,fec_top_placed.def,TOP_VERILOG_OUT=$(CURDIR)/$(TOP_BUILD)/fec_top_placed.v)
 	$(call TOP_PICTURE,fec_top_placed.def,fec_top_placed.png,0)
+	$(call TOP_FLOORPLAN_CHECK,$(TOP_BUILD)/fec_top_placed.def)
 	$(call TOP_CLAMP_CHECK,fec_top_placed)
 	$(call TOP_SCAN_GATE_CHECK,3_place,fec_top_placed)
 	echo $(TOP_PLACE_HASH) > $@
+
+# TOP_FLOORPLAN_DEF points the check at another placed DEF.
+TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/fec_top_placed.def
+
+.PHONY: top-floorplan-check
+top-floorplan-check: $(TOP_BUILD)/place.stamp
+	$(call TOP_FLOORPLAN_CHECK,$(TOP_FLOORPLAN_DEF))
 
 # Estimated delay from scan_en to scan_out at SS on a stage's database, from the placement
 # estimate of the wires
