@@ -161,9 +161,18 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.stamp \
 # TOP_FLOORPLAN_DEF points the check at another placed DEF.
 TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/fec_top_placed.def
 
-.PHONY: top-floorplan-check
+.PHONY: top-floorplan-check top-floorplan-break
 top-floorplan-check: $(TOP_BUILD)/place.stamp
 	$(call TOP_FLOORPLAN_CHECK,$(TOP_FLOORPLAN_DEF))
+
+# bad inputs
+# Copies of a passing placed DEF with one pin on the north edge, one channel widened by an engine
+# moved east, one engine mirrored, one cell in a channel and one engine scan output wired past its
+# clamp, and the flow's settings with signals up to M8. The target passes only when the check
+# fails on each copy, and on nothing but the change.
+top-floorplan-break: $(TOP_BUILD)/place.stamp
+	python3 scripts/check_floorplan_break.py $(TOP_FLOORPLAN_DEF) --settings $(TOP_FLOORPLAN)/floorplan.json \
+	  --config flow/top/config.mk --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) --out $(TOP_BUILD)/floorplan_break
 
 # Estimated delay from scan_en to scan_out at SS on a stage's database, from the placement
 # estimate of the wires

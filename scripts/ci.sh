@@ -16,7 +16,7 @@ STEPS=(lock model
   top-function engine-function reset-random
   engine-floorplan engine-place engine-early engine-cts engine-route engine-final engine-views
   engine-abstract abstract-break engine-flow-check engine-eqcheck engine-scan
-  top-floorplan top-place top-early top-cts top-route top-final
+  top-floorplan top-place top-early floorplan-break top-cts top-route top-final
   top-flow-check top-eqcheck top-scan-en top-scan top-gates)
 
 step() {
@@ -80,9 +80,11 @@ engine_early() {
     signoff/fec_engine.toml --early build/fec_engine/fec_engine_placed.def --out build/signoff/fec_engine.early
 }
 
+# the placed top's early sign-off, and its floorplan check on broken copies
 top_early() {
   ready top-early top-place && step top-early signoff_partial $CI/top-early.log \
     signoff/fec_top.toml --early build/fec_top/fec_top_placed.def --out build/signoff/fec_top.early
+  ready floorplan-break top-place && step floorplan-break make top-floorplan-break
 }
 
 # the final top's layout checks and equivalence, in a lane beside the scan and gate runs
