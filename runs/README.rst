@@ -1086,3 +1086,13 @@ violation.
      - 0
      - 9,572.1 cells
      - engine_recovery.rst
+   * - top-f1
+     - top
+     - placement from an empty build folder; make top-floorplan-check: every target met (channels 10.8 um, 28 chains); make top-floorplan-break: 6 of 6 broken copies fail
+     - -102.1
+     - -516
+     - +13.5
+     - -
+     - -
+     - -
+     - top_floorplan.rst

@@ -82,3 +82,86 @@ cover the spine only. The west units fill 883 um2 of the 2,280 um2 that this lea
 
 All four ran on the provisional engine views (partition budget of 354.5 ps on each side), so
 every slack here is an estimate. What is left is described in ``runs/top_place.rst``.
+
+Floorplan check
+---------------
+
+Until this check, only the engine's placement stage held its DEF to the floorplan. A change to
+``flow/top/floorplan.py`` or to the top's settings could have put a pin on a long edge or widened
+a channel past 12 um and still passed CI, because the final layout checks judge only that the
+engines lie inside the core and apart, with their pins on the tracks. ``scripts/check_floorplan.py
+--level top`` now holds the placed top and its settings to the specification's floorplan and
+scan targets, and the top's placement stage fails when one is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Held as
+   * - pins
+     - Every signal pin is placed on M4 at the west or east edge, and none on the north or south
+       edge. Ingress, APB, power handshake, clocks, resets, scan_en, test_mode and scan_in are on
+       the west edge, egress and scan_out on the east edge.
+   * - engine row and orientation
+     - u_engine0 to u_engine5 stand from west to east, all R0, in one row within one placement row
+       of the core's north edge, with channels of at most 12 um.
+   * - keep-outs
+     - Every cell is placed, and none reaches above 1.08 um below the engine row. The settings cut
+       rows at least 1.08 um round the engines.
+   * - routing layers
+     - The settings route signals on M2 to M7.
+   * - scan chains
+     - There are 28 chains. Chain 4e+j enters engine e at its scan_in[j], and the engine's
+       scan_out[j] reaches scan_out[4e+j] through a two-input gate that scan_en does not drive
+       (the clamp) and then through the gate that it does. Chains 24 to 27 run through the top's
+       own scan flops and their scan_en gate, and every scan flop of the top is on one of them.
+
+The check finds the engines by their master and instance names and the gates by their cell
+function and by whether scan_en drives them, so it does not rest on names inside the top's RTL.
+The specification gives no utilization target for the top, so none is checked.
+
+Run top-f1 built the engine (``make engine-views``) and then the top through placement (``make
+top-place``) from an empty build folder, with setup at -102.1 ps at SS before the clock tree.
+The placement stage printed::
+
+   ok    engines in one row within 0.27 um of the core's north edge (y = 50.490, gap 0.250 um)
+   ok    channels between engines at most 12.0 um (10.800, 10.800, 10.800, 10.800, 10.800)
+   ok    no cell of the top above y = 49.410 um, 1.08 um below the engine row
+   ok    ingress, APB, power handshake, clocks, resets and test inputs on the west edge, egress and scan_out on the east edge
+   ok    chain 9 runs from scan_in[9] into u_engine2 scan_in[1], and from its scan_out[1] through its clamp and the scan_en gate to scan_out[9]
+   ok    chain 24 runs from scan_in[24] through 4424 of the top's flops and the scan_en gate to scan_out[24]
+   ok    13328 of the top's 13328 scan flops on chains 24 to 27
+   check_floorplan: every target met
+
+Two more placements of the same inputs gave the same DEF, byte for byte (SHA-256 f6fa0c23...).
+
+``make top-floorplan-break`` copies that DEF and the settings with one target broken in each
+copy. It passes only when the check fails on every copy, and on nothing but the change. On
+top-f1 it printed ``floorplan break: all 6 broken copies fail the check: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Verdict
+   * - apb_psel moved to the north edge
+     - FAIL no signal pin on the north or south edge (apb_psel on the north edge), and FAIL on
+       the west edge rule for the same pin
+   * - u_engine5 moved 1.728 um east
+     - FAIL channels between engines at most 12.0 um, not u_engine4 to u_engine5 12.528 um
+   * - u_engine3 mirrored
+     - FAIL every engine R0 (not u_engine3 MY)
+   * - one inverter moved into the channel east of u_engine2
+     - FAIL no cell of the top above y = 49.410 um
+   * - u_engine2 scan_out[1] joined to its clamp's output net
+     - FAIL chain 9 (gates on the way out: scan_en)
+   * - settings with MAX_ROUTING_LAYER = M8
+     - FAIL signals routed on M2 to M7 (flow: M2 to M8)
+
+The check also fails on the top's floorplan DEF, whose cells are not placed and whose own chains
+are not stitched yet (6 targets missed), and exits with 2 on a DEF cut short. It takes about 4 s,
+and the six copies about 30 s, which CI spends in the top's early sign-off lane.
+
+The clamp is recognised only as a gate that scan_en does not drive. The clamp netlist check of
+each stage judges the clamps themselves. The check runs on the placed DEF alone, and a whole
+``make ci`` was not run for this change.
