@@ -314,6 +314,8 @@ module fec_issue
   end
 
   // hazards against the window
+  // An EMIT takes every older row operation as its producer, whatever its row. Otherwise a
+  // packet could start while row operations still run, and hold egress until they end.
   logic [WINDOW-1:0] new_raw;
   logic [WINDOW-1:0] new_depend;
   logic              new_after_last;
@@ -329,7 +331,7 @@ module fec_issue
       src_on_dst = (new_src == dst_q[entry]);
       dst_on_src = (new_dst == src_q[entry]);
       live = valid_q[entry] & !grant[entry];
-      new_raw[entry] = writes_q[entry] && (same_dst || (new_reads_src && src_on_dst));
+      new_raw[entry] = writes_q[entry] && (same_dst || (new_reads_src && src_on_dst) || new_emit);
       new_after_last = new_after_last | (new_raw[entry] & grant_q[entry]);
       new_depend[entry] = live && (new_raw[entry]
                                    || (new_writes && (same_dst || (reads_src_q[entry] && dst_on_src)))
@@ -345,7 +347,7 @@ module fec_issue
   always_comb begin
     new_countdown = 3'd0;
     for (int age = FLIGHT_AGES; age >= 2; age--) begin
-      if (flight_valid_q[age] && ((new_dst == flight_dst_q[age]) || (new_reads_src && (new_src == flight_dst_q[age])))) begin
+      if (flight_valid_q[age] && (new_emit || (new_dst == flight_dst_q[age]) || (new_reads_src && (new_src == flight_dst_q[age])))) begin
         new_countdown = COUNTDOWN_LOAD - 3'(age);
       end
     end
