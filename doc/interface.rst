@@ -277,7 +277,7 @@ The APB slave follows APB3 with wait states. Every access ends with apb_pready =
    * - 0x01C
      - MBIST
      - RO
-     - 5:0 done per engine, 13:8 fail per engine, 16 running. A power-down and rst_n clear bits 5:0 and 13:8.
+     - 5:0 done per engine, 13:8 fail per engine, 16 running. Once MBIST_START is taken, bit 16 is 1 until the sequencer is back in RUN, and bits 5:0 and 13:8 show no result of an earlier test. A power-down and rst_n clear bits 5:0 and 13:8.
    * - 0x020 + 4e
      - ENGINE_STATE e
      - RO

@@ -24,6 +24,7 @@ module fec_power_seq
   output logic                mbist_start,
   output logic                invalidate_schedules,
   output logic                mbist_running,
+  output logic                mbist_clearing,
   output logic [3:0]          seq_state,
   output logic                vdds_req,
   output logic                vdds_ack_sync
@@ -55,10 +56,12 @@ module fec_power_seq
   logic                  count_done;
   logic                  settled;
   logic                  test_after_stop;
+  logic                  test_next;
   logic                  power_up_pending;
 
   assign count_done = (count == ROUND_TRIP_LAST);
   assign settled = dispatcher_stopped && engines_idle;
+  assign test_next = (state == RUN) ? !cmd_power_down : test_after_stop;
 
   // mbist_fail is reported through the registers and takes no part in sequencing
   always_comb begin
@@ -129,9 +132,7 @@ module fec_power_seq
       end else if (!count_done) begin
         count <= count + 1'b1;
       end
-      if (state == RUN) begin
-        test_after_stop <= !cmd_power_down;
-      end
+      test_after_stop <= test_next;
       if (state == DOWN_WAIT && !vdds_ack_sync) begin
         power_up_pending <= 1'b0;
       end
@@ -155,11 +156,16 @@ module fec_power_seq
       clamp_pass <= (next_state == RUN) || (next_state == STOP) || (next_state == MBIST);
       engine_rst_n <= (next_state == UP_RELEASE) || (next_state == RUN) || (next_state == STOP) || (next_state == MBIST);
       stop_dealing <= (next_state != RUN);
-      mbist_running <= (next_state == MBIST);
+      mbist_running <= (next_state == MBIST) || ((next_state == STOP) && test_next);
       mbist_start <= (state == STOP) && (next_state == MBIST);
       invalidate_schedules <= (state != RUN) && (next_state == RUN);
     end
   end
+
+  // An engine clears its MBIST done and fail bits only when the start reaches it, and the far
+  // engines' clear is back at the west end within the round trip. Until then the registers must
+  // not show those bits, because they still belong to the previous test.
+  assign mbist_clearing = ((state == STOP) && test_after_stop) || ((state == MBIST) && !count_done);
 
   assign seq_state = state;
   assign vdds_req = request;

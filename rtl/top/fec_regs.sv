@@ -24,6 +24,7 @@ module fec_regs
   input  logic                           vdds_req,
   input  logic                           vdds_ack_sync,
   input  logic                           mbist_running,
+  input  logic                           mbist_clearing,
   input  logic [ENGINES-1:0]             sb_busy,
   input  logic [ENGINES-1:0]             sb_valid,
   input  logic [ENGINES-1:0][15:0]       sb_kprime,
@@ -140,6 +141,13 @@ module fec_regs
     end
   end
 
+  // test results, hidden until the engines have cleared the previous ones
+  logic [ENGINES-1:0] mbist_done_shown;
+  logic [ENGINES-1:0] mbist_fail_shown;
+
+  assign mbist_done_shown = mbist_done & ~{ENGINES{mbist_clearing}};
+  assign mbist_fail_shown = mbist_fail & ~{ENGINES{mbist_clearing}};
+
   // read multiplexer
   logic [31:0] read_value;
 
@@ -157,7 +165,7 @@ module fec_regs
         WORD_OUTSTANDING: read_value = {24'd0, outstanding};
         WORD_ERROR_COUNT: read_value = {16'd0, error_count};
         WORD_ERROR_TAG: read_value = error_tag;
-        WORD_MBIST: read_value = {15'd0, mbist_running, 2'd0, mbist_fail, 2'd0, mbist_done};
+        WORD_MBIST: read_value = {15'd0, mbist_running, 2'd0, mbist_fail_shown, 2'd0, mbist_done_shown};
         WORD_ENGINE_ERROR: read_value = {26'd0, engine_error_flags};
         default: read_value = '0;
       endcase

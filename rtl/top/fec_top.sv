@@ -104,6 +104,7 @@ module fec_top
   logic                     mbist_start;
   logic                     invalidate_schedules;
   logic                     mbist_running;
+  logic                     mbist_clearing;
   logic                     vdds_req;
   logic                     vdds_ack_sync;
   logic                     dispatcher_stopped;
@@ -137,6 +138,7 @@ module fec_top
     .vdds_req(vdds_req),
     .vdds_ack_sync(vdds_ack_sync),
     .mbist_running(mbist_running),
+    .mbist_clearing(mbist_clearing),
     .sb_busy(sb_busy),
     .sb_valid(sb_valid),
     .sb_kprime(sb_kprime),
@@ -171,6 +173,7 @@ module fec_top
     .mbist_start(mbist_start),
     .invalidate_schedules(invalidate_schedules),
     .mbist_running(mbist_running),
+    .mbist_clearing(mbist_clearing),
     .seq_state(seq_state),
     .vdds_req(vdds_req),
     .vdds_ack_sync(vdds_ack_sync)
