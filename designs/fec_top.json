@@ -51,8 +51,8 @@
       "+test=reset_both +seed=5",
       "+test=power +seed=6",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=4,0,9,40,0",
-      "+test=dispatch",
+      "+test=mbist_fault,mbist_repeat +sram_fault=4,0,9,40,0",
+      "+test=dispatch,emit_gaps",
       "+test=hazards",
       "+test=random +seed=11 +passes=2"
     ]

@@ -23,6 +23,7 @@ module fec_tb_stream_sink (
   int slot_count[SLOTS];
   logic [7:0] slot_sources[SLOTS];
   logic [255:0] slot_data[SLOTS][MAX_ROWS];
+  logic slot_gap_rule[SLOTS];
   int tag_slot[int];
   int pending = 0;
 
@@ -88,6 +89,14 @@ module fec_tb_stream_sink (
   longint unpowered_idle_fails = 0;
   longint known_checks = 0;
   longint known_fails = 0;
+  longint stripe_gap_checks = 0;
+  longint stripe_gap_fails = 0;
+
+  // stripe_gap state of the packet on the port
+  logic gap_watch = 0;
+  longint gap_beat_cycle = 0;
+  logic [15:0] gap_tag = '0;
+  int gap_checked[int];
 
   int errors = 0;
   string first_error = "";
@@ -139,6 +148,7 @@ module fec_tb_stream_sink (
     slot_kprime[slot] = kprime;
     slot_count[slot] = count;
     slot_sources[slot] = sources;
+    slot_gap_rule[slot] = 0;
     tag_slot[int'(tag)] = slot;
     pending++;
     return slot;
@@ -153,6 +163,7 @@ module fec_tb_stream_sink (
     current_slot = -1;
     packet_stall_at = -1;
     packet_stall_on = 0;
+    gap_watch = 0;
   endtask
 
   task automatic close_slot(int slot);
@@ -311,8 +322,33 @@ module fec_tb_stream_sink (
     end
   endtask
 
+  // A packet is watched from its header when its schedule has every EMIT after its last row
+  // operation and the header was not held at the port. Watching stops at the first cycle with tready
+  // at 0, because the restart after a stall is not bound by the rate.
+  task automatic gap_start(logic header_held);
+    gap_watch = in_packet && current_slot >= 0 && slot_gap_rule[current_slot] && !header_held;
+    if (!gap_watch) return;
+    gap_beat_cycle = cycle;
+    gap_tag = slot_tag[current_slot];
+    gap_checked[int'(gap_tag)] = 0;
+  endtask
+
+  task automatic gap_check(logic last);
+    if (!gap_watch) return;
+    stripe_gap_checks++;
+    gap_checked[int'(gap_tag)]++;
+    if (cycle - gap_beat_cycle > 2) begin
+      stripe_gap_fails++;
+      error($sformatf("stripe_gap: tag %h stripe %0d came %0d cycles after the beat before it, with m_axis_tready at 1",
+                      gap_tag, stripe_index - 1, cycle - gap_beat_cycle));
+    end
+    gap_beat_cycle = cycle;
+    if (last) gap_watch = 0;
+  endtask
+
   always @(posedge clk) begin
     logic in_reset;
+    logic header_held;
     cycle++;
     in_reset = reset_history[13:0] != 14'h3FFF || !rst_n;
 
@@ -366,8 +402,16 @@ module fec_tb_stream_sink (
 
     if (checks_on && tvalid === 1'b1 && tready && !in_reset) begin
       if (first_beat_cycle < 0) first_beat_cycle = cycle;
-      if (!in_packet) take_header(tdata, tlast);
-      else take_stripe(tdata, tlast);
+      if (!in_packet) begin
+        header_held = last_valid && !last_ready;
+        take_header(tdata, tlast);
+        gap_start(header_held);
+      end else begin
+        take_stripe(tdata, tlast);
+        gap_check(tlast);
+      end
+    end else if (tready !== 1'b1 || in_reset) begin
+      gap_watch = 0;
     end
     if (packet_stall_on && tvalid === 1'b1) packet_stall_valid++;
     last_valid = tvalid === 1'b1;
@@ -426,6 +470,7 @@ module fec_tb_stream_sink (
     $display("assertion egress_unpowered_idle: %0d checked, %0d failed", unpowered_idle_checks,
              unpowered_idle_fails);
     $display("assertion egress_known: %0d checked, %0d failed", known_checks, known_fails);
+    $display("assertion stripe_gap: %0d checked, %0d failed", stripe_gap_checks, stripe_gap_fails);
   endtask
 
 endmodule

@@ -736,6 +736,21 @@ module fec_top_tb;
     return total;
   endfunction
 
+  // 1 where no row operation that the replay reaches comes after an EMIT
+  function automatic bit emits_last(int sched);
+    logic [2:0] code;
+    bit emitted;
+    emitted = 0;
+    for (int index = 0; index < sched_count[sched]; index++) begin
+      code = sched_ops[sched][index][OP_CODE_HI:OP_CODE_LO];
+      if (code == OP_EMIT) emitted = 1;
+      else if (code == OP_XOR || code == OP_SCALE || code == OP_SCALE_ADD) begin
+        if (emitted) return 0;
+      end else break;
+    end
+    return 1;
+  endfunction
+
   task automatic load_case(input int kprime, output int sched);
     sched = schedule_total;
     schedule_total++;
@@ -979,6 +994,7 @@ module fec_top_tb;
     end
     slot = egress.expect_result(tag, status, sched_kprime[sched], count, engines != 0 ? {2'b00, engines} : 8'h80);
     for (int index = 0; index < count; index++) egress.slot_data[slot][index] = model_out[index];
+    if (slot >= 0) egress.slot_gap_rule[slot] = emits_last(sched);
     ingress.push(block_header(sched_kprime[sched], stripes, tag), stripes == 0);
     for (int index = 0; index < stripes; index++) ingress.push(block_data[index], index == stripes - 1);
     budget(8 * sched_row_ops[sched] + 4 * stripes + 2 * count * egress_factor() + 300);
@@ -1573,6 +1589,50 @@ module fec_top_tb;
     end
   endtask
 
+  // Polls ENGINE_STATE until the engine has written a load's last word.
+  task automatic wait_load_end(input int engine, input string what);
+    logic [31:0] value;
+    longint deadline;
+    deadline = cycle + 8000;
+    forever begin
+      read_reg(REG_ENGINE_STATE + 12'(4 * engine), value);
+      if (!value[17]) break;
+      if (cycle > deadline) begin
+        fail($sformatf("%s: engine %0d still busy with its load, ENGINE_STATE %h", what, engine, value));
+        return;
+      end
+    end
+    if (!value[16]) fail($sformatf("%s: engine %0d holds no valid schedule after its load", what, engine));
+  endtask
+
+  // run: an EMIT right behind the last row operation
+  // Row 107 takes the last of the 72 row operations and is emitted second, behind row 0, which takes
+  // none. The packet must still stream at the full rate from its header on.
+  task automatic run_emit_gaps();
+    int sched;
+    logic [15:0] tag;
+    for (int index = 0; index < 40; index++) begin
+      add_op(OP_SCALE_ADD, 60 + (2 * index + 1) % 40, 60 + (2 * index) % 40, 8'h03);
+    end
+    for (int index = 0; index < 32; index++) add_op(OP_SCALE_ADD, 26, 100 + index % 24, 8'h07);
+    add_op(OP_EMIT, 0, 0, 8'h0);
+    add_op(OP_EMIT, 0, 107, 8'h0);
+    for (int row = 1; row < 128; row++) if (row != 107) add_op(OP_EMIT, 0, row, 8'h0);
+    commit_schedule(100, 128, sched);
+
+    send_load(sched, 6'h20);
+    wait_ingress_idle(4000);
+    wait_load_end(5, "emit_gaps");
+    send_block(sched, sched_stripes[sched], 0, tag);
+    wait_results(20000, "emit_gaps");
+
+    // The rule must have watched the whole packet, header to last stripe.
+    if (!egress.gap_checked.exists(int'(tag)) || egress.gap_checked[int'(tag)] != sched_rows[sched]) begin
+      fail($sformatf("emit_gaps: stripe_gap watched %0d of the %0d beats after the header",
+                     egress.gap_checked.exists(int'(tag)) ? egress.gap_checked[int'(tag)] : 0, sched_rows[sched]));
+    end
+  endtask
+
   // Both resets, and every helper back to its start settings, between the tests of a list.
   task automatic restart();
     egress.ready_percent = 100;
@@ -2043,12 +2103,15 @@ module fec_top_tb;
   longint down_wait_checks = 0;
   longint down_wait_fails = 0;
   longint up_order_checks = 0;
+  longint mbist_poll_checks = 0;
+  longint mbist_poll_fails = 0;
 
   task automatic report_resets();
     $display("assertion apb_wait_in_reset: %0d checked, %0d failed", apb_wait_checks, apb_wait_fails);
     $display("assertion apb_closed_in_reset: %0d checked, %0d failed", apb_closed_checks, apb_closed_fails);
     $display("assertion down_wait_after_reset: %0d checked, %0d failed", down_wait_checks, down_wait_fails);
     $display("assertion power_up_order: %0d checked", up_order_checks);
+    $display("assertion mbist_poll: %0d checked, %0d failed", mbist_poll_checks, mbist_poll_fails);
   endtask
 
   // An APB access that starts while the clk domain is in reset must wait until it has left it.
@@ -2763,6 +2826,88 @@ module fec_top_tb;
     if (seen != {2'b00, others}) fail($sformatf("clean results came from engines %b, not %b", seen, others));
   endtask
 
+  // run: MBIST_START again while a long block replays
+  // Software polls the MBIST register until bit 16 falls. From the write of the second start on, no
+  // done or fail bit of the first test may show, and bit 16 stays 1 until the new test ends. While
+  // the block is in flight the test cannot have begun, so every read then must be exactly 0x00010000.
+  task automatic run_mbist_repeat();
+    string spec;
+    int fault_engine;
+    int sched;
+    int reads;
+    logic [5:0] failing;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [15:0] tag;
+    logic in_flight;
+    longint deadline;
+
+    // With +sram_fault the first test leaves a fail bit that the second must not show early.
+    failing = '0;
+    if ($value$plusargs("sram_fault=%s", spec) && $sscanf(spec, "%d", fault_engine) == 1 && fault_engine >= 0 &&
+        fault_engine < ENGINES) begin
+      failing = 6'(1 << fault_engine);
+    end
+    expected = {18'h0, failing, 8'h3F};
+
+    // first test
+    write_reg(REG_COMMAND, CMD_MBIST_START);
+    mbist_complete("first MBIST", failing);
+
+    // a chain of 800 row operations on engine 0, each reading the row that the one before wrote
+    for (int index = 0; index < 800; index++) begin
+      add_op(OP_SCALE_ADD, index % 40, (index + 1) % 40, 8'(2 + index % 250));
+    end
+    add_emits_in_order(40);
+    commit_schedule(30, 40, sched);
+    send_load(sched, 6'h01);
+    wait_ingress_idle(4000);
+    wait_load_end(0, "mbist_repeat");
+    send_block(sched, sched_stripes[sched], 0, tag);
+    wait_ingress_idle(4000);
+    while (ingress.cycle < ingress.last_beat_cycle + 200) @(posedge clk);
+
+    // second test, polled from the end of the write
+    write_reg(REG_COMMAND, CMD_MBIST_START);
+    budget(3 * MBIST_CYCLES + 2000);
+    deadline = cycle + 8 * sched_row_ops[sched] + 3 * MBIST_CYCLES + 4000;
+    seen = 32'h0;
+    reads = 0;
+    forever begin
+      read_reg(REG_MBIST, value);
+      in_flight = egress.pending > 0;
+      reads++;
+      if (reads == 1 && !in_flight) fail("mbist_repeat: the block had left before the first MBIST read");
+      mbist_poll_checks++;
+      if (in_flight && value != 32'h0001_0000) begin
+        mbist_poll_fails++;
+        fail($sformatf("mbist_poll: read %0d gives MBIST %h with the block still in flight, expected 00010000", reads,
+                       value));
+      end else if (value[16] && (seen & ~value) != 0) begin
+        mbist_poll_fails++;
+        fail($sformatf("mbist_poll: read %0d gives MBIST %h, bits %h of an earlier read fell", reads, value,
+                       seen & ~value));
+      end else if (!value[16] && value != expected) begin
+        mbist_poll_fails++;
+        fail($sformatf("mbist_poll: the poll ended on MBIST %h after %0d reads, expected %h", value, reads, expected));
+      end
+      if (!value[16]) break;
+      seen = value & 32'h0000_3F3F;
+      if (cycle > deadline) begin
+        fail($sformatf("mbist_repeat: MBIST %h, bit 16 still 1 after %0d reads", value, reads));
+        return;
+      end
+    end
+
+    // The test is over only once every schedule is invalid and the sequencer is back in RUN.
+    wait_results(20000, "block in flight at the second MBIST_START");
+    wait_state(SEQ_RUN, 3 * MBIST_CYCLES + 8 * sched_row_ops[sched], "RUN after the second MBIST");
+    invalidate_all();
+    check_reg(REG_STATUS, 32'h003F_00FF, 32'h0000_00C4, "after the second MBIST");
+    check_reg(REG_MBIST, 32'hFFFF_FFFF, expected, "after the second MBIST");
+  endtask
+
   string test_list[$];
 
   task automatic split_tests(input string text);
@@ -2822,6 +2967,8 @@ module fec_top_tb;
         "power": run_power();
         "mbist": run_mbist();
         "mbist_fault": run_mbist_fault();
+        "emit_gaps": run_emit_gaps();
+        "mbist_repeat": run_mbist_repeat();
         default: fail($sformatf("no test named %s", test_list[index]));
       endcase
     end
