@@ -51,7 +51,7 @@ TARGETS = {
 }
 
 # Repair may put buffers and inverter pairs on the scan path, and both keep the chain.
-BUFFER_MASTERS = ("BUF", "HB", "INV")
+BUFFER_MASTERS = ("BUF", "HB", "INV", "CKINV")
 GATE_MASTERS = ("AND2", "OR2")
 DEF_ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90",
                    "FE": "MX90", "FW": "MY90"}
