@@ -122,10 +122,11 @@ Issue order and cycle model
 
 The compiled list is reordered to hide the write-back latency. The dependencies are the
 row hazards (read after write, write after read and write after write on a row), and
-every EMIT also depends on the EMIT before it. Only operations without a hazard between
-them change places, so the result is unchanged, and the check confirms that every
-hazard pair keeps its order. The row operations are list-scheduled by their longest
-remaining path in a model of the engine with four units, and the EMITs follow in order.
+every EMIT also depends on the EMIT before it and on every older row operation. Only
+operations without a hazard between them change places, so the result is unchanged, and
+the check confirms that every hazard pair keeps its order. The row operations are
+list-scheduled by their longest remaining path in a model of the engine with four units,
+and the EMITs follow in order.
 
 The cycle model issues, in each cycle, the oldest ready operation of a 16-entry window,
 which holds the oldest 16 unissued operations. An operation is ready when every older
@@ -258,8 +259,10 @@ What the model leaves out
 
 * Fetch. The window refills at once, although fetch takes a bank only in a cycle that no
   issued operation reserved.
-* The drain and egress. An EMIT issues at most every second cycle and never waits for
-  buffer room or for a stalled output port.
+* The drain and egress. An EMIT issues a full write-back latency after the EMIT before
+  it, where the engine needs two cycles, and never waits for buffer room or for a stalled
+  output port. EMITs issue only after the last row operation has written back, so this
+  does not change the rate.
 * Loading. The cycle model starts with the rows and the schedule in place.
 * Timing of the real pipeline. The cycle model counts cycles by the rules above and
   does not simulate the RTL, so the rates are predictions until the workload run of the

@@ -11,9 +11,9 @@ Two Murphi models check the ordering rules of the encoder before the RTL of the 
      - Rules fired
      - Time (2 threads)
    * - issue.m
-     - 2,578,289
-     - 9,535,063
-     - 85 s
+     - 2,002,492
+     - 7,674,789
+     - 105 s
    * - messages.m
      - 903,067
      - 3,287,907
@@ -33,9 +33,9 @@ What the writer had to decide
 
 The issue model needed these decisions, which the RTL must follow:
 
-* A dependant's countdown is 6 when its producer issues, so it reaches zero in the cycle of the producer's last write and the dependant's first read comes a cycle later. A countdown is loaded only for a read after a write. Because every writing operation also reads its destination, this includes a write after a write.
+* A dependant's countdown is 6 when its producer issues, so it reaches zero in the cycle of the producer's last write and the dependant's first read comes a cycle later. A countdown is loaded only for a read after a write. Because every writing operation also reads its destination, this includes a write after a write. An EMIT counts as a reader of every older row operation, whatever its row, so it issues only after all of them have written back.
 * A write after a read and the order between EMITs only keep the younger entry from issuing first, and they load no countdown. The older reader's last read (cycle 4) always comes before the younger writer's first write (cycle 6 after a later issue).
-* An EMIT is in the dependency matrix but not in the in-flight compare, because it writes nothing. It takes no row-operation unit.
+* An EMIT writes nothing, so it is never a producer, and the in-flight compare looks at row operations only. It takes no row-operation unit.
 * The dependency row of an entering operation is computed against the entries that stay in the window after this cycle's issue. Fetch writes an entry only if the window had a free place at the start of the cycle.
 * The drain credit counts two words from an EMIT's issue and gives one back as each word leaves the output port. The model's drain buffer holds four words.
 * With a single countdown value, every load is at least the current count, so the rule that a countdown only takes the larger value never changes the result here. It matters only if countdown values ever differ by hazard type.
@@ -57,7 +57,7 @@ Issue model
 
 The model has a window of 3 entries, 2 row-operation units, 4 rows on 4 banks (rows 0 and 2 share a bank pair, as rows 0 and 4 do in the engine) and a schedule of 4 operations chosen by fetch one at a time. Each cycle is one rule. In it the in-flight operations use their bank slots, the output port may or may not take a word, the oldest ready entry issues, and fetch may or may not write one entry. XOR stands for SCALE_ADD too, because the two use the same slots and the model carries no coefficients.
 
-Each row half holds the number of the operation that last wrote it. At fetch, every operation records the numbers that sequential execution would give its reads. The model asserts that every read sees them, that no bank is used twice in a cycle, that every write lands at most 7 cycles after issue, that EMIT words leave in schedule order, and that at the end every row holds its sequential value and every EMIT left exactly once. Deadlock is a state that no rule changes (rumur's stuttering check). Every timer in the model counts down and every table shifts out, so a run that can no longer progress always ends in such a state. A finished schedule restarts, so it is not reported.
+Each row half holds the number of the operation that last wrote it. At fetch, every operation records the numbers that sequential execution would give its reads. The model asserts that every read sees them, that no bank is used twice in a cycle, that every write lands at most 7 cycles after issue, that an EMIT issues only after every older row operation has written back, that EMIT words leave in schedule order, and that at the end every row holds its sequential value and every EMIT left exactly once. Deadlock is a state that no rule changes (rumur's stuttering check). Every timer in the model counts down and every table shifts out, so a run that can no longer progress always ends in such a state. A finished schedule restarts, so it is not reported.
 
 The first operation is taken to write row 0 and read row 1 or 2. Every other first operation maps onto one of these by swapping rows within a bank pair or swapping the pairs, and the model is symmetric under those swaps.
 
@@ -115,7 +115,7 @@ Review findings
      - MBIST starts without stop and idle
      - a packet for an engine that is not idle
 
-``formal/mutants.py`` also breaks the countdown load, the write-after-read dependency, the bank check, the write-back bound, the drain credit size, the power-up invalidation, the done timing, the load's done event and the reset of the clamps, and each of these fails. Without the round-trip wait of power-down the message model still passes, because every message it carries is counted by the scoreboard or the outstanding count. The wait is kept as margin for status that the model leaves out.
+``formal/mutants.py`` also breaks the EMIT's wait for older row operations, the countdown load, the write-after-read dependency, the bank check, the write-back bound, the drain credit size, the power-up invalidation, the done timing, the load's done event and the reset of the clamps, and each of these fails. With an EMIT waiting only for writers of its own row, ``EMIT r1`` issues in the cycle after ``XOR r0 ^= r2``. Without the in-flight compare, the same-cycle compare or the countdown load, the model now fails on a wrong read or on an early EMIT, whichever the verifier's two threads reach first. Without the round-trip wait of power-down the message model still passes, because every message it carries is counted by the scoreboard or the outstanding count. The wait is kept as margin for status that the model leaves out.
 
 Left out
 --------

@@ -124,9 +124,11 @@ begin
   return op.dst = row | (op.kind = XOR & op.src = row);
 end;
 
+-- An EMIT takes every older row operation as its producer, whatever its row,
+-- so that its packet starts only after the replay has written back.
 function read_after_write(younger: op_t; older: op_t): boolean;
 begin
-  return writes(older) & reads(younger, older.dst);
+  return writes(older) & (younger.kind = EMIT | reads(younger, older.dst));
 end;
 
 function write_after_read(younger: op_t; older: op_t): boolean;
@@ -294,6 +296,21 @@ begin
   end;
   if picked < WINDOW then
     issued := window[picked];
+    if issued.kind = EMIT then
+      for position: pos_t do
+        if position < picked then
+          assert window[position].kind = EMIT "an EMIT issued before an older row operation wrote back";
+        end;
+      end;
+      -- An operation in the last slot wrote its high half above, in this cycle.
+      for age: age_t do
+        if !isundefined(flight[age].kind) then
+          if writes(flight[age]) & flight[age].seq < issued.seq then
+            assert age = LAST_SLOT "an EMIT issued before an older row operation wrote back";
+          end;
+        end;
+      end;
+    end;
     for slot: age_t do
       if uses_slot(issued, slot) then
         reserved[slot_bank(issued, slot)][slot] := true;

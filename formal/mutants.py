@@ -9,19 +9,27 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "formal" / "mutants"
 
+EMIT_EARLY = "an EMIT issued before an older row operation wrote back"
+
 # model, name, edits (old text, new text), text the error must contain (None: must pass)
+# or a tuple of such texts. Both verifier threads search at once, so a mutant that breaks
+# two checks may be caught by either.
 MUTANTS = [
     ("issue", "no_inflight_compare",
      [("    for age: age_t do\n      if !isundefined(flight[age].kind) & age < COUNTDOWN_LOAD then",
        "    for age: age_t do\n      if false then"),
       ("      if read_after_write(entering, issued) then", "      if false then")],
-     "read sees the wrong version"),
+     ("read sees the wrong version", EMIT_EARLY)),
     ("issue", "no_same_cycle_compare",
      [("      if read_after_write(entering, issued) then", "      if false then")],
-     "read sees the wrong version"),
+     ("read sees the wrong version", EMIT_EARLY)),
     ("issue", "no_emit_order",
      [("  return younger.kind = EMIT & older.kind = EMIT;", "  return false;")],
      "EMIT word out of schedule order"),
+    ("issue", "emit_waits_on_own_row_only",
+     [("  return writes(older) & (younger.kind = EMIT | reads(younger, older.dst));",
+       "  return writes(older) & reads(younger, older.dst);")],
+     EMIT_EARLY),
     ("issue", "no_drain_credit",
      [("    return drain_credit + 2 <= DRAIN_WORDS;", "    return true;")],
      "drain buffer overflow"),
@@ -33,7 +41,7 @@ MUTANTS = [
      "two uses of one bank in one cycle"),
     ("issue", "no_countdown_load",
      [("          load[position] := true;", "          load[position] := false;")],
-     "read sees the wrong version"),
+     ("read sees the wrong version", EMIT_EARLY)),
     ("issue", "no_write_after_read",
      [("       | write_after_read(younger, older)\n", "")],
      "read sees the wrong version"),
@@ -133,7 +141,8 @@ def run(model, name, edits, expect):
     if expect is None:
         ok = result.returncode == 0 and "No error found" in log
         return f"{'ok' if ok else 'FAIL'}: passes as expected ({figures})" if ok else f"FAIL: {message}"
-    ok = result.returncode != 0 and expect in message
+    texts = expect if isinstance(expect, tuple) else (expect,)
+    ok = result.returncode != 0 and any(text in message for text in texts)
     return f"{'ok' if ok else 'FAIL'}: {message.strip()} ({figures})"
 
 

@@ -37,10 +37,14 @@ def bank_slots(op):
 
 
 def dependencies(operations):
-    """Row hazards of each operation on older ones (RAW, WAR, WAW), EMITs in order."""
+    """Row hazards of each operation on older ones (RAW, WAR, WAW), EMITs in order.
+
+    An EMIT also depends on every older row operation, whatever its row.
+    """
     last_write = {}
     reads_since = {}
     last_emit = None
+    row_operations = []
     result = []
     for index, op in enumerate(operations):
         deps = set()
@@ -52,6 +56,7 @@ def dependencies(operations):
                 deps.add(last_write[row])
             deps.update(reads_since.get(row, ()))
         if op.code == sc.EMIT:
+            deps.update(row_operations)
             if last_emit is not None:
                 deps.add(last_emit)
             last_emit = index
@@ -60,6 +65,8 @@ def dependencies(operations):
         for row in op.writes():
             last_write[row] = index
             reads_since[row] = set()
+        if op.writes():
+            row_operations.append(index)
         deps.discard(index)
         result.append(sorted(deps))
     return result
@@ -137,6 +144,13 @@ def simulate(operations, units, window=WINDOW):
     at once, and the drain takes one EMIT every two cycles without stalls.
     """
     deps = dependencies(operations)
+    users = [[] for _ in operations]
+    for index, parents in enumerate(deps):
+        for parent in parents:
+            users[parent].append(index)
+    waiting = [len(parents) for parents in deps]
+    earliest = [0] * len(operations)
+
     issue = [None] * len(operations)
     unit_free = [0] * units
     emit_free = 0
@@ -152,7 +166,7 @@ def simulate(operations, units, window=WINDOW):
             index += 1
         for index in entries:
             op = operations[index]
-            if any(issue[d] is None or issue[d] + LATENCY > now for d in deps[index]):
+            if waiting[index] or earliest[index] > now:
                 continue
             slots = bank_slots(op)
             if not banks.free(now, slots):
@@ -168,6 +182,9 @@ def simulate(operations, units, window=WINDOW):
                 unit_free[unit] = now + UNIT_INTERVAL
             banks.take(now, slots)
             issue[index] = now
+            for user in users[index]:
+                waiting[user] -= 1
+                earliest[user] = now + LATENCY
             break
         while first < len(operations) and issue[first] is not None:
             first += 1
