@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - If a compiler spreads EMITs over the second half of a long replay, the first engine to emit holds egress for about 5,600 cycles, the others' drain buffers and windows fill behind blocked EMITs, and six blocks take about 33,000 cycles instead of about 11,000.
      - Every EMIT follows the schedule's last row operation, and the model checks this rule on every schedule. A granted packet then streams at two cycles a stripe.
-     - model check (model/compile.py --check); bench run test=workload with all six engines loaded
+     - model check (model/compile.py --check); bench run test=workload with all six engines loaded; the bench's stripe_gap rule on every run and test=emit_gaps
    * - P1
      - high
      - XOR r0 ^= r1 issues in cycle 1, and XOR r2 ^= r0 enters the window in the same cycle. The in-flight table holds only operations of earlier cycles, and countdowns are loaded only into entries already in the window, so the consumer issues in cycle 2 and reads row 0 three cycles before it is written.
@@ -268,3 +268,54 @@ the figures.
      - A new engine's views can err at the boundary by more than the top's margins allow.
      - The view error is measured on the new engine before the top is built on it: release 1.4's top with engine-a11 linked flat and as views. Into the engines the views read hold up to 16.5 ps high at FF and 25.3 ps at SS (release 1.4's engine: 12.1 and 17.0 ps), so the routed margin into the engines must rise from 18 ps to about 23 ps before the top is rebuilt on that engine.
      - ``make engine-view-error`` on trial flat-a11 (runs/engine_recovery.rst); the margins are not yet changed
+
+Review of the EMIT rule and the MBIST register
+---------------------------------------------
+
+The issue rule that makes an entering EMIT wait for every older row operation, and the MBIST
+register that reads as running from the accepted MBIST_START with the previous test's bits hidden,
+were reviewed in the same form from the requirements, the plan and the two rules. The reviewer
+worked the issue rule through a cycle model of the window, the in-flight table, the banks and the
+drain, with 400 random schedules under each rule. Rows K3 and K4 were reported as faults and do
+not fail in the design, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - medium
+     - A schedule with an EMIT among its row operations (SCALE_ADD r1 to r0, EMIT r0, 600 row operations, then the other EMITs) sends one stripe and then holds egress for about 630 cycles, under either rule.
+     - None in the hardware. Such a schedule is legal, and doc/interface.rst states that its packet streams only as fast as the replay writes its rows. The compiler puts every EMIT last (row S4).
+     - the reviewer's cycle model; model/compile.py --check on every compiled schedule
+   * - K2
+     - low
+     - The plan did not say which countdown an issuing EMIT gives its dependants. Read literally, each EMIT would wait seven cycles for the one before it.
+     - doc/specification.rst gives the countdown only to dependants on the row that the issuing operation writes. An EMIT writes no row, so the EMITs behind it wait only for its issue.
+     - bench stripe_gap rule and test=emit_gaps (two cycles a stripe)
+   * - K3
+     - high as reported
+     - A poll that starts right after the MBIST_START write might read the register before the command reached the clk domain, and report the previous test as the new one.
+     - No change. The APB bridge carries every access into the clk domain and ends it there, so the write has been taken before its apb_pready, and a later read sees bit 16 at 1.
+     - test=mbist_repeat, whose first read follows the write at once
+   * - K4
+     - high as reported
+     - The sequencer could leave the MBIST state on the previous test's done bits, before the engines have cleared them.
+     - No change. The sequencer leaves MBIST only after its round-trip count of 32 cycles, by which time every engine's clear has returned.
+     - test=mbist_repeat (every engine's done bit falls and rises again)
+   * - K5
+     - medium
+     - MBIST_START in the same write as POWER_DOWN, or outside RUN, is ignored, so bit 16 stays 0 and a poll reads the previous test's bits.
+     - None. The interface's command table states that such a start is ignored, and a status bit for it would be a new feature.
+     - test=power (commands outside their state)
+   * - K6
+     - low
+     - An engine whose done bit never rises holds the sequencer in MBIST, and only rst_n ends it.
+     - None. No bound is specified, and a time-out would be a new feature.
+     - none
+
