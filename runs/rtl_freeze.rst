@@ -60,3 +60,14 @@ Every bench run passed on the new RTL before layout. The testbench gained the AX
 as counted assertions and a run with a long stall in every engine's result packet
 (runs/verification.rst). Coverage, mutants, the gate-level runs and the equivalence check were
 run again in the whole sign-off runs that runs/README.rst lists after this change.
+
+Changes after release 1.4: the EMIT hazard and the MBIST register
+-----------------------------------------------------------------
+
+Two failing tests at the ports of fec_top are the reason for the next change, in
+rtl/engine/fec_issue.sv (an entering EMIT waits for every older row operation) and in
+rtl/top/fec_power_seq.sv, rtl/top/fec_regs.sv and rtl/top/fec_top.sv (the MBIST register reads
+as running from the accepted MBIST_START and hides the previous test's bits). The testbench's
+emit_gaps and mbist_repeat runs fail on release 1.4's RTL and pass on the mended RTL
+(runs/stripe_gap_mbist.rst). The outlines stay as frozen. The engine's synthesized cell count
+went from 36,734 to 36,675.
