@@ -1096,3 +1096,83 @@ violation.
      - -
      - -
      - top_floorplan.rst
+   * - engine-b1
+     - engine
+     - the engine's flow, unchanged since release 1.1, on the mended issue unit; final DEF SHA-1 aa5fc38b...; the same layout was signed off as engine-p1 from an earlier wording of the mend with the same synthesized netlist (SIGNOFF FAIL on the record only: 48.88 mW and 591,455 um against 47.771 mW and 550,769 um)
+     - +21.1
+     - 0
+     - +9.6
+     - 125
+     - 0
+     - 6,428.1 cells
+     - stripe_gap_mbist.rst
+   * - engine-b2
+     - engine
+     - engine-b1 with the spare slack after the clock tree spent on power (repair_timing -recover_power 100) and setup and hold repaired again; sign-off --only power,slack: 48.875 mW, no gain; not taken
+     - +14.6
+     - 0
+     - +10.1
+     - -
+     - -
+     - -
+     - stripe_gap_mbist.rst
+   * - engine-s17
+     - engine
+     - whole sign-off of engine-b1 with --record: SIGNOFF PASS, 28 checks, goals 7 of 7; 48.88 mW; 747 row operations per 1,000 cycles
+     - +21.1
+     - 0
+     - +9.6
+     - 125
+     - 0
+     - 6,428.1 cells
+     - stripe_gap_mbist.rst
+   * - top-b1
+     - top
+     - the top's flow on engine-b1 with release 1.4's top RTL; make top-flow-check PASS with setup below the goal
+     - +9.5
+     - 0
+     - +7.0
+     - -
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-f2
+     - top
+     - placement of the mended top: the floorplan check stopped chain 24 after 1,358 flops at a clock inverter (CKINVDCx20) that the repair used as a rebuffer, 10,262 of 13,328 flops on chains; with CKINV taken as a buffer every target met
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stripe_gap_mbist.rst
+   * - top-b2
+     - top
+     - the top's flow on engine-b1 with the mended RTL; make top-flow-check PASS, hold at FF 4.96 ps at a scan input in station 4; reference 712.1 / 558.6 / 471.5 ps; port registers within 7.0 ps of their mean
+     - +12.2
+     - 0
+     - +4.96
+     - -
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-b3
+     - top
+     - top-b2 with the tree's slew bounded (-max_slew 60); the routed ECO ended at setup +3.3 ps on the ingress port after 318 twin swaps; make top-flow-check PASS, below both goals; not taken
+     - +3.3
+     - 0
+     - +3.0
+     - -
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-s14
+     - top
+     - whole sign-off of top-b2 with --record: SIGNOFF FAIL on goals, hold 4.96 ps at FF against 5 ps (three modes) and power 335.51 mW against 328.91 mW (the top's own 42.23 mW); 28 checks passed; reference 712.1 / 558.6 / 471.5 ps
+     - +12.1
+     - 0
+     - +4.96
+     - 4
+     - 0
+     - 9,663.6 cells
+     - stripe_gap_mbist.rst

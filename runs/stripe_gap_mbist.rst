@@ -142,3 +142,64 @@ Two trials looked for the power. Trial engine-b2 spent the spare slack after the
 power (``repair_timing -recover_power 100``) and repaired setup and hold again: 48.875 mW, no
 gain, because the second repair took the slack back. A trial without routability-driven
 placement started from the same 573,813 um and was stopped. Neither is in the flow.
+
+The new top
+-----------
+
+The top was built by its flow on engine-b1 from the mended RTL (trial top-b2). Its whole
+sign-off, top-s14 with --record, passes 28 checks and fails its goals on two figures::
+
+   FAIL  goals        8 of 12 items passed, 0 s
+           fail hold_slack_func_FF_ns: 0.004957 (at least 0.005)
+           fail hold_slack_off_FF_ns: 0.004957 (at least 0.005)
+           fail hold_slack_shift_FF_ns: 0.004955 (at least 0.005)
+           fail power_mw: 335.51 (at most 328.91)
+
+.. list-table:: The top against release 1.4's
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (top-s13)
+     - top-s14
+   * - setup at SS, hold at FF (ps)
+     - +12.3, +7.5
+     - +12.1, +4.96
+   * - cell area (um2)
+     - 9,794.7
+     - 9,663.6
+   * - power at TT with the workload (mW, estimate)
+     - 328.91, of it the top's own 42.28
+     - 335.51, of it the top's own 42.23
+   * - clock network (mW)
+     - 12.78
+     - 12.96
+   * - reference arrival at SS, TT and FF (ps)
+     - 709.6, 558.2, 471.6
+     - 712.1, 558.6, 471.5
+   * - global route overflow, first route (tracks)
+     - 4
+     - 4
+
+The power misses by 6.6 mW, all of it the six engines' rise. The top's own power is 0.05 mW
+lower than release 1.4's. The hold miss is one scan input in station 4
+(``g_station[4].u_station.fifo[224]``). The routed ECO ended with its worst hold at FF at 7.1 ps
+on its own extraction, and the final extraction reads that input at 4.96 ps. The reference misses the 2 ps window at SS by 0.1 ps:
+the trim ended at 711.2 and 470.6 ps by its own reading (+1.2 and -1.2 ps), short of its 0.5 ps
+tolerance, and the routing after it added 0.9 ps at SS. Both goal misses stand in signoff/pending.
+
+Before the mend of the MBIST register, the same flow on engine-b1 with release 1.4's top RTL
+(trial top-b1) ended at setup +9.5 ps, below the goal, so the top's result moves by several ps
+with small changes of its netlist. A trial with the tree's slew bounded (top-b3,
+``-max_slew 60``, which had helped on another engine in runs/engine_recovery.rst) ended at setup
++3.3 ps and hold +3.0 ps, and is not taken.
+
+The placement check of the new top stopped chain 24 after 1,358 flops (trial top-f2), at a clock
+inverter (CKINVDCx20) that the timing repair had put on the scan path as a rebuffer. The check
+now takes CKINV cells as buffers, and every target is met.
+
+runs/top_b2_routed.png is the flow's picture of top-b2's final layout, reduced to 1,440 pixels
+wide with ImageMagick.
+
+What was not run on the new layouts: the own checks of ``make signoff`` other than the flow
+check and the clock latency table, and a release run. No release is made from them, because the
+top fails its goals.

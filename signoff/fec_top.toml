@@ -139,9 +139,8 @@ min = 0.005
 # area and power
 # The class hold margins took about 10,600 hold cells (690 um2) out of release 1.3's top
 # (runs/hold_recovery.rst), so the top's cells must cover at most 9,800 um2 against release 1.3's
-# 10,467 um2. The block's power counts each engine copy with the engine run's power, so it must
-# not rise above release 1.4's 328.91 mW, and the engines' share is judged at the engine
-# (runs/engine_recovery.rst).
+# 10,467 um2. The block's power counts each engine copy with the engine run's power, and must
+# not rise above release 1.4's 328.91 mW.
 [[goal]]
 figure = "cell_area_um2"
 max = 9800
