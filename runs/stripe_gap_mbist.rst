@@ -200,6 +200,15 @@ now takes CKINV cells as buffers, and every target is met.
 runs/top_b2_routed.png is the flow's picture of top-b2's final layout, reduced to 1,440 pixels
 wide with ImageMagick.
 
+Flat timing of top-b2 with its engines flat (``make flat-timing``) reads, in func at SS, setup
++12.1 ps with +65.5 ps into and +73.2 ps out of the engines, and at FF hold +5.0 ps over all, the
+same scan input, with +51.8 ps into and +15.1 ps out of the engines. No endpoint fails.
+
 What was not run on the new layouts: the own checks of ``make signoff`` other than the flow
-check and the clock latency table, and a release run. No release is made from them, because the
-top fails its goals.
+check, the clock latency table and flat timing, and a release run. The engines' equivalence, scan
+shift and the gate-level runs ran in the CI run below on the same final DEFs (SHA-256
+8955d567... and e7243bba...), and sign-off's own equivalence and gate-level checks ran in
+engine-s17 and top-s14. No release is made from these layouts, because the top fails its goals.
+
+A local ``make ci`` in a fresh clone of commit 73d3a47 passed all 29 steps in 3,283 s, beside the
+whole sign-off of the top and flat timing, and built both final DEFs byte for byte.
