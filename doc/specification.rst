@@ -93,7 +93,7 @@ Engine
 
 The last half is written seven cycles after issue, which is the bound. Every word read from a bank is registered in the unit before it is used, so the slowest stage starts at the register after the crossbar and not at the SRAM output. That register took the spare cycle of the bound, because the routed engine missed the read stage by 33 ps (run engine-s2, ``runs/engine_signoff.rst``). An operation reserves bank(src low) at cycle 1, bank(src high) at 2, bank(dst low) at 3 and 6 and bank(dst high) at 4 and 7. SCALE uses the dst slots, XOR all of them, and an EMIT reads dst low at 3 and dst high at 4.
 
-**Issue loop.** Hazards among window entries (read-after-write, write-after-read and write-after-write on rows) are computed when an entry enters the window and kept as a 16 by 16 dependency matrix. An EMIT depends on every older EMIT, so that results leave in schedule order, and it takes every older row operation as a producer, whatever its row, so that it issues only after all of them have written back. When an entry issues, each dependant whose hazard is on the row that it writes gets a countdown to its last write. An EMIT writes no row, so the EMITs behind it wait only for its issue. An entry that enters the window after its producer has issued is compared with the in-flight table, which holds the destination row and remaining write time of every operation issued in the last seven cycles, and its countdown starts at the largest match (for an EMIT, every entry matches). An entry that enters in the same cycle as its producer issues is compared with that operation too, and takes the full countdown. A countdown is only ever loaded with the larger of its current and new value. The bank state is an 8 by 7 reservation table that shifts every cycle, one column for each of the cycles 1 to 7 after issue.
+**Issue loop.** Hazards among window entries (read-after-write, write-after-read and write-after-write on rows) are computed when an entry enters the window and kept as a 16 by 16 dependency matrix. An EMIT depends on every older EMIT, so that results leave in schedule order, and it takes every older row operation as a producer, whatever its row, so that it issues only after all of them have written back. When an entry issues, each dependant whose hazard is on the row that it writes gets a countdown to its last write. An EMIT writes no row, so the EMITs behind it wait only for its issue. An entry that enters the window after its producer has issued is compared with the in-flight table, which holds the destination row and remaining write time of every row operation issued in the last seven cycles, and its countdown starts at the largest match (for an EMIT, every entry matches). An entry that enters in the same cycle as its producer issues is compared with that operation too, and takes the full countdown. A countdown is only ever loaded with the larger of its current and new value. The bank state is an 8 by 7 reservation table that shifts every cycle, one column for each of the cycles 1 to 7 after issue.
 
 In one cycle the issue unit finds the ready entries, picks the oldest, merges its slots into the table and starts its dependants' countdowns. An entry is ready when it has no older unissued dependency, its countdown is zero, a unit is free (for an EMIT, the drain buffer has room for its two words), and its bank slots don't overlap the table. Because table and countdowns change in the same cycle, the operation issued in the previous cycle is always seen. Fetch takes a bank only in a cycle that no issued operation has reserved.
 
