@@ -6,12 +6,17 @@
 # extracted layout, and the delay buffers ahead of the six register taps are changed: a tap whose
 # chain makes the mean late loses its last buffer, and a buffer takes its RVT twin, which has the
 # same footprint and needs no new wiring, to make it later. Each step is taken only while it brings
-# the worse of the two corners closer to TOP_CLOCK_SLOW and TOP_CLOCK_FAST. The RVT twin adds
+# the worse of the two corners closer to its aims at SS and FF. The RVT twin adds
 # about 40% of its SS delay at FF, against two thirds for the tree, so the corners are weighed
 # together. The nets of a removed buffer are listed in ::top_trim_nets for the reroute.
 set block [ord::get_db_block]
-set target_slow $::env(TOP_CLOCK_SLOW)
-set target_fast $::env(TOP_CLOCK_FAST)
+# The trim reads its moves on the wires as they stand. Legalizing and routing the resized cells
+# again left the mean later than the trim had read, by 0.9 ps at SS and FF in run top-b2 and by
+# 1.3 ps in run top-b5, so the trim aims that much early (TOP_CLOCK_REROUTE_LATE).
+set ::trim_target_slow [expr {$::env(TOP_CLOCK_SLOW) - $::env(TOP_CLOCK_REROUTE_LATE)}]
+set ::trim_target_fast [expr {$::env(TOP_CLOCK_FAST) - $::env(TOP_CLOCK_REROUTE_LATE)}]
+set target_slow $::trim_target_slow
+set target_fast $::trim_target_fast
 set tolerance $::env(TOP_CLOCK_TOLERANCE)
 set ::top_trim_nets {}
 set taps {clk_quarter_0 clk_quarter_1 clk_quarter_2 clk_quarter_3 clk_port_west clk_port_east}
@@ -72,7 +77,7 @@ puts [format "clock_trim.tcl: %d registers, mean arrival %.1f ps at SS and %.1f 
   under the taps %s" $count $slow $fast $target_slow $target_fast $members]
 
 proc trim_error {slow fast} {
-  expr {max(abs($slow - $::env(TOP_CLOCK_SLOW)), abs($fast - $::env(TOP_CLOCK_FAST)))}
+  expr {max(abs($slow - $::trim_target_slow), abs($fast - $::trim_target_fast))}
 }
 
 proc tap_chain {block tap} {
@@ -320,14 +325,23 @@ proc trim_apply {block step} {
   }
 }
 
+# Each round gains a few tenths of a picosecond. Ten rounds left run top-b2 at +1.2 and -1.2 ps,
+# still closing, and the final layout read +2.1 ps at SS; thirty rounds bound the loop.
 set tap_candidates {}
-for {set round 1} {$round <= 10 && [trim_error $slow $fast] > $tolerance} {incr round} {
+for {set round 1} {$round <= 30 && [trim_error $slow $fast] > $tolerance} {incr round} {
   foreach tap [dict keys $members] {
     if {![string match clk_quarter_* $tap] || [dict exists $tap_candidates $tap]} continue
     dict set tap_candidates $tap [trim_tap_candidates $block $tap [dict get $probes $tap] \
       [expr {[dict get $members $tap] / double($count)}]]
   }
+  # A whole buffer moves a quarter's registers by about 24 ps at SS. Within 2 ps of the targets
+  # only resizes are taken: in run top-b4 a removal in one quarter paired with an addition in
+  # another left the mean where it was, spread the registers from 36 to 68 ps at SS, and the
+  # rerouted chains came out 2 ps later than the trim had read.
   set candidates [concat {*}[dict values $tap_candidates]]
+  if {[trim_error $slow $fast] <= 2.0} {
+    set candidates [lsearch -all -inline -index 0 -exact $candidates resize]
+  }
   set best ""
   set best_error [trim_error $slow $fast]
   set best_area 0.0

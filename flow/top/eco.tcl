@@ -1,8 +1,9 @@
-# Port and engine-boundary ECO on the routed layout
+# Timing ECO on the routed layout
 # The flow's timer holds both corners in one session and read the stream ports up to 14 ps away
-# from sign-off at FF (runs top-r9 to top-r11), so its repair left a few port paths just short.
-# Here the routed layout is extracted in OpenROAD and timed in OpenSTA one corner a session, as
-# sign-off does, and the few endpoints short of setup at SS or hold at FF are mended in rounds.
+# from sign-off at FF (runs top-r9 to top-r11), so its repair left a few port paths just short,
+# and a scan input inside a station too (run top-s14). Here the routed layout is extracted in
+# OpenROAD and timed in OpenSTA one corner a session, as sign-off does, every endpoint, and the
+# few endpoints short of setup at SS or hold at FF are mended in rounds.
 # A cell is swapped for its twin of the other threshold voltage, which has the same footprint
 # and needs no new wiring: RVT to LVT on a path short of setup, LVT to RVT on one short of hold.
 # Each swap stays only if the other corner's check still meets its target when timed again.

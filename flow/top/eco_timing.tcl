@@ -1,4 +1,4 @@
-# Slack of the port and engine-boundary endpoints in one corner, timed one corner a session
+# Slack of every endpoint in one corner, timed one corner a session
 # The flow's own sessions hold both corners, and their timer read these paths up to 14 ps away
 # from sign-off at FF (runs top-r9 to top-r11). OpenSTA with one corner loaded agrees with
 # sign-off, so the ECO decides on its figures.
@@ -44,6 +44,15 @@ foreach path [find_timing_paths -from $sources -path_delay max -group_path_count
     dict set setup $name [concat $slack [path_cells $path]]
   }
 }
+# Every other endpoint, with its worst path from any start. The repairs before this ECO time
+# them with both corners loaded, and one scan input inside a station read 4.96 ps of hold in
+# sign-off after they had left it above 7 ps (run top-s14).
+foreach path [find_timing_paths -path_delay max -group_path_count 60000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {![dict exists $setup $name]} {
+    dict set setup $name [concat [get_property $path slack] [path_cells $path]]
+  }
+}
 # The input pins of a hold path, the endpoint's last
 proc path_inputs {path} {
   set pins {}
@@ -66,6 +75,13 @@ foreach path [find_timing_paths -from $sources -path_delay min -group_path_count
     if {$slack < $::env(ECO_PIN_LIMIT)} {
       dict set short $name [path_inputs $path]
     }
+  }
+}
+# The other endpoints get no branch pins, so their delay buffers go on the endpoint itself.
+foreach path [find_timing_paths -path_delay min -group_path_count 60000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {![dict exists $hold $name]} {
+    dict set hold $name [concat [get_property $path slack] [path_cells $path]]
   }
 }
 

@@ -14,6 +14,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export TOP_CLOCK_SLOW = 710.0
 export TOP_CLOCK_FAST = 471.8
 export TOP_CLOCK_TOLERANCE = 0.5
+export TOP_CLOCK_REROUTE_LATE = 1.1
 
 # hold repair on the routed layout
 # On the extracted layout the repair reads hold as sign-off does, but for the stream inputs: at
