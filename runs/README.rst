@@ -1176,3 +1176,73 @@ violation.
      - 0
      - 9,663.6 cells
      - stripe_gap_mbist.rst
+   * - engine-b3
+     - engine
+     - the engine recovery flow (runs/engine_recovery_trial.patch) on the mended netlist: placement 535,947 um, routed wire 604,902 um; sign-off --only parasitics,slack,power: 48.797 mW, setup below the goal; not taken
+     - +4.5
+     - 0
+     - +10.8
+     - 1,487
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - engine-b4
+     - engine
+     - engine-b1 without routability-driven placement: placement 503,400 um, routed wire 603,895 um; sign-off --only parasitics,slack,power: 49.111 mW; not taken
+     - +29.3
+     - 0
+     - +6.3
+     - 785
+     - -
+     - -
+     - stripe_gap_mbist.rst
+   * - engine-b5
+     - engine
+     - engine-b1 at a placement density of 0.60: routed wire 582,656 um, 323 clock cells (395); sign-off --only parasitics,slack,power: 48.031 mW; not taken, see stripe_gap_mbist.rst
+     - +22.3
+     - 0
+     - +8.8
+     - 109
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - engine-b6
+     - engine
+     - engine-b1 at a placement density of 0.70: routed wire 564,475 um; sign-off --only parasitics,slack,power: 48.705 mW; not taken
+     - +30.3
+     - 0
+     - +9.4
+     - 114
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-b4
+     - top
+     - top-b2 with the routed ECO timing every endpoint and the trim allowed 30 rounds: make top-flow-check PASS (hold at FF +6.2 ps, the two station scan inputs mended); reference 712.8 / 559.5 / 472.7 ps, after a whole-buffer pair in the trim; final DEF SHA-256 2760bbb3...
+     - +13.9
+     - 0
+     - +6.2
+     - 4
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-b5
+     - top
+     - top-b4 with whole-buffer steps of the trim only beyond 2 ps: make top-flow-check PASS; reference 712.1 / 559.0 / 472.3 ps, 1.3 ps later than the trim read at both corners; final DEF SHA-256 2f0c8d2e...
+     - +12.3
+     - 0
+     - +7.6
+     - 4
+     - 0
+     - -
+     - stripe_gap_mbist.rst
+   * - top-b6
+     - top
+     - top-b5 with the trim aimed 1.1 ps early at SS and FF for the rerouting after it: the trim read 709.4 and 470.2 ps; make top-flow-check PASS; reference 711.3 / 558.4 / 471.9 ps; final DEF SHA-256 bb255daf...
+     - +13.2
+     - 0
+     - +7.4
+     - 4
+     - 0
+     - -
+     - stripe_gap_mbist.rst

@@ -213,3 +213,114 @@ engine-s17 and top-s14. No release is made from these layouts, because the top f
 
 A local ``make ci`` in a fresh clone of commit 73d3a47 passed all 29 steps in 3,283 s, beside the
 whole sign-off of the top and flat timing, and built both final DEFs byte for byte.
+
+After top-s14
+-------------
+
+The routed ECO reads every endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-s14's hold miss lay on a scan input inside station 4 (``g_station[4].u_station.fifo[224]``,
+SI, launched by ``fifo[353]`` under another quarter tap). The routed ECO timed only the paths from
+the stream inputs and the engine outputs, so after the repairs, which hold both corners in one
+session, no timing with one corner loaded read that path. ``flow/top/eco_timing.tcl`` now adds
+every other endpoint with its worst path from any start; those endpoints get no branch pins, so
+their delay buffers go on the endpoint. Run alone on top-b2's routed layout (the ECO's final
+netlist and extraction), its FF session reads that input at 4.957 ps and station 5's
+``announce_out[5]`` SI at 5.969 ps, sign-off's figures, and the SS and FF sessions take 100 and
+105 s for 27,772 endpoints. In top-b6 the ECO read them at 5.8 and 6.0 ps and put one delay
+buffer on each, and ``make top-flow-check`` reads hold at FF at +7.4 ps (top-b4: +6.2 ps).
+
+The trim
+~~~~~~~~
+
+The routed trim stopped after its ten rounds of joint steps in top-b2, still closing by about
+0.2 ps a round. With 30 rounds (top-b4) it paired the removal of a whole buffer in quarter 0 with
+the addition of one in quarter 1, which left the mean where it was and spread the registers'
+arrival at SS from 36.5 to 67.8 ps, and the final layout read 712.8, 559.5 and 472.7 ps. Whole
+buffers are now taken only while the mean is more than 2 ps from the aim. Top-b5 then trimmed by
+resizes alone to 710.8 and 471.0 ps by the trim's reading, and the final layout read 712.1, 559.0
+and 472.3 ps.
+
+``make top-clock-latency`` on the extraction that the trim reads, before any move, gives 711.2
+and 466.9 ps, 0.2 ps from the trim's own first reading, so the error lies in the moves, whose
+cells are legalized and whose nets are routed again after the trim: the routed result came out
+1.3 ps later than read at both corners in top-b5, and 0.9 ps in top-b2. The trim now aims 1.1 ps
+early at SS and FF (``TOP_CLOCK_REROUTE_LATE`` in flow/top/route.mk). In top-b6 it read 709.4 and
+470.2 ps, and the final layout reads 711.3, 558.4 and 471.9 ps, within 2 ps of the published
+710.0, 558.4 and 471.8 ps at every corner; the routing after the trim added 1.9 and 1.7 ps this
+time. ``make top-flow-check`` on top-b6 passes with setup +13.2 ps at SS and hold +7.4 ps at FF in
+func, off and shift, and the routed ECO added 5 delay buffers and one twin swap.
+
+Power of the engine
+~~~~~~~~~~~~~~~~~~~
+
+The block's goal of at most 328.91 mW leaves each engine 47.78 mW beside the top's own 42.23 mW.
+Four trials of the engine looked for the 1.1 mW, each from engine-b1's synthesis and floorplan at
+eight threads, and were read with ``signoff run signoff/fec_engine.toml --only
+parasitics,slack,power`` and ``make engine-power-groups``.
+
+.. list-table:: Engine layouts of the mended netlist (power at TT with the workload, estimates)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Routed wire (um)
+     - Clock network (mW)
+     - Combinational (mW)
+     - Power (mW)
+     - Setup, hold (ps)
+   * - engine-b1
+     - the flow
+     - 591,455
+     - 5.193
+     - 5.550
+     - 48.880
+     - +21.1, +9.6
+   * - engine-b3
+     - the recovery flow (runs/engine_recovery_trial.patch)
+     - 604,902
+     - 5.001
+     - 5.500
+     - 48.797
+     - +4.5, +10.8
+   * - engine-b4
+     - no routability-driven placement
+     - 603,895
+     - not read
+     - not read
+     - 49.111
+     - +29.3, +6.3
+   * - engine-b5
+     - placement density 0.60 (0.50)
+     - 582,656
+     - 4.536
+     - 5.409
+     - 48.031
+     - +22.3, +8.8
+   * - engine-b6
+     - placement density 0.70
+     - 564,475
+     - 5.055
+     - 5.510
+     - 48.705
+     - +30.3, +9.4
+   * - release 1.4
+     - the flow, release 1.4's netlist
+     - 550,769
+     - 5.193
+     - 4.629
+     - 47.771
+     - +32.3, +6.5
+
+No layout of the mended netlist came near release 1.4's combinational power: 5.41 to 5.55 mW
+against 4.629 mW, and 4.581 mW for release 1.4's netlist in the recovery flow (engine-a11). The
+netlists themselves draw the same: OpenSTA on each synthesized netlist with its own run's
+activity and no wires gives 1.881 mW of combinational power for release 1.4's and 1.884 mW for
+the mended one, and the activity summed over each unit's named nets differs by less than 0.7%.
+The rise is therefore in the wires and repair cells of every placement that the flow makes of
+the new netlist; why the placer treats it so is not found. Engine-b5 is the lowest, 0.25 mW over
+the engine's share, but engine-b6 rose again with shorter wire, so the density does not order
+the power: the clock tree's leaf buffers came out BUFx10, BUFx8 and BUFx12f in engine-b1, b5 and
+b6. Engine-b5 is not taken. It would leave the block at about 330.4 mW, still over the goal, and
+needs the top rebuilt and signed off again. The power goal stays open in signoff/pending.
