@@ -209,12 +209,12 @@ same form. runs/hold_recovery.rst gives the figures.
    * - H3
      - high
      - A hold repair that times one corner a session cannot see setup at SS, and on the stream port cones each picosecond of hold at FF costs 2.3 to 2.7 ps of setup at SS.
-     - Every repair keeps both corners loaded. The stream inputs take the base margin at the early repairs and none at the routed repair, whose reading of them was 2.7 ps low on release 1.3 and 16.9 ps high in top-r21. The routed ECO, timed one corner a session, makes the last trade, with its delay buffers on the endpoint or, where the endpoint's setup has no room, on the branch into its driver.
+     - Every repair keeps both corners loaded. The stream inputs take the base margin at the early repairs and none at the routed repair, whose reading of them was 2.7 ps low on release 1.3 and 16.9 ps high in top-r21. The routed ECO, timed one corner a session over every endpoint, makes the last trade, with its delay buffers on the endpoint or, where the endpoint's setup has no room, on the branch into its driver.
      - the slack goals of signoff/fec_top.toml in every mode; the ECO's before-and-after lines in the route log
    * - H4
      - high
      - Sign-off counts the port budgets from the block's own mean arrival, so a tree a few picoseconds later would still sign off while a neighbour clocked to the published figures loses that much hold.
-     - ``flow/top/clock_trim.tcl`` measures the mean over the top's registers on the routed layout and trims the taps' delay buffers to 710.0 and 471.8 ps at SS and FF before the routed repair.
+     - ``flow/top/clock_trim.tcl`` measures the mean over the top's registers on the routed layout and trims the taps' delay buffers to 710.0 and 471.8 ps at SS and FF before the routed repair, aiming 1.1 ps early because its moves come out later once they are routed again.
      - sign-off's clock_arrival figures at SS, TT and FF against the integration notes
    * - H5
      - medium
@@ -246,8 +246,8 @@ the figures.
    * - J1
      - high
      - New engine views change the top's synthesis and placement, so the whole top is clocked again, and the trim, whose swaps move SS about three times as far as FF, left top-r30 and top-r31 at about +4 and -4 ps against the 2 ps window.
-     - The routed trim keeps its swaps only where they reach the tolerance, and otherwise resizes the quarter taps' chain and tap buffers, whose sizes split their delay between the corners in every proportion, or adds or removes a chain buffer, each step and pair of steps weighed on deltas measured at a register of the tap. The port taps take no joint step.
-     - trial top-r30b: 710.2, 558.2 and 471.8 ps at SS, TT and FF on the final layout; trials top-e1 and top-e3, the top on a new engine: 711.4, 559.8 and 473.3 ps, and 711.7, 559.8 and 473.2 ps. Open: trial top-r31b reached no final layout (the routed ECO failed on the stream inputs), so its trim is only the trim's own reading, 710.3 and 471.6 ps.
+     - The routed trim keeps its swaps only where they reach the tolerance, and otherwise resizes the quarter taps' chain and tap buffers, whose sizes split their delay between the corners in every proportion, or, while the mean is more than 2 ps from its aim, adds or removes a chain buffer, each step and pair of steps weighed on deltas measured at a register of the tap. The port taps take no joint step.
+     - trial top-r30b: 710.2, 558.2 and 471.8 ps at SS, TT and FF on the final layout; trials top-e1 and top-e3, the top on a new engine: 711.4, 559.8 and 473.3 ps, and 711.7, 559.8 and 473.2 ps. Open: trial top-r31b reached no final layout (the routed ECO failed on the stream inputs), so its trim is only the trim's own reading, 710.3 and 471.6 ps. Trial top-b6 on the mended RTL: 711.3, 558.4 and 471.9 ps.
    * - J2
      - high
      - The balance target was the farthest engines' tree, so an engine change moved every tree of the top and the reference.
