@@ -1216,6 +1216,16 @@ violation.
      - 0
      - -
      - stripe_gap_mbist.rst
+   * - engine-b7
+     - engine
+     - engine-b1 with the placement repair limited to the cells of failing paths (repair_timing -few_cells): the repair changed no cell (-151.9 ps on 185 endpoints), and the placement check stopped the flow at 63.61% utilization (window 62.5 to 63.5%); not taken
+     - -151.9
+     - -5,623
+     - -
+     - -
+     - -
+     - -
+     - stripe_gap_mbist.rst
    * - top-b4
      - top
      - top-b2 with the routed ECO timing every endpoint and the trim allowed 30 rounds: make top-flow-check PASS (hold at FF +6.2 ps, the two station scan inputs mended); reference 712.8 / 559.5 / 472.7 ps, after a whole-buffer pair in the trim; final DEF SHA-256 2760bbb3...
@@ -1245,4 +1255,14 @@ violation.
      - 4
      - 0
      - -
+     - stripe_gap_mbist.rst
+   * - top-s15
+     - top
+     - whole sign-off of top-b6 with --record: SIGNOFF FAIL on goals, power 335.57 mW against 328.91 mW (the top's own 42.29 mW), and the pending row of the hold goal, under which nothing fails any more; 28 checks passed; hold +7.4 ps at FF in func, off and shift; reference 711.3 / 558.4 / 471.9 ps
+     - +12.8
+     - 0
+     - +7.4
+     - 4
+     - 0
+     - 9,665.3 cells
      - stripe_gap_mbist.rst

@@ -24,18 +24,18 @@ fec_top,bench_mixed_stripes_per_kcycle,170
 fec_top,bench_row_units,4
 fec_top,bench_sustained_end_ns,19305
 fec_top,bench_sustained_start_ns,11245
-fec_top,cell_area_um2,9663.61
+fec_top,cell_area_um2,9665.3
 fec_top,core_area_um2,69489.1
 fec_top,die_area_um2,259200
 fec_top,excepted_endpoints,432
 fec_top,exceptions,18
-fec_top,hold_slack_ns,0.004955
+fec_top,hold_slack_ns,0.007385
 fec_top,max_delays_ns,15.709
 fec_top,multicycles,27
 fec_top,period_ns,0.709
-fec_top,power_mw,335.506
-fec_top,setup_slack_ns,0.012142
+fec_top,power_mw,335.57
+fec_top,setup_slack_ns,0.012754
 fec_top,sustained_ops_per_unit_kcycle,186.75
 fec_top,synth_cells,44369
 fec_top,timed_endpoints,82510
-fec_top,wire_length_um,1.37937e+06
+fec_top,wire_length_um,1.37941e+06

@@ -197,8 +197,8 @@ The placement check of the new top stopped chain 24 after 1,358 flops (trial top
 inverter (CKINVDCx20) that the timing repair had put on the scan path as a rebuffer. The check
 now takes CKINV cells as buffers, and every target is met.
 
-runs/top_b2_routed.png is the flow's picture of top-b2's final layout, reduced to 1,440 pixels
-wide with ImageMagick.
+Top-b2's picture (runs/top_b2_routed.png) stands in commit 5a5c474. runs/top_b6_routed.png is the
+flow's picture of top-b6's final layout, reduced to 1,440 pixels wide with ImageMagick.
 
 Flat timing of top-b2 with its engines flat (``make flat-timing``) reads, in func at SS, setup
 +12.1 ps with +65.5 ps into and +73.2 ps out of the engines, and at FF hold +5.0 ps over all, the
@@ -251,6 +251,52 @@ early at SS and FF (``TOP_CLOCK_REROUTE_LATE`` in flow/top/route.mk). In top-b6 
 710.0, 558.4 and 471.8 ps at every corner; the routing after the trim added 1.9 and 1.7 ps this
 time. ``make top-flow-check`` on top-b6 passes with setup +13.2 ps at SS and hold +7.4 ps at FF in
 func, off and shift, and the routed ECO added 5 delay buffers and one twin swap.
+
+Sign-off of top-b6
+~~~~~~~~~~~~~~~~~~
+
+Top-b6's whole sign-off, top-s15 with --record on engine-s17's engine, passes 28 checks. Its
+goals fail on the power and on the pending row of the hold goal, under which nothing fails any
+more, so that row is removed::
+
+   FAIL  goals        11 of 13 items passed, 0 s
+           fail pending/hold_slack_*_FF_ns: nothing fails under the pending row
+             fec_top:goals:hold_slack_*_FF_ns: remove the row
+           fail power_mw: 335.57 (at most 328.91) [open: ...]
+   SIGNOFF FAIL fec_top (not signed off): 28 passed; failed: goals; not applicable: frozen,
+     antenna, rebuilt, faults, record
+
+.. list-table:: The top against top-s14 and release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (top-s13)
+     - top-s14
+     - top-s15
+   * - setup at SS, hold at FF (ps)
+     - +12.3, +7.5
+     - +12.1, +4.96
+     - +12.8, +7.4
+   * - cell area (um2)
+     - 9,794.7
+     - 9,663.6
+     - 9,665.3
+   * - power at TT with the workload (mW, estimate)
+     - 328.91, of it the top's own 42.28
+     - 335.51, of it the top's own 42.23
+     - 335.57, of it the top's own 42.29
+   * - clock network (mW)
+     - 12.78
+     - 12.96
+     - 13.03
+   * - reference arrival at SS, TT and FF (ps)
+     - 709.6, 558.2, 471.6
+     - 712.1, 558.6, 471.5
+     - 711.3, 558.4, 471.9
+
+Hold and setup meet their goals in func, off and shift, and the reference lies within 2 ps of
+the published figures at every corner. The power goal stays open in signoff/pending: the top's
+own power is release 1.4's within 0.01 mW, and the six engines carry the whole rise.
 
 Power of the engine
 ~~~~~~~~~~~~~~~~~~~
@@ -318,8 +364,11 @@ against 4.629 mW, and 4.581 mW for release 1.4's netlist in the recovery flow (e
 netlists themselves draw the same: OpenSTA on each synthesized netlist with its own run's
 activity and no wires gives 1.881 mW of combinational power for release 1.4's and 1.884 mW for
 the mended one, and the activity summed over each unit's named nets differs by less than 0.7%.
-The rise is therefore in the wires and repair cells of every placement that the flow makes of
-the new netlist; why the placer treats it so is not found. Engine-b5 is the lowest, 0.25 mW over
+The rise is therefore in what the layout adds, and in engine-s17 all of it lies on the nets that
+the timing repair made (above); why the repairs build more on every placement of the new netlist
+is not found. A placement repair limited to the cells of failing paths (``repair_timing
+-few_cells``, trial engine-b7) changed no cell, and the placement check then stopped the flow at
+63.61% utilization against its window of 62.5 to 63.5%. Engine-b5 is the lowest, 0.25 mW over
 the engine's share, but engine-b6 rose again with shorter wire, so the density does not order
 the power: the clock tree's leaf buffers came out BUFx10, BUFx8 and BUFx12f in engine-b1, b5 and
 b6. Engine-b5 is not taken. It would leave the block at about 330.4 mW, still over the goal, and
