@@ -298,6 +298,16 @@ Hold and setup meet their goals in func, off and shift, and the reference lies w
 the published figures at every corner. The power goal stays open in signoff/pending: the top's
 own power is release 1.4's within 0.01 mW, and the six engines carry the whole rise.
 
+The own checks on top-b6 (``make -k top-eqcheck scan-shift-top top-scan-en-delay vt-share
+flat-timing gate-run power-off-checks``, exit 0): the routed netlist is equivalent to the RTL
+(eqcheck, scan_en held at 0), the scan shift passes through all 28 chains in 17,895 cycles,
+scan_en reaches scan_out within 1.46 ns at SS (scan_out[27]), no cell is SLVT, the gate-level
+workload and power runs pass, all six engines are clamped and no clamped output is unknown. Flat
+timing passes at SS, TT and FF: setup +12.8 ps at SS (+71.1 ps into and +74.2 ps out of the
+engines), hold +7.4 ps at FF (+52.7 ps into and +15.1 ps out of the engines), and the flat mean
+arrival equals sign-off's 711.30 ps. The engine's own checks, xprop and the random-start reset
+runs were not run again here: the engine and the RTL are those of the CI run on commit 4449127.
+
 Power of the engine
 ~~~~~~~~~~~~~~~~~~~
 
