@@ -300,7 +300,7 @@ own power is release 1.4's within 0.01 mW, and the six engines carry the whole r
 
 The own checks on top-b6 (``make -k top-eqcheck scan-shift-top top-scan-en-delay vt-share
 flat-timing gate-run power-off-checks``, exit 0): the routed netlist is equivalent to the RTL
-(eqcheck, scan_en held at 0), the scan shift passes through all 28 chains in 17,895 cycles,
+(the equivalence check, with scan_en held at 0), the scan shift passes through all 28 chains in 17,895 cycles,
 scan_en reaches scan_out within 1.46 ns at SS (scan_out[27]), no cell is SLVT, the gate-level
 workload and power runs pass, all six engines are clamped and no clamped output is unknown. Flat
 timing passes at SS, TT and FF: setup +12.8 ps at SS (+71.1 ps into and +74.2 ps out of the
