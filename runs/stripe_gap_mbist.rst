@@ -369,7 +369,8 @@ parasitics,slack,power`` and ``make engine-power-groups``.
      - 47.771
      - +32.3, +6.5
 
-No layout of the mended netlist came near release 1.4's combinational power: 5.41 to 5.55 mW
+None of the four layouts of the mended netlist read by group came near release 1.4's
+combinational power: 5.41 to 5.55 mW
 against 4.629 mW, and 4.581 mW for release 1.4's netlist in the recovery flow (engine-a11). The
 netlists themselves draw the same: OpenSTA on each synthesized netlist with its own run's
 activity and no wires gives 1.881 mW of combinational power for release 1.4's and 1.884 mW for
