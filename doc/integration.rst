@@ -171,7 +171,8 @@ against sign-off's window of 35.45 ps (5% of the period). Release 1.4 rebuilds t
 flow trims the trees on the routed layout to the figures in the table above: sign-off's reference
 reads 709.6, 558.2 and 471.6 ps at SS, TT and FF in top-s12 (release 1.3: 708.4, 557.1 and
 470.6 ps), with the farthest port register 13.0 ps from the mean, so a neighbour tuned to release
-1.2 or 1.3 needs no change. The flow's own final timing
+1.2 or 1.3 needs no change. Release 1.4.1 rebuilds both levels and reads 711.3, 558.4 and
+471.9 ps in top-s16, with the farthest port register 21.1 ps from the mean at SS. The flow's own final timing
 report (``6_top_final_timing.rpt`` in the top flow's reports) prints the same reference in its
 first lines, as the port register count, the mean arrival and the spread of each end, so a new
 layout can be read before it is signed off. Those flow figures are for layout work only, and the
@@ -437,6 +438,10 @@ default it judges the top's final layout. On the final layouts of the releases i
      - 1.18 ns, scan_out[9]
      - 0.67 ns, scan_out[24]
      - 0.53 ns, scan_out[0]
+   * - 1.4.1 (top-b6)
+     - 1.46 ns, scan_out[27]
+     - 0.84 ns, scan_out[27]
+     - 0.68 ns, scan_out[0]
 
 Release 1.3 is fast again because scan_en no longer waits on the tree that serves every scan
 flop, and nothing long is left after the gates. Of the 1.23 ns at SS, 1.09 ns is the branch from

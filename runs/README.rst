@@ -1266,3 +1266,23 @@ violation.
      - 0
      - 9,665.3 cells
      - stripe_gap_mbist.rst
+   * - engine-s18
+     - engine
+     - release 1.4.1's release run, --release in a fresh clone of f2fe2b3 on engine-b1's layout (final DEF SHA-256 8955d567..., byte for byte): SIGNOFF PASS, 29 checks, goals 7 of 7, record 21 of 21; 48.88 mW
+     - +21.1
+     - 0
+     - +9.6
+     - 125
+     - 0
+     - 6,428.1 cells
+     - release.rst
+   * - top-s16
+     - top
+     - release 1.4.1's release run, --release in the same clone on top-b6's layout (final DEF SHA-256 bb255daf..., byte for byte): SIGNOFF PASS, 30 checks, goals 12 of 12 with the power goal at 335.58 mW, record 23 of 23; 335.57 mW; reference 711.3 / 558.4 / 471.9 ps
+     - +12.8
+     - 0
+     - +7.4
+     - 4
+     - 0
+     - 9,665.3 cells
+     - release.rst

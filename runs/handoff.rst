@@ -41,6 +41,31 @@ or not of its level.
      - upf/
      - upf/fec_top.upf, copied
 
+Release 1.4.1
+-------------
+
+``make handoff`` ran in the release clone of commit f2fe2b3, right after the ``make signoff``
+that signed off engine-s18 and top-s16. It found every stage built, wrote the views in 184 s,
+and the last step passed with all 21 views present (532 MB):
+
+.. code-block:: text
+
+   gds/fec_engine.gds             82,047,224  ok
+   lef/fec_engine.lef                 45,422  ok
+   netlist/fec_engine.v            5,440,757  ok
+   spef/fec_engine.spef          105,366,688  ok
+   gds/fec_top.gds               202,068,858  ok
+   lef/fec_top.lef                12,286,314  ok
+   netlist/fec_top.v               8,199,254  ok
+   spef/fec_top.spef             118,587,894  ok
+   lib/fec_top_SS.lib              1,615,705  ok
+   lib/fec_top_FF.lib              1,585,372  ok
+   all views present
+
+The top's GDS equals the final GDS byte for byte (``cmp``), and the netlist holds the 28 gates
+``u_scan_gate.g_bit[N].u_and``. Both levels' views are new: the engine's come from engine-b1's
+layout, the top's from top-b6's.
+
 Release 1.4
 -----------
 

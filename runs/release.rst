@@ -1,6 +1,104 @@
 Release runs
 ============
 
+Release 1.4.1 run
+-----------------
+
+Release 1.4.1 was built and signed off by one ``make signoff`` in a fresh clone of commit
+f2fe2b3, with an empty build folder, so every stage ran from the committed files:
+
+.. code-block:: sh
+
+   git clone <repository> rel141 && cd rel141
+   make signoff SIGNOFF_FLAGS=--release
+
+The target builds the engine to GDS and writes its views, builds the top on them in a make of its
+own, runs ``signoff run --release`` on fec_engine and fec_top, and then the project's own checks
+on both final netlists. The sign-off runs are named engine-s18 and top-s16. The record check
+compared every main figure with ``runs/signoff.csv``, whose rows come from engine-s17 and top-s15
+with --record on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup
+     - Hold
+   * - fec_engine
+     - engine-s18
+     - SIGNOFF PASS, release: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - +21.1 ps
+     - +9.6 ps
+   * - fec_top
+     - top-s16
+     - SIGNOFF PASS, release: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - +12.8 ps
+     - +7.4 ps
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1111 s
+           note: each fec_engine counts with the 48.88 mW of its own run
+   PASS  clocks       24 of 24 items passed, 1206 s
+   PASS  ir           3 of 3 items passed, 1924 s
+   PASS  drc          3 of 3 items passed, 4213 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's goals are the three setup and three hold goals (+12.8 ps at SS and +7.4 ps at FF in
+func, off and shift), cell_area_um2 at most 9,800 (9,665.3 um2), power_mw at most 335.58
+(335.57 mW), the exceptions (18), the sustained rate and the outline. The engine's are its setup
+and hold goals in func and shift (+21.1 and +9.6 ps), the sustained rate and the outline.
+Sign-off's reference arrival is 711.30, 558.45 and 471.89 ps at SS, TT and FF, the port skew
+21.1 ps at SS, and the clock network power 13.03 mW. The IR drop at the workload's power is
+0.612%, 0.665% and 1.264% on the top's VDD, VDDS and VSS, and 0.244% and 0.214% on the engine's
+VDD and VSS (estimates). The final DEFs are byte for byte those of the layouts before: engine-b1's
+(SHA-256 8955d567...) and top-b6's (bb255daf...).
+
+The own checks ran in the same make, after both sign-off runs, on both final netlists and the
+sign-off folders of engine-s18 and top-s16. Every one passed, and the make ended with exit 0
+after 190 minutes (about 11,400 s), with the machine otherwise idle but for a hold census and a
+clock latency table of top-b6 in another clone during the first 15 minutes. The top's DRC took
+4,213 s of it (release 1.4's run: 1,826 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan-shift
+     - engine 4 chains (3,675 cycles), top 28 chains with two captures (17,895 cycles), SCAN SHIFT PASS
+   * - gate-run
+     - workload and power pass on the final netlists, scan_out_low 30,648 and 15,972 checks, 0 failed
+   * - flat-timing
+     - PASS at SS, TT and FF in func, off and shift, no failing endpoint: setup +12.8, +122.5 and
+       +167.5 ps, hold +25.0, +15.9 and +7.4 ps; at FF hold +52.7 ps into the engines and +15.1 ps
+       out of them; flat less views at FF, hold, at worst -11.2 ps into and -3.5 ps out of the
+       engines; the flat mean arrival equals sign-off's at every corner
+   * - vt-share
+     - 0% SLVT, VT SHARE PASS
+   * - xprop, reset-random, power-off-checks
+     - UNKNOWN CHECK PASS, clamp checks pass (6 of 6 engines), start states differ in 3 of 3 seeds
+       for both resets
+   * - flow-check
+     - FLOW CHECK PASS for fec_engine and fec_top
+   * - eqcheck
+     - EQUIVALENT for both levels, scan_out compared at the top
+   * - top-scan-en-delay
+     - 1.46 ns at SS (scan_out[27]), 0.84 ns latest and 0.68 ns earliest at FF, SCAN EN DELAY PASS
+       at 6 ns
+
+After the run, in the same clone, ``make scan-shift-top-break`` passed (the copies with the gate
+of scan_out[5] or scan_out[25] held closed failed, as they must), ``make handoff`` wrote all 21
+views in 184 s (runs/handoff.rst), and ``make top-hold-census`` and ``make top-clock-latency``
+gave the hold cell and engine clock figures of the README: 2,034 hold cells (160.3 um2; release
+1.4: 2,223), and the engines' registers 5.6 to 42.3 ps after the top's at SS and 12.2 to 0.7 ps
+before them at FF.
+
 Release 1.4 run
 ---------------
 

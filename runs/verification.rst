@@ -163,6 +163,16 @@ would have to look inside the design.
   in station 0: it failed with "engine status chain unknown" and "engine test or replay chain unknown",
   and the unchanged run passed.
 
+Default draw on release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL with the mended EMIT hazard and MBIST register, the release runs engine-s18 and
+top-s16 give engine 27 of 30 and 17 of 20, and top 29 of 30 and 19 of 20. Engine 29
+(``writes_q[2]`` stuck at 1 in the issue unit) is caught now, by test=mixed. The other engine
+survivors are 9, 10, 21, 96, 97 and 108, as above. The top's survivors are numbered 24 and 102 in
+this draw; they are the faults of top 23 (station 0's clamp gate held open) and top 101 (a unit's
+read select stuck at 1 in the enable of u_engine5's bank 1) above.
+
 Other seeds
 ~~~~~~~~~~~
 
